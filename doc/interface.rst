@@ -502,9 +502,11 @@ Case                                   Outcome
 =====================================  ========================================
 Two lookups to one set                 Both read the table. A write-back of the
                                        first that lands before the second's
-                                       read is seen by it; otherwise both may
-                                       write the activity bit back, and the
-                                       second write-back changes nothing.
+                                       read is seen by it. Otherwise the first
+                                       write-back to be written cancels the
+                                       other, which is lost. Its entry keeps
+                                       the activity bit clear until its next
+                                       hit.
 Write-back against an insert, aging    A write to a set cancels write-backs to
 or register-port command on one set    it of lookups in flight. A write-back
                                        that finds its set locked by the insert

@@ -166,4 +166,52 @@ package kl_pkg;
   localparam logic [11:0] REG_MARKING_FIRST = 12'h600;
   localparam logic [11:0] REG_MARKING_LAST = 12'h6FF;
 
+  // SEC-DED code: code position of data bit j, and the data bits of check bit i
+  function automatic logic [7:0] ecc_position(input int j);
+    int count;
+    logic [7:0] position;
+    count = 0;
+    position = 8'd0;
+    for (int p = 1; p < 256; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        if (count == j) begin
+          position = 8'(p);
+        end
+        count++;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [ENTRY_DATA_W-1:0] ecc_check_mask(input int i);
+    logic [ENTRY_DATA_W-1:0] mask;
+    int j;
+    logic [7:0] position;
+    mask = '0;
+    j = 0;
+    for (int p = 1; p < 256; p++) begin
+      position = 8'(p);
+      if ((p & (p - 1)) != 0) begin
+        mask[j] = position[i];
+        j++;
+      end
+    end
+    return mask;
+  endfunction
+
+  // set index of a key, CRC-9 from bit 184 down to bit 0
+  function automatic logic [SET_W-1:0] set_hash(input logic [KEY_W-1:0] key);
+    logic [SET_W-1:0] crc;
+    logic feedback;
+    crc = '0;
+    for (int b = KEY_W - 1; b >= 0; b--) begin
+      feedback = crc[SET_W-1] ^ key[b];
+      crc = {crc[SET_W-2:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ HASH_POLY;
+      end
+    end
+    return crc;
+  endfunction
+
 endpackage

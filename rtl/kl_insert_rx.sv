@@ -1,0 +1,399 @@
+// Insert port and insert engine. Commands taken on the east port wait in a 64-entry
+// queue macro. The engine takes register commands first, then queued ones, one at a
+// time: it hashes the key, encodes the new entry, reads the set under its lock and
+// writes the chosen way, or writes nothing when the set is full or the key is missing.
+
+module kl_insert_rx
+  import kl_pkg::*;
+#(
+  parameter int WAYS = 6
+) (
+  input  logic                   clk,
+  input  logic                   core_rst_n,
+  input  logic                   scan_en,
+  input  logic                   clearing,
+
+  // east port
+  input  logic                   ins_valid,
+  output logic                   ins_ready,
+  input  logic [INS_W-1:0]       ins_data,
+  output logic [INS_LEVEL_W-1:0] ins_level,
+
+  // register commands
+  input  logic                   cmd_valid,
+  input  logic [INS_CMD_W-1:0]   cmd_op,
+  input  logic [KEY_W-1:0]       cmd_key,
+  input  logic [APP_W-1:0]       cmd_app,
+  input  logic [INJECT_W-1:0]    cmd_inject,
+  output logic                   cmd_done,
+  output logic [STATUS_W-1:0]    cmd_status,
+  output logic [WAY_W-1:0]       cmd_way,
+
+  // slot arbiter
+  output logic                   rd_req,
+  output logic                   wr_req,
+  output logic                   lock,
+  output logic [SET_W-1:0]       set,
+  output logic [WAYS-1:0]        way,
+  output logic [KEY_W-1:0]       key,
+  output logic [ENTRY_W-1:0]     wdata,
+  input  logic                   rd_grant,
+  input  logic                   wr_grant,
+  input  logic [WAYS-1:0]        handover,
+  input  logic                   result,
+  input  logic [WAYS-1:0]        result_match,
+  input  logic [WAYS-1:0]        result_valid,
+  input  logic [WAYS-1:0]        result_active,
+  input  logic [WAYS-1:0]        result_uncorrectable,
+
+  output logic                   ev_insert,
+  output logic                   ev_update,
+  output logic                   ev_insert_fail,
+  output logic                   ev_delete,
+  output logic                   ev_delete_miss,
+  output logic                   ev_bad_cmd
+);
+
+  localparam int CMD_BITS = INS_KEY_LSB + KEY_W;
+  localparam int QUEUE_ADDR_W = 6;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    POP,
+    LOAD,
+    PREP,
+    READ,
+    DECIDE,
+    WRITE
+  } state_t;
+
+  state_t                  state_q;
+
+  logic                    ready_clear_n;
+  logic                    take;
+  logic                    port_valid_q;
+  logic [CMD_BITS-1:0]     port_data_q;
+  logic [QUEUE_ADDR_W-1:0] write_ptr_q;
+  logic [QUEUE_ADDR_W-1:0] read_ptr_q;
+  logic [INS_LEVEL_W-1:0]  count_q;
+  logic                    pop_q;
+  logic                    pop_d;
+  logic                    mem_read;
+  logic                    mem_write;
+  logic                    port_valid_d;
+  logic [INS_LEVEL_W-1:0]  count_d;
+  logic [INS_LEVEL_W-1:0]  level_d;
+  logic                    ready_d;
+  logic [INS_W-1:0]        queue_rdata;
+
+  logic                    pend_q;
+  logic [INS_CMD_W-1:0]    pend_op_q;
+  logic [KEY_W-1:0]        pend_key_q;
+  logic [APP_W-1:0]        pend_app_q;
+  logic [INJECT_W-1:0]     pend_inject_q;
+
+  logic [INS_CMD_W-1:0]    work_op_q;
+  logic [APP_W-1:0]        work_app_q;
+  logic [INJECT_W-1:0]     work_inject_q;
+  logic                    work_register_q;
+  logic                    rd_req_q;
+  logic                    wr_req_q;
+  logic                    lock_q;
+  logic [WAYS-1:0]         handed_q;
+  logic [WAYS-1:0]         way_q;
+  logic                    done_q;
+  logic [STATUS_W-1:0]     status_q;
+  logic [WAY_W-1:0]        status_way_q;
+
+  logic [ENTRY_W-1:0]      new_word;
+  logic [ENTRY_W-1:0]      inject_flip;
+  logic                    bad_command;
+  logic                    is_delete;
+  logic                    decide;
+  logic [WAYS-1:0]         invalid;
+  logic [WAYS-1:0]         idle;
+  logic [WAYS-1:0]         match_first;
+  logic [WAYS-1:0]         invalid_first;
+  logic [WAYS-1:0]         idle_first;
+  logic [WAYS-1:0]         chosen;
+  logic [WAY_W-1:0]        chosen_index;
+  logic                    found;
+
+  function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] mask);
+    logic [WAYS-1:0] first;
+    first = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (mask[w]) begin
+        first = '0;
+        first[w] = 1'b1;
+      end
+    end
+    return first;
+  endfunction
+
+  // east port registers
+  assign ready_clear_n = core_rst_n | scan_en;
+  assign take = ins_valid & ins_ready;
+
+  always_ff @(posedge clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
+      ins_ready <= 1'b0;
+    end else begin
+      ins_ready <= ready_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      port_data_q <= ins_data[CMD_BITS-1:0];
+    end
+  end
+
+  // queue macro, one access a cycle with reads first
+  assign mem_read = pop_q;
+  assign mem_write = port_valid_q & ~pop_q;
+
+  kl_sram_64x256 u_sram_queue (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_read | mem_write),
+    .we      (mem_write),
+    .addr    (mem_read ? read_ptr_q : write_ptr_q),
+    .wdata   ({{(INS_W-CMD_BITS){1'b0}}, port_data_q}),
+    .rdata   (queue_rdata)
+  );
+
+  // The port register can take a command next cycle when it is empty then or
+  // drains into the macro then, and the queue has room.
+  assign pop_d = (state_q == IDLE) & ~clearing & ~pend_q & (count_q != '0);
+  assign port_valid_d = (port_valid_q & ~mem_write) | take;
+  assign count_d = count_q + INS_LEVEL_W'(mem_write) - INS_LEVEL_W'(mem_read);
+  assign level_d = count_d + INS_LEVEL_W'(port_valid_d);
+  assign ready_d = core_rst_n & ~clearing & (level_d < INS_LEVEL_W'(INS_QUEUE_DEPTH)) & ~(port_valid_d & pop_d);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      port_valid_q <= 1'b0;
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      count_q <= '0;
+      pop_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_valid_d;
+      write_ptr_q <= write_ptr_q + QUEUE_ADDR_W'(mem_write);
+      read_ptr_q <= read_ptr_q + QUEUE_ADDR_W'(mem_read);
+      count_q <= count_d;
+      pop_q <= pop_d;
+    end
+  end
+
+  assign ins_level = count_q + INS_LEVEL_W'(port_valid_q);
+
+  // register command, one outstanding
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      pend_op_q <= cmd_op;
+      pend_key_q <= cmd_key;
+      pend_app_q <= cmd_app;
+      pend_inject_q <= cmd_inject;
+    end
+  end
+
+  // new entry and test flips
+  kl_secded_enc u_enc (
+    .data ({{(ENTRY_DATA_W-ENT_KEY_LSB-KEY_W){1'b0}}, key, work_app_q, 1'b1, 1'b1}),
+    .word (new_word)
+  );
+
+  always_comb begin
+    inject_flip = '0;
+    inject_flip[work_inject_q[INJECT_A_LSB +: 8]] = work_inject_q[INJECT_A_EN_BIT];
+    inject_flip[work_inject_q[INJECT_A_EN_BIT+1 +: 8]] = inject_flip[work_inject_q[INJECT_A_EN_BIT+1 +: 8]] ^ work_inject_q[INJECT_W-1];
+  end
+
+  assign bad_command = work_op_q[1];
+  assign is_delete = work_op_q == CMD_DELETE;
+
+  // way choice
+  assign decide = (state_q == DECIDE) & result;
+  assign invalid = ~result_valid | result_uncorrectable;
+  // Hand-overs arrive only in slot A cycles and the decision falls in slot B, so
+  // the register already holds every hand-over that counts.
+  assign idle = result_valid & ~result_active & ~result_uncorrectable & ~handed_q;
+  assign match_first = lowest(result_match);
+  assign invalid_first = lowest(invalid);
+  assign idle_first = lowest(idle);
+
+  always_comb begin
+    if (is_delete) begin
+      chosen = match_first;
+    end else if (|result_match) begin
+      chosen = match_first;
+    end else if (|invalid) begin
+      chosen = invalid_first;
+    end else begin
+      chosen = idle_first;
+    end
+  end
+
+  assign found = |chosen;
+
+  always_comb begin
+    chosen_index = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      chosen_index = chosen_index | (WAY_W'(w) & {WAY_W{chosen[w]}});
+    end
+  end
+
+  assign ev_update = decide & ~is_delete & (|result_match);
+  assign ev_insert = decide & ~is_delete & ~(|result_match) & found;
+  assign ev_insert_fail = decide & ~is_delete & ~found;
+  assign ev_delete = decide & is_delete & found;
+  assign ev_delete_miss = decide & is_delete & ~found;
+  assign ev_bad_cmd = (state_q == PREP) & bad_command;
+
+  // engine
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      state_q <= IDLE;
+      pend_q <= 1'b0;
+      rd_req_q <= 1'b0;
+      wr_req_q <= 1'b0;
+      lock_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      done_q <= 1'b0;
+      if (cmd_valid) begin
+        pend_q <= 1'b1;
+      end
+      case (state_q)
+        IDLE: begin
+          if (!clearing && pend_q) begin
+            pend_q <= 1'b0;
+            state_q <= PREP;
+          end else if (pop_d) begin
+            state_q <= POP;
+          end
+        end
+        POP: begin
+          state_q <= LOAD;
+        end
+        LOAD: begin
+          state_q <= PREP;
+        end
+        PREP: begin
+          if (bad_command) begin
+            done_q <= work_register_q;
+            state_q <= IDLE;
+          end else begin
+            rd_req_q <= 1'b1;
+            state_q <= READ;
+          end
+        end
+        READ: begin
+          if (rd_grant) begin
+            rd_req_q <= 1'b0;
+            lock_q <= 1'b1;
+            state_q <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (result) begin
+            if (found) begin
+              wr_req_q <= 1'b1;
+              state_q <= WRITE;
+            end else begin
+              lock_q <= 1'b0;
+              done_q <= work_register_q;
+              state_q <= IDLE;
+            end
+          end
+        end
+        WRITE: begin
+          if (wr_grant) begin
+            wr_req_q <= 1'b0;
+            lock_q <= 1'b0;
+            done_q <= work_register_q;
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // command registers of the engine
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE && !clearing && pend_q) begin
+      work_op_q <= pend_op_q;
+      key <= pend_key_q;
+      work_app_q <= pend_app_q;
+      work_inject_q <= pend_inject_q;
+      work_register_q <= 1'b1;
+    end else if (state_q == LOAD) begin
+      work_op_q <= queue_rdata[INS_CMD_LSB +: INS_CMD_W];
+      key <= queue_rdata[INS_KEY_LSB +: KEY_W];
+      work_app_q <= queue_rdata[INS_APP_LSB +: APP_W];
+      work_inject_q <= '0;
+      work_register_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == PREP) begin
+      set <= set_hash(key);
+      wdata <= (is_delete ? '0 : new_word) ^ inject_flip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == READ && rd_grant) begin
+      handed_q <= '0;
+    end else begin
+      handed_q <= handed_q | handover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      way_q <= chosen;
+    end
+  end
+
+  // KEY_STATUS of register commands only
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      status_q <= ST_NONE;
+      status_way_q <= '0;
+    end else if (work_register_q && state_q == PREP && bad_command) begin
+      status_q <= ST_BAD_COMMAND;
+      status_way_q <= '0;
+    end else if (work_register_q && decide) begin
+      status_way_q <= chosen_index;
+      if (is_delete) begin
+        status_q <= found ? ST_DELETED : ST_NOT_FOUND;
+      end else if (|result_match) begin
+        status_q <= ST_UPDATED;
+      end else begin
+        status_q <= found ? ST_INSERTED : ST_SET_FULL;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && decide) begin
+      assert (handover == '0);
+    end
+  end
+
+  assign rd_req = rd_req_q;
+  assign wr_req = wr_req_q;
+  assign lock = lock_q;
+  assign way = way_q;
+  assign cmd_done = done_q;
+  assign cmd_status = status_q;
+  assign cmd_way = status_way_q;
+
+endmodule

@@ -1,0 +1,386 @@
+// Flow-table slot arbiter. Cycles alternate between slot A, which carries the lookups,
+// and slot B, which goes to one of insert engine, aging, raw read and write-back, in
+// that order, straight from their registered requests to the macro pins. It follows
+// every read down the pipeline with its set, so that a granted write cancels the
+// write-backs of lookups that read the set before it, and it hands a write-back whose
+// set is locked to the lock holder. After reset it clears all macros in 256 cycles.
+
+module kl_slot_arbiter
+  import kl_pkg::*;
+#(
+  parameter int WAYS = 6
+) (
+  input  logic                    clk,
+  input  logic                    core_rst_n,
+  output logic                    clearing,
+
+  // lookups
+  input  logic                    lk_valid,
+  input  logic                    lk_lookup,
+  input  logic [SET_W-1:0]        lk_set,
+  input  logic [KEY_W-1:0]        lk_key,
+  input  logic [TAG_W-1:0]        lk_tag,
+  input  logic [LEN_W-1:0]        lk_len,
+
+  output logic                    rsp_valid,
+  output logic                    rsp_lookup,
+  output logic [TAG_W-1:0]        rsp_tag,
+  output logic [KEY_W-1:0]        rsp_key,
+  output logic [SET_W-1:0]        rsp_set,
+  output logic [LEN_W-1:0]        rsp_len,
+
+  // insert engine
+  input  logic                    ins_rd_req,
+  input  logic                    ins_wr_req,
+  input  logic                    ins_lock,
+  input  logic [SET_W-1:0]        ins_set,
+  input  logic [WAYS-1:0]         ins_way,
+  input  logic [KEY_W-1:0]        ins_key,
+  input  logic [ENTRY_W-1:0]      ins_wdata,
+  output logic                    ins_rd_grant,
+  output logic                    ins_wr_grant,
+  output logic [WAYS-1:0]         ins_handover,
+  output logic                    ins_result,
+
+  // aging
+  input  logic                    age_rd_req,
+  input  logic                    age_wr_req,
+  input  logic                    age_lock,
+  input  logic [SET_W-1:0]        age_set,
+  input  logic [WAYS-1:0]         age_way,
+  input  logic [ENTRY_W-1:0]      age_wdata,
+  output logic                    age_rd_grant,
+  output logic                    age_wr_grant,
+  output logic [WAYS-1:0]         age_handover,
+  output logic                    age_result,
+  output logic [ENTRY_W-1:0]      renc_word,
+
+  // raw read
+  input  logic                    raw_valid,
+  input  logic [SET_W-1:0]        raw_set,
+  input  logic [3:0]              raw_way,
+  output logic                    raw_done,
+
+  // read pipeline
+  output logic                    correct,
+  output logic [KEY_W-1:0]        compare_key,
+  output logic                    hs_lookup,
+  output logic                    hs_use_match,
+  output logic [WAYS-1:0]         hs_select_way,
+  input  logic                    hs_hit,
+  input  logic [WAY_W-1:0]        hs_way,
+  input  logic [ENTRY_W-1:0]      hs_entry,
+
+  // macro pins
+  output logic [DEPTH_ADDR_W-1:0] mem_addr,
+  output logic [ENTRY_W-1:0]      mem_wdata,
+  output logic [WAYS-1:0]         mem_ce_d0,
+  output logic [WAYS-1:0]         mem_ce_d1,
+  output logic [WAYS-1:0]         mem_we,
+
+  output logic                    ev_wb_written,
+  output logic                    ev_wb_dropped
+);
+
+  localparam int STAGES = 4;
+
+  logic                    slot_a_q;
+  logic                    clearing_q;
+  logic [DEPTH_ADDR_W-1:0] sweep_addr_q;
+
+  logic                    entry_ptr_q;
+  logic [KEY_W-1:0]        entry_key_q [2];
+  logic [TAG_W-1:0]        entry_tag_q [2];
+  logic [LEN_W-1:0]        entry_len_q [2];
+  logic                    hold_q;
+  logic                    hold_lookup_q;
+  logic                    hold_ptr_q;
+  logic [SET_W-1:0]        hold_set_q;
+
+  logic                    raw_req_q;
+  logic [SET_W-1:0]        raw_set_q;
+  logic [WAYS-1:0]         raw_way_q;
+
+  logic                    ins_rd_ok_q;
+  logic                    age_rd_ok_q;
+
+  logic                    wb_valid_q;
+  logic [SET_W-1:0]        wb_set_q;
+  logic [WAYS-1:0]         wb_way_q;
+  logic [ENTRY_W-1:0]      wb_data_q;
+
+  logic                    stage_look_q   [1:STAGES];
+  logic                    stage_read_q   [1:STAGES];
+  logic                    stage_ins_q    [1:STAGES];
+  logic                    stage_age_q    [1:STAGES];
+  logic                    stage_raw_q    [1:STAGES];
+  logic                    stage_cancel_q [2:STAGES];
+  logic [SET_W-1:0]        stage_set_q    [1:STAGES-1];
+  logic                    stage_ptr_q    [1:STAGES-1];
+  logic [WAYS-1:0]         stage_way_q    [1:STAGES-1];
+
+  logic                    lookup_go;
+  logic                    lookup_read;
+  logic [SET_W-1:0]        lookup_set;
+  logic                    lookup_ptr;
+  logic                    slot_b;
+  logic                    ins_any;
+  logic                    age_any;
+  logic                    grant_ins_rd;
+  logic                    grant_ins_wr;
+  logic                    grant_age_rd;
+  logic                    grant_age_wr;
+  logic                    grant_raw;
+  logic                    grant_wb;
+  logic                    grant_write;
+  logic [SET_W-1:0]        access_set;
+  logic                    read_all;
+  logic [WAYS-1:0]         write_way;
+  logic [WAYS-1:0]         way_access;
+  logic [WAYS-1:0]         raw_way_onehot;
+  logic [WAYS-1:0]         form_way;
+  logic                    form;
+  logic                    form_ins;
+  logic                    form_age;
+  logic                    buffer_ins;
+  logic                    buffer_age;
+  logic                    wb_load;
+  logic                    wb_leave;
+
+  assign clearing = clearing_q;
+
+  // slot phase and clearing sweep
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slot_a_q <= 1'b1;
+      clearing_q <= 1'b1;
+      sweep_addr_q <= '0;
+    end else begin
+      slot_a_q <= ~slot_a_q;
+      if (clearing_q) begin
+        sweep_addr_q <= sweep_addr_q + 1'b1;
+        clearing_q <= ~(&sweep_addr_q);
+      end
+    end
+  end
+
+  // lookup context, two entries since lookups are at least two cycles apart
+  always_ff @(posedge clk) begin
+    if (lk_valid) begin
+      entry_key_q[entry_ptr_q] <= lk_key;
+      entry_tag_q[entry_ptr_q] <= lk_tag;
+      entry_len_q[entry_ptr_q] <= lk_len;
+      hold_set_q <= lk_set;
+      hold_lookup_q <= lk_lookup;
+      hold_ptr_q <= entry_ptr_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_ptr_q <= 1'b0;
+      hold_q <= 1'b0;
+    end else begin
+      entry_ptr_q <= entry_ptr_q ^ lk_valid;
+      hold_q <= lk_valid & ~slot_a_q;
+    end
+  end
+
+  // a lookup that arrives in slot B waits one cycle in the hold register
+  assign lookup_go = slot_a_q & ~clearing_q & (lk_valid | hold_q);
+  assign lookup_read = lookup_go & (hold_q ? hold_lookup_q : lk_lookup);
+  assign lookup_set = hold_q ? hold_set_q : lk_set;
+  assign lookup_ptr = hold_q ? hold_ptr_q : entry_ptr_q;
+
+  // raw read request
+  always_comb begin
+    raw_way_onehot = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      raw_way_onehot[w] = raw_way == 4'(w);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid) begin
+      raw_set_q <= raw_set;
+      raw_way_q <= raw_way_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      raw_req_q <= 1'b0;
+    end else begin
+      raw_req_q <= raw_valid | (raw_req_q & ~grant_raw);
+    end
+  end
+
+  // Lock checks are registered one cycle ahead. Locks are taken only in slot B,
+  // so the flag used in a slot B cycle always sees every lock then held.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ins_rd_ok_q <= 1'b0;
+      age_rd_ok_q <= 1'b0;
+    end else begin
+      ins_rd_ok_q <= ins_rd_req & ~(age_lock & (age_set == ins_set));
+      age_rd_ok_q <= age_rd_req & ~(ins_lock & (ins_set == age_set));
+    end
+  end
+
+  // slot B grant
+  assign slot_b = ~slot_a_q & ~clearing_q;
+  assign ins_any = ins_rd_ok_q | ins_wr_req;
+  assign age_any = age_rd_ok_q | age_wr_req;
+  assign grant_ins_rd = slot_b & ins_rd_ok_q;
+  assign grant_ins_wr = slot_b & ins_wr_req;
+  assign grant_age_rd = slot_b & ~ins_any & age_rd_ok_q;
+  assign grant_age_wr = slot_b & ~ins_any & age_wr_req;
+  assign grant_raw = slot_b & ~ins_any & ~age_any & raw_req_q;
+  assign grant_wb = slot_b & ~ins_any & ~age_any & ~raw_req_q & wb_valid_q;
+  assign grant_write = grant_ins_wr | grant_age_wr | grant_wb;
+
+  assign ins_rd_grant = grant_ins_rd;
+  assign ins_wr_grant = grant_ins_wr;
+  assign age_rd_grant = grant_age_rd;
+  assign age_wr_grant = grant_age_wr;
+
+  // address, enables and write data
+  assign access_set = ({SET_W{lookup_go}} & lookup_set)
+                    | ({SET_W{grant_ins_rd | grant_ins_wr}} & ins_set)
+                    | ({SET_W{grant_age_rd | grant_age_wr}} & age_set)
+                    | ({SET_W{grant_raw}} & raw_set_q)
+                    | ({SET_W{grant_wb}} & wb_set_q);
+
+  assign read_all = lookup_read | grant_ins_rd | grant_age_rd;
+
+  assign write_way = ({WAYS{grant_ins_wr}} & ins_way)
+                   | ({WAYS{grant_age_wr}} & age_way)
+                   | ({WAYS{grant_wb}} & wb_way_q);
+
+  assign way_access = {WAYS{read_all}} | write_way | ({WAYS{grant_raw}} & raw_way_q);
+
+  assign mem_addr = ({DEPTH_ADDR_W{clearing_q}} & sweep_addr_q) | access_set[DEPTH_ADDR_W-1:0];
+  assign mem_ce_d0 = {WAYS{clearing_q}} | (way_access & {WAYS{~access_set[SET_W-1]}});
+  assign mem_ce_d1 = {WAYS{clearing_q}} | (way_access & {WAYS{access_set[SET_W-1]}});
+  assign mem_we = {WAYS{clearing_q}} | write_way;
+
+  assign mem_wdata = ({ENTRY_W{grant_ins_wr}} & ins_wdata)
+                   | ({ENTRY_W{grant_age_wr}} & age_wdata)
+                   | ({ENTRY_W{grant_wb}} & wb_data_q);
+
+  // read descriptors, one stage per cycle behind the macro pins
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int s = 1; s <= STAGES; s++) begin
+        stage_look_q[s] <= 1'b0;
+        stage_read_q[s] <= 1'b0;
+        stage_ins_q[s] <= 1'b0;
+        stage_age_q[s] <= 1'b0;
+        stage_raw_q[s] <= 1'b0;
+      end
+      for (int s = 2; s <= STAGES; s++) begin
+        stage_cancel_q[s] <= 1'b0;
+      end
+    end else begin
+      stage_look_q[1] <= lookup_go;
+      stage_read_q[1] <= lookup_read;
+      stage_ins_q[1] <= grant_ins_rd;
+      stage_age_q[1] <= grant_age_rd;
+      stage_raw_q[1] <= grant_raw;
+      stage_cancel_q[2] <= grant_write & (stage_set_q[1] == access_set);
+      for (int s = 2; s <= STAGES; s++) begin
+        stage_look_q[s] <= stage_look_q[s-1];
+        stage_read_q[s] <= stage_read_q[s-1];
+        stage_ins_q[s] <= stage_ins_q[s-1];
+        stage_age_q[s] <= stage_age_q[s-1];
+        stage_raw_q[s] <= stage_raw_q[s-1];
+      end
+      for (int s = 3; s <= STAGES; s++) begin
+        stage_cancel_q[s] <= stage_cancel_q[s-1] | (grant_write & (stage_set_q[s-1] == access_set));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_set_q[1] <= access_set;
+    stage_ptr_q[1] <= lookup_ptr;
+    stage_way_q[1] <= ({WAYS{grant_age_rd}} & age_way) | ({WAYS{grant_raw}} & raw_way_q);
+    for (int s = 2; s < STAGES; s++) begin
+      stage_set_q[s] <= stage_set_q[s-1];
+      stage_ptr_q[s] <= stage_ptr_q[s-1];
+      stage_way_q[s] <= stage_way_q[s-1];
+    end
+  end
+
+  // decode, compare and select controls
+  assign correct = ~stage_raw_q[2];
+
+  always_ff @(posedge clk) begin
+    compare_key <= stage_ins_q[2] ? ins_key : entry_key_q[stage_ptr_q[2]];
+  end
+
+  assign hs_lookup = stage_read_q[3];
+  assign hs_use_match = stage_read_q[3] | stage_ins_q[3];
+  assign hs_select_way = stage_way_q[3];
+
+  // response context
+  always_ff @(posedge clk) begin
+    rsp_tag <= entry_tag_q[stage_ptr_q[3]];
+    rsp_key <= entry_key_q[stage_ptr_q[3]];
+    rsp_len <= entry_len_q[stage_ptr_q[3]];
+    rsp_set <= stage_set_q[3];
+  end
+
+  assign rsp_valid = stage_look_q[STAGES];
+  assign rsp_lookup = stage_read_q[STAGES];
+  assign ins_result = stage_ins_q[STAGES];
+  assign age_result = stage_age_q[STAGES];
+  assign raw_done = stage_raw_q[STAGES];
+
+  // Re-encode the selected entry with its activity bit set for a write-back,
+  // or clear for aging.
+  kl_secded_enc u_renc (
+    .data ({hs_entry[ENTRY_DATA_W-1:ENT_ACTIVE_BIT+1], stage_read_q[STAGES], hs_entry[ENT_VALID_BIT]}),
+    .word (renc_word)
+  );
+
+  // write-back forming, hand-over and buffer
+  always_comb begin
+    form_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      form_way[w] = hs_way == WAY_W'(w);
+    end
+  end
+
+  assign form = stage_read_q[STAGES] & hs_hit & ~hs_entry[ENT_ACTIVE_BIT] & ~stage_cancel_q[STAGES];
+  assign form_ins = ins_lock & (ins_set == rsp_set);
+  assign form_age = age_lock & (age_set == rsp_set);
+  assign buffer_ins = wb_valid_q & ins_lock & (ins_set == wb_set_q);
+  assign buffer_age = wb_valid_q & age_lock & (age_set == wb_set_q);
+
+  assign ins_handover = ({WAYS{form & form_ins}} & form_way) | ({WAYS{buffer_ins}} & wb_way_q);
+  assign age_handover = ({WAYS{form & form_age}} & form_way) | ({WAYS{buffer_age}} & wb_way_q);
+
+  assign wb_load = form & ~form_ins & ~form_age;
+  assign wb_leave = grant_wb | buffer_ins | buffer_age;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      wb_valid_q <= 1'b0;
+    end else begin
+      wb_valid_q <= wb_load | (wb_valid_q & ~wb_leave);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_load) begin
+      wb_set_q <= rsp_set;
+      wb_way_q <= form_way;
+      wb_data_q <= renc_word;
+    end
+  end
+
+  assign ev_wb_written = grant_wb;
+  assign ev_wb_dropped = wb_load & wb_valid_q & ~wb_leave;
+
+endmodule
