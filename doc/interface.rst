@@ -502,20 +502,23 @@ Case                                   Outcome
 =====================================  ========================================
 Two lookups to one set                 Both read the table. A write-back of the
                                        first that lands before the second's
-                                       read is seen by it. Otherwise the first
-                                       write-back to be written cancels the
-                                       other, which is lost. Its entry keeps
-                                       the activity bit clear until its next
-                                       hit.
-Write-back against an insert, aging    A write to a set cancels write-backs to
-or register-port command on one set    it of lookups in flight. A write-back
+                                       read is seen by it. Otherwise both may
+                                       write their activity bits back. A
+                                       write-back sets only the activity bit
+                                       of its own way, so it never cancels
+                                       another write-back.
+Write-back against an insert, aging    A write by the insert engine or aging
+or register-port command on one set    cancels the write-backs to that set of
+                                       lookups in flight. A write-back
                                        that finds its set locked by the insert
                                        or aging engine, or is waiting when the
                                        lock is taken, is handed to the lock
                                        holder, which treats that way as
                                        active: aging neither clears nor
-                                       invalidates it and an insert does not
-                                       evict it. A hit by a lookup that read
+                                       invalidates it, and the insert engine
+                                       does not evict it but writes it back
+                                       with the activity bit set, under its
+                                       lock. A hit by a lookup that read
                                        the set after the holder's read and
                                        whose write-back reaches the holder
                                        after the holder has decided on that

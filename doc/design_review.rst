@@ -1,0 +1,146 @@
+Kluang-IFC design review
+========================
+
+Before design work started, the plan was reviewed by readers who had
+taken no part in it and who had only the requirements and the plan. They
+worked concrete cases through it step by step (area and pin counts
+against the floorplan, budgets across edges and corners, the clock and
+power plans and the flow-table hazards), recomputed its budgets and kept
+only faults they could show with a failing case. Each fault below was
+fixed in the plan before the Kluang-IFC specification was written, and
+each has a test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The clearing sweep takes at least 256 cycles and no port took a
+       transfer during it, so the credit pulses that the ingress sends
+       right after reset were lost. ``hdr_ready`` never rose and both
+       sides waited for each other. With separately synchronized resets, a
+       pulse one cycle early was lost as well.
+     - high
+     - The credit counter is loaded with the pool size (16) at reset and
+       counts ``res_credit`` from the first cycle after reset, through the
+       sweep. The sweep holds only ``hdr_ready``, ``ins_ready`` and the
+       register port's core accesses.
+     - ``+test=reset_core``: first header taken in the first cycle after
+       the sweep, full rate after a core reset
+   * - DR-2
+     - Flow F has its activity bit clear. A lookup reads its set one cycle
+       before aging does and hits. Its write-back waits on aging's lock,
+       aging invalidates F and the write-back is cancelled, so a live flow
+       is removed. An insert in aging's place evicts F the same way.
+     - medium
+     - A write-back that meets a lock is handed to the lock holder, which
+       keeps that way. The specification states the few cycles in which
+       a hit can still be lost (Flow table, Hand-over and its window).
+     - Murphi pipeline model, ``+test=aging_handover``
+   * - DR-3
+     - Software reads a set, finds flow K in way 2 and writes zeros there
+       much later. Meanwhile an insert of K' into the full set took way 2
+       as idle, so the software write deletes K' without a count.
+     - medium
+     - Register-port changes to the flow table go by key (insert, update,
+       delete) through the insert engine under the set lock. Raw entry
+       access is read only.
+     - ``+test=key_race``: delete by key against an insert into a full set
+   * - DR-4
+     - With a toggle crossing, a register-port reset during a pending
+       write made the core see a new request and repeat the write from
+       stale holding registers, and every later request got the previous
+       acknowledge. A core reset alone let the register side raise
+       ``reg_ack`` during the reset and the core repeat the last access
+       after the sweep.
+     - high
+     - A four-phase level handshake whose idle state equals the reset
+       state on both sides. Each side sees the other's reset through a
+       synchronizer and takes nothing from it until it has seen that reset.
+     - ``+test=reset_reg`` and ``+test=reset_core``: each reset alone in
+       the middle of an access, and an access in the first cycle after
+       each reset
+   * - DR-5
+     - With synchronous resets behind a two-stage synchronizer, ``rst_n``
+       falling in cycle 0 left ``hdr_ready`` high until edge 3, so a core
+       in reset took three beats. The other handshake outputs behaved the
+       same.
+     - high
+     - Reset synchronizers assert asynchronously and release
+       synchronously. The port handshake registers clear asynchronously
+       behind a scan multiplexer, with the clear held off while
+       ``scan_en`` is high. The shortest reset pulse is stated.
+     - ``+test=reset_core`` and ``+test=reset_reg`` check that no
+       handshake completes once a reset input is low, and the four-state
+       reset simulation
+   * - DR-6
+     - The strip was computed as the removed free area (3,024 um2) over
+       the core width, giving 12 um. Over the core height it is 13 um to
+       15 um, so a north pin placed from the first figure lay outside the
+       narrow outline.
+     - high
+     - Strip width is the cell area times (1/0.46 − 1/0.55) over the core
+       height, recomputed at RTL freeze. North and south pins, macros and
+       halos stay west of the narrow edge with a margin.
+     - The floorplan check in CI (pins, macros and halos against the
+       narrow edge)
+   * - DR-7
+     - Mirroring the south row put its address and enables 80 um further
+       from the arbiter (about 45 ps), and the early macro clock took more
+       from the arbiter cycle on top. The read cycle that mirroring
+       helped had plenty of slack without it.
+     - medium
+     - Both rows keep one orientation. The macro clock offset is sized
+       for hold and charged to the arbiter cycle.
+     - Placed timing at the slow corner, with the arbiter-to-macro and
+       read paths in the run record
+   * - DR-8
+     - The early macro clock is buffer delay, which shrinks to about 0.6
+       at the fast corner, so 60 ps became about 36 ps. A short ``we_in``
+       from a scan flop then had about 4 ps of hold slack, and a strong
+       driver missed by 7 ps.
+     - medium
+     - The offset is sized at the fast corner. Short macro inputs that
+       still miss get one delay cell each.
+     - Sign-off hold at the fast corner on the macro pins, and the
+       clock-tree check of the offset
+   * - DR-9
+     - At 255 um wide, six columns and their halo strips left 39.5 um for
+       both side bands and three channels. The west band needs about 12 um
+       for its registers and the east band more than the strip, so each
+       channel had about 4 um for two ways' depth muxes.
+     - medium
+     - The core area is fixed by 46%, and its shape by the band contents:
+       channels of at least 10 um, the west band from its registers, the
+       east band from the strip.
+     - The floorplan check and the utilization script, and the floorplan
+       run record
+   * - DR-10
+     - Every macro Liberty charges energy on each clock edge plus leakage,
+       about 3 mW on an ungated clock, twice the 1.5 mW stated for the
+       small macros. Sign-off adds the stated figure to the Liberty power.
+     - medium
+     - Each macro's clock is gated by its chip enable. The reported drop
+       is taken as slightly pessimistic, and the power notes give both
+       parts.
+     - Sign-off power and IR drop
+
+Cases found sound
+-----------------
+
+These cases were worked through the plan and needed no change:
+
+- two lookups to one set,
+- a write-back meeting an insert on the same set,
+- two inserts of one key,
+- an insert for a key that has just missed,
+- the one-cycle wait for slot A,
+- the SEC-DED arithmetic and the all-zero codeword,
+- the port budgets at each edge,
+- the latency table (13 or 14 cycles),
+- the register-port data capture margins.

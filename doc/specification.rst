@@ -1,0 +1,676 @@
+Kluang-IFC specification
+========================
+
+Kluang-IFC is the inner-flow classifier of one ingress slice of the WLAN
+controller switch. A 128-byte header window of a decrypted, decapsulated
+CAPWAP frame comes in on the west edge in two beats. We rebuild its 802.3
+header, parse it to the TCP or UDP ports, look the flow up in a six-way
+hashed table of 3,072 entries and send DSCP and user priority north to the
+ingress pipeline. Misses go east to the slow path, which installs flows
+through the insert port, often before a flow's first packet because call
+setup announces the media five-tuple. The slice is one flat level,
+``kluang_ifc``, in ASAP7 at 1.0625 GHz (941 ps), with about 50,000 cells
+and 15 SRAM macros. What is seen at the ports and registers is in the
+Kluang-IFC interface.
+
+The size parameter is ``WAYS`` (6, and 7 is allowed after trial
+synthesis with the rate unchanged). Every figure below is for six ways.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the first beat is taken at the pins. A window
+moves through the slice as follows.
+
+======  =================================================================
+Cycle   Work
+======  =================================================================
+0, 1    Both beats land in the capture registers at the west edge
+2, 3    802.11 header length from frame control, header stripped,
+        LLC/SNAP checked, 802.3 header rebuilt from the address fields
+4       Ethertype past one VLAN tag, IPv4 header length or plain IPv6,
+        protocol and ports, key assembled
+5       CRC-9 set index, lookup request registered for the flow table
+G       Set address at the flow-table macro pins in slot A (G is 6, or 7
+        when cycle 6 is a slot B cycle)
+G+1     Macro read, depth mux, wire to the read registers
+G+2     SEC-DED syndromes and overall parity of every way
+G+3     Correction, key compare in every way, hit and way
+G+4     Application ID at the application-class macro
+G+5     Class picked by WLAN ID, marking-table address
+G+6     DSCP and user priority, result word assembled
+G+7     ``res_valid`` at the north edge
+======  =================================================================
+
+The latency is therefore 13 or 14 cycles against a bound of 16. Misses
+take the same path as hits (class 0 of their WLAN), so every result has
+the same latency for a given slot phase. The testbench prints it as
+``FIGURE latency_cycles`` in every run and the bound is checked over all
+runs.
+
+The rebuilt header, parse offsets and flags do not ride along in a
+shift register. They are written once into the context buffer
+(``kl_ctx_buffer``) in cycle 5 under a lookup tag and read once when the
+result is assembled. An entry lives from cycle 5 to cycle G+6, at most
+nine cycles, and windows come at least two cycles apart, so at most five
+entries are in use at once and eight are enough.
+
+Rate and slots
+~~~~~~~~~~~~~~
+
+The flow-table macros alternate between two slots. Slot A carries
+lookups and slot B is the free slot, shared by the insert engine, aging,
+raw reads and hit write-backs. The slot phase is a toggle that runs freely
+from the end of the core reset. The read pipeline behind the macros
+(depth mux, ECC, compare) runs every cycle, so reads from both slots use
+the same hardware and return the same way.
+
+With the sender holding ``hdr_valid`` high and credits available, one
+window is taken every two cycles, so the testbench's sustained workload
+must measure 500 headers per 1,000 cycles (``FIGURE
+headers_per_kcycle``). Each window finds its own slot A. When a request
+is ready in a slot B cycle it waits one cycle, and so do all the windows
+behind it until the sender pauses for an odd number of cycles. Two
+lookups never compete for one slot A because requests are at least two
+cycles apart, and results leave in order because their slot A cycles do.
+
+Result credits
+~~~~~~~~~~~~~~
+
+A first beat is taken only when a credit can be reserved for its result,
+so a result never waits at the north edge. The pool is 16 credits, and
+the credit counter is loaded with 16 at reset (see the Kluang-IFC
+interface, Result output).
+
+A credit returned in cycle *c* can be used by a first beat in cycle
+*c* + 2. The ``res_credit`` bit is registered at the north edge in *c*,
+counted in *c* + 1 together with the ``hdr_ready`` decision, and
+``hdr_ready`` comes from a register. A credit reserved in cycle 0 is
+therefore free again 14 + 2 + *r* cycles later, where *r* is the number of
+cycles the ingress takes from ``res_valid`` to the matching
+``res_credit``. At one window every two cycles the slice needs
+(16 + *r*) / 2 credits. Sixteen credits cover 32 cycles of loop, so the
+rate holds for *r* up to 16 cycles. The latency bound of 16 cycles needs 8
+credits on its own, and the rest of the pool pays for the return path.
+
+The ingress pipeline must therefore:
+
+- keep room for 16 results from the slice, since the slice sends that
+  many without waiting,
+- return one credit for each result it has consumed, within 16 cycles of
+  that result's ``res_valid`` if the full rate is wanted,
+- reset its credit state together with the core reset and return no credit
+  before the time given in the Kluang-IFC interface, Result output.
+
+Flow table
+----------
+
+The table has 512 sets of six ways. Way *w* is two ``fakeram7_256x256``
+macros deep. The top set bit picks the macro (the depth) and the low eight
+bits address it. All macros of one depth share the address, each macro has
+its own chip enable and write enable, and one 256-bit write-data bus feeds
+all of them. A write changes one way of one set.
+
+Each entry is one 256-bit word, laid out as in the Kluang-IFC interface,
+Table entry. The arbiter (``kl_slot_arbiter``) puts one access on the
+macro pins per cycle. The read registers, ECC and compare of each way sit
+in ``kl_flow_way``.
+
+SEC-DED
+~~~~~~~
+
+The code is the extended Hamming code of the Kluang-IFC interface, Table
+entry, with 247 data bits, eight check bits and an overall parity bit.
+Every check bit covers 127 data bits, so each syndrome bit is a 128-input
+XOR (seven levels) and the overall parity a 256-input XOR (eight levels).
+Cycle G+2 computes them for all six ways and cycle G+3 corrects, compares
+and picks the way.
+
+An all-zero word has a zero syndrome, correct parity and a clear valid
+bit, so it is an invalid entry with a correct code. The clearing sweep,
+deletes and aging's invalidations therefore write zeros and need no
+encoder. Every other write (inserts, updates, write-backs, activity clears)
+goes through ``kl_secded_enc`` from corrected data, which is how a
+corrected single-bit error gets repaired when the entry is next written. A
+word with an uncorrectable error never matches and counts as invalid for
+inserts and aging.
+
+Slot arbitration
+~~~~~~~~~~~~~~~~
+
+In every slot B cycle the arbiter grants one client, in this order:
+
+1. the insert engine (insert-port commands and register key commands, one
+   command at a time),
+2. aging,
+3. a raw read for the register port,
+4. the hit write-back buffer.
+
+The decision, including the set-lock check and the same-set check against
+lookups in flight, is made in one cycle from registered requests and ends
+at the macro pins. A lookup in slot A therefore reads the word written in
+the slot B cycle just before it.
+
+After a core reset the sweep owns both slots for 256 cycles and writes
+zeros to one address of all twelve macros in each cycle. The marker's two
+tables are cleared by their own sweep in the same cycles.
+
+Set locks
+~~~~~~~~~
+
+The insert engine and aging read a set and write it later. Each takes a
+lock on its set when its read is granted (cycle R) and holds it until its
+last write is granted, or until its decision when it writes nothing. The
+arbiter grants no read to one of them while the other holds the lock on
+that set, and the later one reads the set afresh once the lock is gone.
+Lookups are never held. A lookup may read a locked set and then sees the
+data before the pending write.
+
+The read data of R are decoded and registered at the end of R+3, like a
+lookup response. The holder decides in R+4 what to write in each way, and
+its first write is granted in R+6, the first slot B after the decision. Further writes follow
+in later slot B cycles. Each engine holds at most one lock and never waits
+for a second while holding one, and the insert engine writes at most once
+per command, so a waiting engine always gets its set within a few slot B
+cycles and the locks cannot deadlock.
+
+Write-backs and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit on an entry whose activity bit is clear forms a write-back in G+4.
+It carries the corrected word with the activity bit set, re-encoded, for
+that set and way. The buffer holds one write-back. A newer write-back replaces a
+waiting one, and the older one is dropped and counted
+(``WRITEBACK_DROPS``).
+
+Every lookup in flight carries its set index. When any write to a set is
+granted, the write-backs of lookups in flight to that set, and a waiting
+buffered write-back to it, are cancelled, so a write-back never puts back
+data older than the last write. Writes happen only in slot B, so the
+lookups in flight at a write are at most the two that read in the slot A
+cycles just before it. Cancellations are not counted. For two lookups of
+one flow, the first write-back sets the activity bit and the second one
+is cancelled, which changes nothing. For two flows in one set, a
+cancelled write-back leaves the second flow's activity bit clear until its
+next packet. The cost is that an idle flow is aged out one visit early,
+which we accept.
+
+Hand-over and its window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write-back whose set is locked when it is formed, or that is waiting in
+the buffer when a lock is taken on its set, is handed to the lock holder
+as a way mask and leaves the buffer. The holder treats a handed way as
+active. Aging then neither clears nor invalidates it, and an insert does
+not evict it. A hand-over made in cycle *t* is seen by the holder from
+cycle *t* + 1.
+
+The holder decides in R+4, so it sees hand-overs from write-backs formed
+up to R+3, that is from lookups that read the set in slot A up to R−1.
+Lookups that read the set after R still hit, but their write-backs reach
+the holder after its decision or are cancelled by its writes. The window
+in which a hit can be lost is therefore the slot A cycles after the
+holder's read and before its last write. For one write in R+6 these are
+R+1, R+3 and R+5, three lookups. Every further write of the holder adds
+one lookup, and so does every slot B cycle in which the holder's write
+waits behind the insert engine. A hit in the window is lost only when the
+holder then invalidates or evicts that very way. The flow's next packet
+then misses and the slow path installs it again.
+
+The example below follows aging on set S with a flow F whose activity bit
+is clear. Lookup L1 of F reads S in R−1 and lookup L2 in R+1.
+
+=====  =====  ========================================================
+Cycle  Slot   Event
+=====  =====  ========================================================
+R−1    A      L1 reads S
+R      B      Aging reads S and locks it
+R+1    A      L2 reads S
+R+3    A      L1 hits F and forms a write-back, S is locked, so it is
+              handed to aging
+R+4    B      Aging decides and sees F's hand-over, so F is kept
+R+5    A      L2 hits F, its hand-over comes after the decision
+R+6    B      Aging writes its first way and releases S after its last
+=====  =====  ========================================================
+
+Had L1 read S in R+1 instead, aging would have invalidated F. The
+``aging_handover`` run places hits in every slot A cycle from R−7 to R+9
+and checks this window exactly.
+
+Inserts and deletes
+~~~~~~~~~~~~~~~~~~~
+
+The insert engine takes commands from the insert queue and key commands
+from the register port, one at a time and the register command first when
+both wait. It reads the key's set under a lock and writes at most one way.
+An insert takes the way that holds the key, else the lowest invalid way,
+else the lowest idle way that was not handed over, else it fails (see the
+Kluang-IFC interface, Flow commands). Register-port changes go by key
+through this engine too, so software cannot overwrite an entry written
+after it read the set. Raw access to flow-table words is read only.
+
+Aging
+~~~~~
+
+An aging visit reads its set under a lock and then writes each way that
+changes, one way per slot B cycle, as the Kluang-IFC interface, Aging,
+describes. Handed ways are left alone. At the reset interval of 4,096
+cycles a full pass over the 512 sets takes about 2.1 million cycles
+(2 ms).
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol above is model-checked before the flow-table RTL is written,
+at one set of two ways with two keys. The message model has the lookup
+with its write-back, the insert engine, aging, the arbiter, the locks,
+the write-back buffer and hand-over, and a message that a state does not
+expect is an error. The pipeline model steps the slot phase, the lookup
+pipeline from G to G+4, the holder's R to R+6 sequence and the buffer
+cycle by cycle, with only the waits and bypasses stated on this page. Both
+check ownership (one lock holder per set, and only the holder writes a
+locked set), data (a lookup returns the last word written before its slot
+A cycle, and no write-back writes data older than the set's last write),
+order (commands act in the order taken, results leave in order) and
+deadlock freedom. Words are abstract values, so SEC-DED, the counters and
+the register-port crossing are left out. Findings of the models are
+entered in this section with the decision they forced, and each
+counterexample becomes a testbench case.
+
+Timing budgets
+--------------
+
+Targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold
+also at the fast corner. The core clock has 30 ps of setup and 8 ps of
+hold uncertainty, which leaves 911 ps of the period for setup paths.
+Figures that rest on the SRAM Liberty views are estimates, because those
+views are typical only. Sign-off derates such instances by 10%, which is
+included below.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so what
+is left inside the slice is the period less the outside budget and the
+uncertainty. It must hold the input or output buffer, the wire to the port
+register, that register's setup or clock to output, and the register's
+own distance from the mean clock arrival.
+
+=========================  =====  ==========  =============================
+Interface                  Edge   Outside     Left inside
+=========================  =====  ==========  =============================
+``hdr_`` in and out        west   612 ps      299 ps
+``res_`` in and out        north  423 ps      488 ps
+``miss_``, ``ins_``        east   518 ps      393 ps
+``reg_`` (``reg_clk``)     south  2 ns        1,970 ps of the 4 ns period
+``scan_``, ``rst_n``       south  40%         535 ps in ``func``
+=========================  =====  ==========  =============================
+
+The west edge is the tight one. The decapsulation engine ends in its byte
+aligner, beyond the packet buffer, so the header bus arrives after 65% of
+the cycle. A scan flop at the slow corner needs 25 ps to 45 ps of setup
+and has 55 ps to 70 ps of clock to output. That leaves the 299 ps enough
+for a buffer and a short wire in the west band and nothing more. An enable
+(``hdr_valid`` and ``hdr_ready``) fanned out to 545 flops would take
+five buffer levels and a mux in front of every flop, about 200 ps at the
+slow corner, and the data bits would have to wait for it. So every header
+bit and ``hdr_ready`` meets a flop right at the west edge. The capture
+registers load every cycle with no enable and ``hdr_valid`` is qualified
+one stage later.
+
+The minimum input delay is 0, so at the fast corner an input path needs
+about 20 ps (flop hold plus 8 ps) to meet hold. Where the input buffer and
+wire fall short, repair adds one delay cell, which the setup budget above
+absorbs.
+
+Read cycle
+~~~~~~~~~~
+
+The read cycle (G+1) starts at the macro clock, which comes early, and
+ends at the read registers in the north band. The wire runs from the
+farthest read pin of a south-row macro through the channel and over the
+north row.
+
+===================================================  ============
+Item                                                 ps
+===================================================  ============
+Period less setup uncertainty                        911
+Early macro clock at the slow corner                 +67 (est.)
+Macro clock to output, 218 ps with 10% derate        −240 (est.)
+Depth mux                                            −35
+Wire and buffers to the read register, about 170 um  −80
+Read register setup                                  −45
+Slack                                                578 (est.)
+===================================================  ============
+
+The 1,536 bits that leave the read registers get two whole cycles for
+ECC and compare, so the read side has room to spare.
+
+Arbiter cycle
+~~~~~~~~~~~~~
+
+The arbiter cycle (G, and every slot B cycle) runs from the registered
+requests through the decision, the address and write-data selects and the
+wire to the farthest macro pin. It is the tight internal cycle, because
+the early macro clock is charged to it.
+
+===================================================  ============
+Item                                                 ps
+===================================================  ============
+Period less setup uncertainty                        911
+Early macro clock at the slow corner                 −67 (est.)
+Macro setup, 50 ps with 10% derate                   −55 (est.)
+Request register clock to output                     −65
+Left for decision, selects and wire                  724 (est.)
+Wire and buffers to the farthest pin, about 200 um,
+fanout of twelve macros                              −150
+Left for the decision and the selects                574 (est.)
+===================================================  ============
+
+The chip enable also drives the macro's clock gate. Its setup counts at
+the gate's clock pin, which sits one gate delay ahead of the macro clock
+pin, so the enable has about 15 ps less than the address. The gate is
+placed beside its macro to keep that difference at one cell.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The macros are clocked ahead of the registers on a branch of their own,
+so that their 50 ps hold (typical view, an estimate) is met without chains
+of hold buffers. Buffer delay at the fast corner is about 0.6 of its slow
+value, so we size the offset at the fast corner and pay for it at the slow
+one. We aim at 40 ps at the fast corner, which is the 67 ps above. A macro
+input must then arrive at least 18 ps after the register clock at the
+fast corner (50 ps hold and 8 ps uncertainty, less 40 ps). A short input
+from a scan flop takes about 26 ps and passes, and one from a strong
+driver takes about 15 ps and gets one delay cell. The offset must stay
+between 36 ps, below which plain scan-flop inputs fail hold, and 50 ps,
+which costs 83 ps at the slow corner. The clock-tree check measures it at
+both corners.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``kl_sram_*``) that gates the macro
+clock with ``kl_clock_gate`` (enable on the chip enable, test enable on
+``scan_en``) and drives the macro's chip enable low while ``scan_en`` is
+high. All macro pins are on one long edge on M4.
+
+=========================  ======================  =====  ============
+Use                        Macro                   Count  Size (um)
+=========================  ======================  =====  ============
+Flow table, 512 sets       ``fakeram7_256x256``    12     33.25 x 84.0
+Application class          ``fakeram_256x64``      1      16.72 x 42.0
+Marking                    ``fakeram7_256x32``     1      8.36 x 42.0
+Insert queue, 64 commands  ``fakeram7_64x256``     1      33.25 x 46.8
+=========================  ======================  =====  ============
+
+The application-class and marking macros are read once per result and
+take register accesses in cycles without a lookup read. The insert queue
+is written once per command taken and read once per command started.
+The macros cover 36,125 um2, or 39,378 um2 with their 1 um halos. The
+layout scripts find them by instance path. The flow-table wrappers are
+``u_sram_d0`` and ``u_sram_d1`` inside the instance of way *w*, whose
+name contains the way index, and the macro inside each wrapper is
+``u_mem``. The small macros are ``u_marker.u_sram_class.u_mem``,
+``u_marker.u_sram_mark.u_mem`` and
+``u_flow_table.u_insert.u_sram_queue.u_mem``.
+
+Clocks, resets and test
+-----------------------
+
+=============  ===========  =======================================
+Clock          Period       Mode
+=============  ===========  =======================================
+``clk``        941 ps       ``func`` (``scan_en`` = 0)
+``reg_clk``    4 ns         ``func``, unrelated to ``clk``
+both           10 ns        ``shift`` (``scan_en`` = 1), 100 MHz
+=============  ===========  =======================================
+
+Only the register port crosses between the clocks. Its request and
+acknowledge are levels that cross through two-flop synchronizers
+(``kl_sync``), and the address and data are held stable under the
+handshake, so they are sampled without a synchronizer. Every crossing path
+and the asynchronous reset inputs get ``set_max_delay`` of one core period
+with ``-ignore_clock_latency`` and no hold check. No other path between
+the clocks exists.
+
+Resets
+~~~~~~
+
+Each reset input goes through its own ``kl_reset_sync`` (two DFFASRHQNx1
+cells) in its own domain, giving ``core_rst_n`` and ``regp_rst_n``. They
+assert asynchronously and release on the second rising edge of the
+domain's clock. The port handshake registers (``hdr_ready``,
+``ins_ready``, ``res_valid``, ``miss_valid`` and ``reg_ack``) are cleared
+asynchronously from them, so no transfer completes once a reset input
+falls. All other control state (valid bits, pointers, counters, state
+machines) is reset synchronously and data registers are not reset. What
+a reset of one domain alone does is given in the Kluang-IFC interface,
+Resets.
+
+The shortest reset pulse is 4 cycles of the domain's own clock. The core's
+synchronized reset then stays low for at least 6 core cycles (5.6 ns),
+longer than one ``reg_clk`` period, so the register side always sees a
+core reset (``PORT_STATUS`` depends on it). A register-port reset lasts at
+least 16 ns and the core sees it too. Each side sees the other side's
+reset through a synchronizer and takes no new request or acknowledge from
+it until that reset has been seen low and released again. The idle state
+of the handshake equals its reset state on both sides, so a reset of one
+side neither repeats nor misdirects an access.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register is a scan register, in 16 chains. The ``reg_clk``
+registers form chain 15 on their own and the ``clk`` registers are
+spread evenly over chains 0 to 14. The chain lengths come from the netlist
+at RTL freeze. ASAP7 scan flops have no reset, so the asynchronously
+cleared registers (the port handshake registers and the reset
+synchronizers) get a scan multiplexer in front, and their clears are held
+off while ``scan_en`` is high (``core_rst_n | scan_en``). The tester holds
+both reset inputs high during shift. Clock gates are ASAP7 ICG cells
+behind ``kl_clock_gate`` with the test enable on ``scan_en``. Each
+macro's clock is gated by its chip enable, because the macro Liberty
+charges clock power on every edge.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Headers enter in the west band,
+lookups go up to the arbiter in the north band and down into the macro
+field, read data come back north, and results leave through the north
+edge. The east band holds only the east port logic, so it can give up a
+strip at the shrink.
+
+.. code-block:: text
+
+               north: res_ pins
+     +-------------------------------------------------------------+
+     | north band: arbiter, read registers, ECC and compare x6,    |
+     | hit select, small macros, context buffer, result registers  |
+     +------+---------------------------------------------+--------+
+     | west |  W0 | ch | W1  W2 | ch | W3  W4 | ch | W5  |  east  |
+     | band |  d1 | A  | d1  d1 | B  | d1  d1 | C  | d1  |  band  |
+     | hdr_ |  W0 | ch | W1  W2 | ch | W3  W4 | ch | W5  |  miss_ |
+     | pins |  d0 | A  | d0  d0 | B  | d0  d0 | C  | d0  |  ins_  |
+     +------+---------------------------------------------+--------+
+     | south band: register port, aging, counters                  |
+     +-------------------------------------------------------------+
+               south: reg_, scan_, clocks and resets
+
+The macro field has two rows of six columns, one way to a column, depth 1
+in the north row and depth 0 in the south row. A ``fakeram7_256x256`` in R0
+has its pins on the west edge, read outputs in the bottom 37 um and
+address, enables and clock in the top 5 um. The columns are paired face
+to face across three channels (W0 and W1 across A, W2 and W3 across B, W4
+and W5 across C). The west column of a pair is placed MY and the east one
+R0, and the pairs stand back to back with only their halos between them.
+Both rows keep the same orientation. The north row's address pins then sit
+next to the north band, and the south row's sit at the row boundary, so
+every address is within one row height of the arbiter. The depth mux
+stands in each channel between the two rows' read pins, and read data (256
+bits a way) run north over the north row on M5 to M7.
+
+The west band holds the capture registers, converter, parser and hash.
+The south band holds the register port, aging and the counters. The
+three small macros stand in the north band, never in the east band.
+
+Pins
+~~~~
+
+================  ======  =====  ==========================================
+Edge              Pins    Layer  Interfaces
+================  ======  =====  ==========================================
+West              545     M4/M6  ``hdr_``
+North             514     M5/M7  ``res_``
+East              516     M4/M6  ``miss_``, ``ins_``
+South             116     M5/M7  ``reg_``, ``scan_``, clocks and resets
+================  ======  =====  ==========================================
+
+Pins of one bus are placed in bit order. North and south pins lie west of
+the narrow outline's east edge with a margin of at least 5 um, so they keep
+their exact places at the shrink. East pins move west with the edge and
+keep their order and layers.
+
+Outline
+~~~~~~~
+
+Utilization counts over the area that macros and halos leave free. The
+base outline is at 46% and the narrow one at 55%, so the core area is the
+cell area over 0.46 plus the macro area with halos, and the strip is the
+cell area times (1/0.46 − 1/0.55) over the core height. The figures below
+use the first estimate of 8,500 um2 of cells after scan, clock tree and
+repair, which give a first outline of about 285 um by 205 um. They are
+replaced by the measured cell area at RTL freeze, when the outline is
+fixed.
+
+=======================================  ==============  =================
+Quantity                                 Rule            First estimate
+=======================================  ==============  =================
+Free area                                cells / 0.46    18,478 um2
+Core area                                free + macros   57,856 um2
+Macro field height, two rows with halos  2 x 86 um       172 um
+North and south bands together                           33 um
+Core height                                              205 um
+Core width                               area / height   282 um
+Strip                                    see above       15 um
+Narrow core width                        width − strip   267 um
+=======================================  ==============  =================
+
+Across the width, the six columns with halos take 211.5 um and the three
+channels at least 10 um each. The west band needs about 12 um for its
+registers alone. The east band is the strip plus about 5 um for its own
+cells at 55%, so no macro or halo moves at the shrink. What is left over
+goes to the channels.
+
+The small macros are 42 um to 46.8 um tall, and any vertical line through
+the macro field already crosses 172 um of flow-table macros, so the north
+band must be at least 48.8 um tall (the insert-queue macro with halos)
+where they stand. The first estimate leaves only 33 um for the north and
+south bands together and does not hold them. With them in the north band
+the core is about 226 um tall. At that height the narrow outline, whose
+area is the cell area over 0.55 plus the macros, must still be at least
+258.5 um wide (west band, field, channels and the east band's own cells).
+That holds for a cell area of about 10,400 um2 or more. At the first
+estimate the narrow outline would be 243 um wide. If the measured area
+is below that figure, the small macros do not fit at 46% and the
+floorplan is revised and reviewed again before the outline is fixed.
+
+Power
+-----
+
+Standard-cell rails are on M1 and M2. M5 (vertical) and M6 (horizontal)
+straps cover the whole core, macros included, and reach the macros' M4
+supply stripes from M5. M7 and M8 straps above them form the slice's
+supply pins, which the chip grid feeds. Straps are laid from the west edge
+at fixed pitches, so the narrow grid is the base grid cut at the new edge.
+Signals use M1 to M7, and the strap pitch over the north row leaves
+enough M5 and M7 tracks for the read data.
+
+The static IR drop must stay under 2% on each rail, measured from the
+slice's M7 and M8 pins. The chip grid's own drop adds to it and is
+budgeted by the integration notes. Sign-off adds 4 mW for each
+flow-table macro and 1.5 mW for each other macro to the macros' Liberty
+power, 52.5 mW in all, so the drop it reports is somewhat pessimistic.
+
+The macro Liberty charges 1.345 pJ on each clock edge plus 0.129 mW of
+leakage. An ungated macro would thus draw about 3.0 mW at 1.0625 GHz,
+twice the figure for a small macro. With the clocks gated by the chip
+enable, a flow-table macro enabled in about a quarter of the cycles draws
+about 0.84 mW. The application-class and marking macros read every other
+cycle at full rate and draw about 1.56 mW each. These are estimates from
+the typical views. The power notes give both parts, the Liberty power
+with the workload's activity and the added figures.
+
+Verification and sign-off
+-------------------------
+
+A reference model in SystemVerilog comes before the RTL and computes, for
+each window, the result word and miss descriptor, and for each register
+access its answer, from this page and the Kluang-IFC interface. The
+self-checking testbench is written from these documents by someone other
+than the RTL's author, compares everything the slice sends, and checks
+the latency bound and that no handshake completes during a reset. Its
+runs are listed below.
+
+==========================  ================================================
+Run                         What it checks
+==========================  ================================================
+``+test=workload``          Sustained traffic at full rate with hits, misses,
+                            inserts and aging, measures the rate and gives the
+                            activity for power
+``+test=parse``             Conversion and parsing of every address form, QoS,
+                            HT control, VLAN, IPv4 options and fragments, IPv6,
+                            unsupported and malformed windows
+``+test=reset_core``        Core reset in mid-traffic and in the middle of a
+                            register access, first header in the first cycle
+                            after the sweep, full rate after the reset
+``+test=reset_reg``         Register-port reset in the middle of an access, an
+                            access in the first cycle after the release
+``+test=aging_handover``    Hits around an aging read and an insert read of the
+                            same set, the hand-over window
+``+test=key_race``          Delete by key against an insert into a full set, two
+                            inserts of one key, an insert against a miss
+``+test=ecc``               Injected single and double errors, raw reads, the
+                            all-zero word
+``+test=registers``         Register map, table writes during traffic
+``+test=backpressure``      Credits held back, ``miss_ready`` low, a full insert
+                            queue, write-back drops
+==========================  ================================================
+
+The two Murphi models run with ``make model`` outside CI. Each must
+finish within five minutes. A model that takes longer is cut down and
+this page then says what it leaves out.
+
+Sign-off is the installed command, run from the project root as
+``signoff run signoff/kluang_ifc.toml`` for each outline. Its limits are
+the locked targets, and the outline joins them at RTL freeze. CI runs
+``signoff run signoff/kluang_ifc.toml --only lock,design,bench`` on every
+landing, with mutants from the first passing bench and coverage from RTL
+freeze on, then the flow through global placement, the equivalence check
+of that netlist against the RTL, and ``--early`` on the placed database.
+The project's own scripts cover what the command does not measure:
+
+- utilization over the free area, for both outlines,
+- the SLVT share (at most 25% of cells),
+- clock skew, insertion delay and the macro clock offset,
+- a scan shift simulation through every chain,
+- a short four-state simulation in which no control output is unknown
+  after reset,
+- the floorplan rules (pin sides, keep-outs, macro orientation, chains,
+  routing layers, and the kept edges of the narrow outline).
+
+``make signoff`` rebuilds both outlines from a clean checkout and runs the
+command and these scripts. A miss stays in the pending list with its
+figure until it is fixed.
+
+Reference documents
+-------------------
+
+R. Lepage, *Méthode co-design (logiciel/matériel) d'identification et
+d'auto classification des protocoles de haut niveau* (a hardware and
+software co-design method for identifying and classifying high-level
+protocols), M.Sc. thesis, Université du Québec à Montréal, December 2002,
+sections 2.3.1 and 2.4. It is the source for media flows whose five-tuples
+are announced by call setup before their first packet.
