@@ -3,6 +3,8 @@
 // or uncorrectable one is invalidated, and a way handed over by a hit is left alone. It
 // then works through the chosen ways, lowest first. An invalidation writes zeros, and a
 // clear reads the set again to take that way's corrected entry, re-encoded, and writes it.
+// Each request is raised in the cycle of the decision or grant before it, so that the
+// arbiter sees it in the slot A cycle in which it chooses the next slot B owner.
 
 module kl_aging
   import kl_pkg::*;
@@ -38,7 +40,6 @@ module kl_aging
     IDLE,
     READ,
     DECIDE,
-    NEXT,
     REREAD,
     FETCH,
     WRITE
@@ -58,9 +59,11 @@ module kl_aging
   logic [WAYS-1:0]           kept;
   logic [WAYS-1:0]           invalidate;
   logic [WAYS-1:0]           clear;
+  logic [WAYS-1:0]           invalidate_now;
   logic [WAYS-1:0]           pending;
   logic [WAYS-1:0]           next_way;
   logic [WAYS-1:0]           remaining;
+  logic                      step;
 
   // visit timer
   assign start = (state_q == IDLE) & age_enable & ~clearing & (timer_q >= age_interval);
@@ -81,8 +84,12 @@ module kl_aging
   assign invalidate = (result_uncorrectable | (result_valid & ~result_active)) & ~kept;
   assign clear = result_valid & result_active & ~result_uncorrectable & ~kept;
 
-  assign pending = invalidate_q | clear_q;
-  assign remaining = pending & ~way_q;
+  // next way: from the decision, or what is left after a write
+  assign remaining = (invalidate_q | clear_q) & ~way_q;
+  assign pending = (state_q == DECIDE) ? (invalidate | clear) : remaining;
+  assign invalidate_now = (state_q == DECIDE) ? invalidate : invalidate_q;
+  assign step = ((state_q == DECIDE) & result & (|(invalidate | clear)))
+              | ((state_q == WRITE) & wr_grant & (|remaining));
 
   always_comb begin
     next_way = '0;
@@ -119,23 +126,10 @@ module kl_aging
           end
         end
         DECIDE: begin
-          if (result) begin
-            if (|(invalidate | clear)) begin
-              state_q <= NEXT;
-            end else begin
-              lock_q <= 1'b0;
-              set <= set + 1'b1;
-              state_q <= IDLE;
-            end
-          end
-        end
-        NEXT: begin
-          if (|(invalidate_q & next_way)) begin
-            wr_req_q <= 1'b1;
-            state_q <= WRITE;
-          end else begin
-            rd_req_q <= 1'b1;
-            state_q <= REREAD;
+          if (result && !step) begin
+            lock_q <= 1'b0;
+            set <= set + 1'b1;
+            state_q <= IDLE;
           end
         end
         REREAD: begin
@@ -153,9 +147,7 @@ module kl_aging
         WRITE: begin
           if (wr_grant) begin
             wr_req_q <= 1'b0;
-            if (|remaining) begin
-              state_q <= NEXT;
-            end else begin
+            if (!step) begin
               lock_q <= 1'b0;
               set <= set + 1'b1;
               state_q <= IDLE;
@@ -166,6 +158,15 @@ module kl_aging
           state_q <= IDLE;
         end
       endcase
+      if (step) begin
+        if (|(invalidate_now & next_way)) begin
+          wr_req_q <= 1'b1;
+          state_q <= WRITE;
+        end else begin
+          rd_req_q <= 1'b1;
+          state_q <= REREAD;
+        end
+      end
     end
   end
 
@@ -184,7 +185,7 @@ module kl_aging
   always_ff @(posedge clk) begin
     if (state_q == READ) begin
       way_q <= '0;
-    end else if (state_q == NEXT) begin
+    end else if (step) begin
       way_q <= next_way;
     end
   end
@@ -199,7 +200,7 @@ module kl_aging
 
   // invalidations write zeros, clears write the re-read entry
   always_ff @(posedge clk) begin
-    if (state_q == NEXT) begin
+    if (step) begin
       wdata <= '0;
     end else if (state_q == FETCH && result) begin
       wdata <= result_word;

@@ -110,7 +110,10 @@ module kl_flow_table
   logic [ENTRY_W-1:0]        ins_wdata;
   logic                      ins_rd_grant;
   logic                      ins_wr_grant;
-  logic [WAYS-1:0]           ins_handover;
+  logic                      ins_wr_keep;
+  logic [WAYS-1:0]           ins_handover_form;
+  logic [WAYS-1:0]           ins_handover_buffer;
+  logic [ENTRY_W-1:0]        wb_word;
   logic                      ins_result;
 
   // aging
@@ -152,7 +155,10 @@ module kl_flow_table
     .ins_wdata     (ins_wdata),
     .ins_rd_grant  (ins_rd_grant),
     .ins_wr_grant  (ins_wr_grant),
-    .ins_handover  (ins_handover),
+    .ins_wr_keep   (ins_wr_keep),
+    .ins_handover_form (ins_handover_form),
+    .ins_handover_buffer (ins_handover_buffer),
+    .wb_word       (wb_word),
     .ins_result    (ins_result),
     .age_rd_req    (age_rd_req),
     .age_wr_req    (age_wr_req),
@@ -255,7 +261,11 @@ module kl_flow_table
     .wdata                (ins_wdata),
     .rd_grant             (ins_rd_grant),
     .wr_grant             (ins_wr_grant),
-    .handover             (ins_handover),
+    .wr_keep              (ins_wr_keep),
+    .handover_form        (ins_handover_form),
+    .handover_buffer      (ins_handover_buffer),
+    .form_word            (renc_word),
+    .buffer_word          (wb_word),
     .result               (ins_result),
     .result_match         (hs_match),
     .result_valid         (hs_valid),

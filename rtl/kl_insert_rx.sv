@@ -1,7 +1,9 @@
 // Insert port and insert engine. Commands taken on the east port wait in a 64-entry
 // queue macro. The engine takes register commands first, then queued ones, one at a
 // time: it hashes the key, encodes the new entry, reads the set under its lock and
-// writes the chosen way, or writes nothing when the set is full or the key is missing.
+// writes the chosen way, or nothing when the set is full or the key is missing. Ways
+// handed over by hits before the decision are then written back, active, under the
+// same lock, with the words that came with the hand-over.
 
 module kl_insert_rx
   import kl_pkg::*;
@@ -39,7 +41,11 @@ module kl_insert_rx
   output logic [ENTRY_W-1:0]     wdata,
   input  logic                   rd_grant,
   input  logic                   wr_grant,
-  input  logic [WAYS-1:0]        handover,
+  output logic                   wr_keep,
+  input  logic [WAYS-1:0]        handover_form,
+  input  logic [WAYS-1:0]        handover_buffer,
+  input  logic [ENTRY_W-1:0]     form_word,
+  input  logic [ENTRY_W-1:0]     buffer_word,
   input  logic                   result,
   input  logic [WAYS-1:0]        result_match,
   input  logic [WAYS-1:0]        result_valid,
@@ -56,6 +62,7 @@ module kl_insert_rx
 
   localparam int CMD_BITS = INS_KEY_LSB + KEY_W;
   localparam int QUEUE_ADDR_W = 6;
+  localparam int KEEPS = 3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -101,6 +108,10 @@ module kl_insert_rx
   logic                    lock_q;
   logic [WAYS-1:0]         handed_q;
   logic [WAYS-1:0]         way_q;
+  logic                    wr_keep_q;
+  logic [WAYS-1:0]         keep_way_q  [KEEPS];
+  logic [ENTRY_W-1:0]      keep_word_q [KEEPS];
+  logic [KEEPS-1:0]        keep_pending_q;
   logic                    done_q;
   logic [STATUS_W-1:0]     status_q;
   logic [WAY_W-1:0]        status_way_q;
@@ -118,6 +129,17 @@ module kl_insert_rx
   logic [WAYS-1:0]         chosen;
   logic [WAY_W-1:0]        chosen_index;
   logic                    found;
+  logic                    collect;
+  logic [WAYS-1:0]         new_buffer;
+  logic [WAYS-1:0]         new_form;
+  logic                    form_to_second;
+  logic [WAYS-1:0]         replaced;
+  logic [KEEPS-1:0]        keep_left;
+  logic [KEEPS-1:0]        keep_next;
+  logic [WAYS-1:0]         keep_next_way;
+  logic [ENTRY_W-1:0]      keep_next_word;
+  logic                    keep_load;
+  logic [SET_W-1:0]        key_set;
 
   function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] mask);
     logic [WAYS-1:0] first;
@@ -245,6 +267,55 @@ module kl_insert_rx
     end
   end
 
+  // Hand-overs before the decision: the buffered write-back in slot 0, hits in
+  // slots 1 and 2. A way handed twice is kept once.
+  assign collect = (state_q == DECIDE) & ~result;
+  assign new_buffer = handover_buffer & ~handed_q;
+  assign new_form = handover_form & ~handed_q & ~handover_buffer;
+  assign form_to_second = keep_pending_q[1];
+
+  always_ff @(posedge clk) begin
+    if (collect && new_buffer != '0) begin
+      keep_way_q[0] <= new_buffer;
+      keep_word_q[0] <= buffer_word;
+    end
+    if (collect && new_form != '0 && !form_to_second) begin
+      keep_way_q[1] <= new_form;
+      keep_word_q[1] <= form_word;
+    end
+    if (collect && new_form != '0 && form_to_second) begin
+      keep_way_q[2] <= new_form;
+      keep_word_q[2] <= form_word;
+    end
+  end
+
+  // kept ways still to write after the decision, lowest slot first
+  assign replaced = chosen & {WAYS{found}};
+
+  always_comb begin
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_left[k] = keep_pending_q[k] & ((keep_way_q[k] & ~replaced) != '0);
+    end
+  end
+
+  always_comb begin
+    logic [KEEPS-1:0] source;
+    source = (state_q == DECIDE) ? keep_left : keep_pending_q;
+    keep_next = '0;
+    for (int k = KEEPS - 1; k >= 0; k--) begin
+      if (source[k]) begin
+        keep_next = '0;
+        keep_next[k] = 1'b1;
+      end
+    end
+    keep_next_way = '0;
+    keep_next_word = '0;
+    for (int k = 0; k < KEEPS; k++) begin
+      keep_next_way = keep_next_way | (keep_way_q[k] & {WAYS{keep_next[k]}});
+      keep_next_word = keep_next_word | (keep_word_q[k] & {ENTRY_W{keep_next[k]}});
+    end
+  end
+
   assign ev_update = decide & ~is_delete & (|result_match);
   assign ev_insert = decide & ~is_delete & ~(|result_match) & found;
   assign ev_insert_fail = decide & ~is_delete & ~found;
@@ -260,6 +331,8 @@ module kl_insert_rx
       rd_req_q <= 1'b0;
       wr_req_q <= 1'b0;
       lock_q <= 1'b0;
+      wr_keep_q <= 1'b0;
+      keep_pending_q <= '0;
       done_q <= 1'b0;
     end else begin
       done_q <= 1'b0;
@@ -294,13 +367,26 @@ module kl_insert_rx
           if (rd_grant) begin
             rd_req_q <= 1'b0;
             lock_q <= 1'b1;
+            keep_pending_q <= '0;
             state_q <= DECIDE;
           end
         end
         DECIDE: begin
+          if (collect) begin
+            keep_pending_q[0] <= keep_pending_q[0] | (new_buffer != '0);
+            keep_pending_q[1] <= keep_pending_q[1] | (new_form != '0);
+            keep_pending_q[2] <= keep_pending_q[2] | (new_form != '0 && form_to_second);
+          end
           if (result) begin
             if (found) begin
               wr_req_q <= 1'b1;
+              wr_keep_q <= 1'b0;
+              keep_pending_q <= keep_left;
+              state_q <= WRITE;
+            end else if (keep_left != '0) begin
+              wr_req_q <= 1'b1;
+              wr_keep_q <= 1'b1;
+              keep_pending_q <= keep_left & ~keep_next;
               state_q <= WRITE;
             end else begin
               lock_q <= 1'b0;
@@ -311,10 +397,16 @@ module kl_insert_rx
         end
         WRITE: begin
           if (wr_grant) begin
-            wr_req_q <= 1'b0;
-            lock_q <= 1'b0;
-            done_q <= work_register_q;
-            state_q <= IDLE;
+            if (keep_pending_q != '0) begin
+              wr_keep_q <= 1'b1;
+              keep_pending_q <= keep_pending_q & ~keep_next;
+            end else begin
+              wr_req_q <= 1'b0;
+              wr_keep_q <= 1'b0;
+              lock_q <= 1'b0;
+              done_q <= work_register_q;
+              state_q <= IDLE;
+            end
           end
         end
         default: begin
@@ -341,10 +433,22 @@ module kl_insert_rx
     end
   end
 
+  // write data and way: the command's own word first, then the kept words
+  assign keep_load = (decide & ~found & (keep_left != '0)) | ((state_q == WRITE) & wr_grant & (keep_pending_q != '0));
+
+  // The hash is written as one balanced XOR per set bit, because the serial CRC
+  // loop is built as a long chain.
+  for (genvar i = 0; i < SET_W; i++) begin : g_hash
+    localparam logic [KEY_W-1:0] MASK = set_hash_mask(i);
+    assign key_set[i] = ^(key & MASK);
+  end
+
   always_ff @(posedge clk) begin
     if (state_q == PREP) begin
-      set <= set_hash(key);
+      set <= key_set;
       wdata <= (is_delete ? '0 : new_word) ^ inject_flip;
+    end else if (keep_load) begin
+      wdata <= keep_next_word;
     end
   end
 
@@ -352,13 +456,15 @@ module kl_insert_rx
     if (state_q == READ && rd_grant) begin
       handed_q <= '0;
     end else begin
-      handed_q <= handed_q | handover;
+      handed_q <= handed_q | handover_form | handover_buffer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (decide && found) begin
       way_q <= chosen;
+    end else if (keep_load) begin
+      way_q <= keep_next_way;
     end
   end
 
@@ -384,12 +490,16 @@ module kl_insert_rx
 
   always_ff @(posedge clk) begin
     if (core_rst_n && decide) begin
-      assert (handover == '0);
+      assert ((handover_form | handover_buffer) == '0);
+    end
+    if (core_rst_n && collect && new_form != '0) begin
+      assert (!keep_pending_q[2]);
     end
   end
 
   assign rd_req = rd_req_q;
   assign wr_req = wr_req_q;
+  assign wr_keep = wr_keep_q;
   assign lock = lock_q;
   assign way = way_q;
   assign cmd_done = done_q;

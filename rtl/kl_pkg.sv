@@ -214,4 +214,15 @@ package kl_pkg;
     return crc;
   endfunction
 
+  // key bits that feed set index bit i, since the CRC is linear and starts at zero
+  function automatic logic [KEY_W-1:0] set_hash_mask(input int i);
+    logic [KEY_W-1:0] mask;
+    logic [SET_W-1:0] crc;
+    for (int b = 0; b < KEY_W; b++) begin
+      crc = set_hash(KEY_W'(1) << b);
+      mask[b] = crc[i];
+    end
+    return mask;
+  endfunction
+
 endpackage

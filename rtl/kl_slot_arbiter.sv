@@ -1,9 +1,10 @@
 // Flow-table slot arbiter. Cycles alternate between slot A, which carries the lookups,
 // and slot B, which goes to one of insert engine, aging, raw read and write-back, in
-// that order, straight from their registered requests to the macro pins. It follows
-// every read down the pipeline with its set, so that a granted write cancels the
-// write-backs of lookups that read the set before it, and it hands a write-back whose
-// set is locked to the lock holder. After reset it clears all macros in 256 cycles.
+// that order. The slot B owner, set, enables and write select are chosen in the slot A
+// cycle before and registered, so the macro pins see only a final mux. Every read is
+// followed down the pipeline with its set, so that an engine write cancels the
+// write-backs of lookups that read the set before it, and a write-back whose set is
+// locked is handed to the lock holder. After reset all macros are cleared in 256 cycles.
 
 module kl_slot_arbiter
   import kl_pkg::*;
@@ -39,7 +40,10 @@ module kl_slot_arbiter
   input  logic [ENTRY_W-1:0]      ins_wdata,
   output logic                    ins_rd_grant,
   output logic                    ins_wr_grant,
-  output logic [WAYS-1:0]         ins_handover,
+  input  logic                    ins_wr_keep,
+  output logic [WAYS-1:0]         ins_handover_form,
+  output logic [WAYS-1:0]         ins_handover_buffer,
+  output logic [ENTRY_W-1:0]      wb_word,
   output logic                    ins_result,
 
   // aging
@@ -86,6 +90,7 @@ module kl_slot_arbiter
 
   logic                    slot_a_q;
   logic                    clearing_q;
+  logic                    clearing_d;
   logic [DEPTH_ADDR_W-1:0] sweep_addr_q;
 
   logic                    entry_ptr_q;
@@ -101,8 +106,16 @@ module kl_slot_arbiter
   logic [SET_W-1:0]        raw_set_q;
   logic [WAYS-1:0]         raw_way_q;
 
-  logic                    ins_rd_ok_q;
-  logic                    age_rd_ok_q;
+  logic                    owner_ins_rd_q;
+  logic                    owner_ins_wr_q;
+  logic                    owner_age_rd_q;
+  logic                    owner_age_wr_q;
+  logic                    owner_raw_q;
+  logic                    owner_wb_q;
+  logic [SET_W-1:0]        slot_b_set_q;
+  logic [WAYS-1:0]         slot_b_ce_d0_q;
+  logic [WAYS-1:0]         slot_b_ce_d1_q;
+  logic [WAYS-1:0]         slot_b_we_q;
 
   logic                    wb_valid_q;
   logic [SET_W-1:0]        wb_set_q;
@@ -119,24 +132,33 @@ module kl_slot_arbiter
   logic                    stage_ptr_q    [1:STAGES-1];
   logic [WAYS-1:0]         stage_way_q    [1:STAGES-1];
 
+  logic                    lookup_pins;
   logic                    lookup_go;
   logic                    lookup_read;
   logic [SET_W-1:0]        lookup_set;
   logic                    lookup_ptr;
-  logic                    slot_b;
+  logic                    choose;
+  logic                    ins_rd_ok;
+  logic                    age_rd_ok;
   logic                    ins_any;
   logic                    age_any;
+  logic                    choose_ins_rd;
+  logic                    choose_ins_wr;
+  logic                    choose_age_rd;
+  logic                    choose_age_wr;
+  logic                    choose_raw;
+  logic                    choose_wb;
+  logic [SET_W-1:0]        choose_set;
+  logic [WAYS-1:0]         choose_ways;
+  logic [WAYS-1:0]         choose_write;
   logic                    grant_ins_rd;
   logic                    grant_ins_wr;
   logic                    grant_age_rd;
   logic                    grant_age_wr;
   logic                    grant_raw;
   logic                    grant_wb;
-  logic                    grant_write;
+  logic                    engine_write;
   logic [SET_W-1:0]        access_set;
-  logic                    read_all;
-  logic [WAYS-1:0]         write_way;
-  logic [WAYS-1:0]         way_access;
   logic [WAYS-1:0]         raw_way_onehot;
   logic [WAYS-1:0]         form_way;
   logic                    form;
@@ -144,12 +166,18 @@ module kl_slot_arbiter
   logic                    form_age;
   logic                    buffer_ins;
   logic                    buffer_age;
+  logic                    wb_cancel;
   logic                    wb_load;
   logic                    wb_leave;
+  logic                    wb_valid_d;
+  logic [SET_W-1:0]        wb_set_d;
+  logic [WAYS-1:0]         wb_way_d;
 
   assign clearing = clearing_q;
 
   // slot phase and clearing sweep
+  assign clearing_d = clearing_q & ~(&sweep_addr_q);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       slot_a_q <= 1'b1;
@@ -157,9 +185,9 @@ module kl_slot_arbiter
       sweep_addr_q <= '0;
     end else begin
       slot_a_q <= ~slot_a_q;
+      clearing_q <= clearing_d;
       if (clearing_q) begin
         sweep_addr_q <= sweep_addr_q + 1'b1;
-        clearing_q <= ~(&sweep_addr_q);
       end
     end
   end
@@ -186,7 +214,9 @@ module kl_slot_arbiter
     end
   end
 
-  // a lookup that arrives in slot B waits one cycle in the hold register
+  // A lookup that arrives in slot B waits one cycle in the hold register. The pins
+  // take the lookup without the sweep term, because the sweep overrides them anyway.
+  assign lookup_pins = slot_a_q & (hold_q ? hold_lookup_q : lk_valid & lk_lookup);
   assign lookup_go = slot_a_q & ~clearing_q & (lk_valid | hold_q);
   assign lookup_read = lookup_go & (hold_q ? hold_lookup_q : lk_lookup);
   assign lookup_set = hold_q ? hold_set_q : lk_set;
@@ -215,58 +245,88 @@ module kl_slot_arbiter
     end
   end
 
-  // Lock checks are registered one cycle ahead. Locks are taken only in slot B,
-  // so the flag used in a slot B cycle always sees every lock then held.
+  // Slot B owner, chosen in the slot A cycle before from registered requests. Locks
+  // are taken only in slot B, so the lock check here sees every lock held in the
+  // slot it chooses for. A read blocked by the other engine's lock does not take
+  // the slot.
+  assign choose = slot_a_q & ~clearing_d;
+  assign ins_rd_ok = ins_rd_req & ~(age_lock & (age_set == ins_set));
+  assign age_rd_ok = age_rd_req & ~(ins_lock & (ins_set == age_set));
+  assign ins_any = ins_rd_ok | ins_wr_req;
+  assign age_any = age_rd_ok | age_wr_req;
+  assign choose_ins_rd = choose & ins_rd_ok;
+  assign choose_ins_wr = choose & ins_wr_req;
+  assign choose_age_rd = choose & ~ins_any & age_rd_ok;
+  assign choose_age_wr = choose & ~ins_any & age_wr_req;
+  assign choose_raw = choose & ~ins_any & ~age_any & raw_req_q;
+  assign choose_wb = choose & ~ins_any & ~age_any & ~raw_req_q & wb_valid_d;
+
+  assign choose_set = ({SET_W{choose_ins_rd | choose_ins_wr}} & ins_set)
+                    | ({SET_W{choose_age_rd | choose_age_wr}} & age_set)
+                    | ({SET_W{choose_raw}} & raw_set_q)
+                    | ({SET_W{choose_wb}} & wb_set_d);
+
+  assign choose_write = ({WAYS{choose_ins_wr}} & ins_way)
+                      | ({WAYS{choose_age_wr}} & age_way)
+                      | ({WAYS{choose_wb}} & wb_way_d);
+
+  assign choose_ways = {WAYS{choose_ins_rd | choose_age_rd}}
+                     | ({WAYS{choose_raw}} & raw_way_q)
+                     | choose_write;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ins_rd_ok_q <= 1'b0;
-      age_rd_ok_q <= 1'b0;
+      owner_ins_rd_q <= 1'b0;
+      owner_ins_wr_q <= 1'b0;
+      owner_age_rd_q <= 1'b0;
+      owner_age_wr_q <= 1'b0;
+      owner_raw_q <= 1'b0;
+      owner_wb_q <= 1'b0;
+      slot_b_ce_d0_q <= '0;
+      slot_b_ce_d1_q <= '0;
+      slot_b_we_q <= '0;
     end else begin
-      ins_rd_ok_q <= ins_rd_req & ~(age_lock & (age_set == ins_set));
-      age_rd_ok_q <= age_rd_req & ~(ins_lock & (ins_set == age_set));
+      owner_ins_rd_q <= choose_ins_rd;
+      owner_ins_wr_q <= choose_ins_wr;
+      owner_age_rd_q <= choose_age_rd;
+      owner_age_wr_q <= choose_age_wr;
+      owner_raw_q <= choose_raw;
+      owner_wb_q <= choose_wb;
+      slot_b_ce_d0_q <= choose_ways & {WAYS{~choose_set[SET_W-1]}};
+      slot_b_ce_d1_q <= choose_ways & {WAYS{choose_set[SET_W-1]}};
+      slot_b_we_q <= choose_write;
     end
   end
 
-  // slot B grant
-  assign slot_b = ~slot_a_q & ~clearing_q;
-  assign ins_any = ins_rd_ok_q | ins_wr_req;
-  assign age_any = age_rd_ok_q | age_wr_req;
-  assign grant_ins_rd = slot_b & ins_rd_ok_q;
-  assign grant_ins_wr = slot_b & ins_wr_req;
-  assign grant_age_rd = slot_b & ~ins_any & age_rd_ok_q;
-  assign grant_age_wr = slot_b & ~ins_any & age_wr_req;
-  assign grant_raw = slot_b & ~ins_any & ~age_any & raw_req_q;
-  assign grant_wb = slot_b & ~ins_any & ~age_any & ~raw_req_q & wb_valid_q;
-  assign grant_write = grant_ins_wr | grant_age_wr | grant_wb;
+  always_ff @(posedge clk) begin
+    slot_b_set_q <= choose_set;
+  end
+
+  assign grant_ins_rd = owner_ins_rd_q;
+  assign grant_ins_wr = owner_ins_wr_q;
+  assign grant_age_rd = owner_age_rd_q;
+  assign grant_age_wr = owner_age_wr_q;
+  assign grant_raw = owner_raw_q;
+  assign grant_wb = owner_wb_q;
+  assign engine_write = owner_ins_wr_q | owner_age_wr_q;
 
   assign ins_rd_grant = grant_ins_rd;
   assign ins_wr_grant = grant_ins_wr;
   assign age_rd_grant = grant_age_rd;
   assign age_wr_grant = grant_age_wr;
 
-  // address, enables and write data
-  assign access_set = ({SET_W{lookup_go}} & lookup_set)
-                    | ({SET_W{grant_ins_rd | grant_ins_wr}} & ins_set)
-                    | ({SET_W{grant_age_rd | grant_age_wr}} & age_set)
-                    | ({SET_W{grant_raw}} & raw_set_q)
-                    | ({SET_W{grant_wb}} & wb_set_q);
+  // macro pins
+  assign access_set = slot_a_q ? lookup_set : slot_b_set_q;
 
-  assign read_all = lookup_read | grant_ins_rd | grant_age_rd;
+  assign mem_addr = clearing_q ? sweep_addr_q : access_set[DEPTH_ADDR_W-1:0];
+  assign mem_ce_d0 = {WAYS{clearing_q}} | (slot_a_q ? {WAYS{lookup_pins & ~lookup_set[SET_W-1]}} : slot_b_ce_d0_q);
+  assign mem_ce_d1 = {WAYS{clearing_q}} | (slot_a_q ? {WAYS{lookup_pins & lookup_set[SET_W-1]}} : slot_b_ce_d1_q);
+  assign mem_we = {WAYS{clearing_q}} | slot_b_we_q;
 
-  assign write_way = ({WAYS{grant_ins_wr}} & ins_way)
-                   | ({WAYS{grant_age_wr}} & age_way)
-                   | ({WAYS{grant_wb}} & wb_way_q);
-
-  assign way_access = {WAYS{read_all}} | write_way | ({WAYS{grant_raw}} & raw_way_q);
-
-  assign mem_addr = ({DEPTH_ADDR_W{clearing_q}} & sweep_addr_q) | access_set[DEPTH_ADDR_W-1:0];
-  assign mem_ce_d0 = {WAYS{clearing_q}} | (way_access & {WAYS{~access_set[SET_W-1]}});
-  assign mem_ce_d1 = {WAYS{clearing_q}} | (way_access & {WAYS{access_set[SET_W-1]}});
-  assign mem_we = {WAYS{clearing_q}} | write_way;
-
-  assign mem_wdata = ({ENTRY_W{grant_ins_wr}} & ins_wdata)
-                   | ({ENTRY_W{grant_age_wr}} & age_wdata)
-                   | ({ENTRY_W{grant_wb}} & wb_data_q);
+  // No owner is chosen during the sweep, so the write data are zero then.
+  assign mem_wdata = ({ENTRY_W{owner_ins_wr_q}} & ins_wdata)
+                   | ({ENTRY_W{owner_age_wr_q}} & age_wdata)
+                   | ({ENTRY_W{owner_wb_q}} & wb_data_q);
 
   // read descriptors, one stage per cycle behind the macro pins
   always_ff @(posedge clk) begin
@@ -287,7 +347,7 @@ module kl_slot_arbiter
       stage_ins_q[1] <= grant_ins_rd;
       stage_age_q[1] <= grant_age_rd;
       stage_raw_q[1] <= grant_raw;
-      stage_cancel_q[2] <= grant_write & (stage_set_q[1] == access_set);
+      stage_cancel_q[2] <= engine_write & (stage_set_q[1] == slot_b_set_q);
       for (int s = 2; s <= STAGES; s++) begin
         stage_look_q[s] <= stage_look_q[s-1];
         stage_read_q[s] <= stage_read_q[s-1];
@@ -296,7 +356,7 @@ module kl_slot_arbiter
         stage_raw_q[s] <= stage_raw_q[s-1];
       end
       for (int s = 3; s <= STAGES; s++) begin
-        stage_cancel_q[s] <= stage_cancel_q[s-1] | (grant_write & (stage_set_q[s-1] == access_set));
+        stage_cancel_q[s] <= stage_cancel_q[s-1] | (engine_write & (stage_set_q[s-1] == slot_b_set_q));
       end
     end
   end
@@ -358,17 +418,25 @@ module kl_slot_arbiter
   assign buffer_ins = wb_valid_q & ins_lock & (ins_set == wb_set_q);
   assign buffer_age = wb_valid_q & age_lock & (age_set == wb_set_q);
 
-  assign ins_handover = ({WAYS{form & form_ins}} & form_way) | ({WAYS{buffer_ins}} & wb_way_q);
+  assign ins_handover_form = {WAYS{form & form_ins}} & form_way;
+  assign ins_handover_buffer = {WAYS{buffer_ins}} & wb_way_q;
   assign age_handover = ({WAYS{form & form_age}} & form_way) | ({WAYS{buffer_age}} & wb_way_q);
+  assign wb_word = wb_data_q;
 
+  // Only engine writes cancel a waiting write-back. A write-back sets only the
+  // activity bit of its own way, so it never makes another one stale.
+  assign wb_cancel = wb_valid_q & engine_write & (wb_set_q == slot_b_set_q);
   assign wb_load = form & ~form_ins & ~form_age;
-  assign wb_leave = grant_wb | buffer_ins | buffer_age;
+  assign wb_leave = grant_wb | buffer_ins | buffer_age | wb_cancel;
+  assign wb_valid_d = wb_load | (wb_valid_q & ~wb_leave);
+  assign wb_set_d = wb_load ? rsp_set : wb_set_q;
+  assign wb_way_d = wb_load ? form_way : wb_way_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       wb_valid_q <= 1'b0;
     end else begin
-      wb_valid_q <= wb_load | (wb_valid_q & ~wb_leave);
+      wb_valid_q <= wb_valid_d;
     end
   end
 
@@ -380,7 +448,7 @@ module kl_slot_arbiter
     end
   end
 
-  assign ev_wb_written = grant_wb;
+  assign ev_wb_written = grant_wb | (grant_ins_wr & ins_wr_keep);
   assign ev_wb_dropped = wb_load & wb_valid_q & ~wb_leave;
 
 endmodule
