@@ -1,0 +1,16 @@
+# Tools of the Kluang-IFC flow, included by the Makefile
+
+# Runs are pinned to eight cores.
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis: tools/synth.tcl OUT_DIR WAYS SDC RTL_FILES..
+SYNTHESIS = $(PIN) $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Layout: one OpenROAD Tcl stage a run
+LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
