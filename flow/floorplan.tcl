@@ -1,0 +1,240 @@
+# Kluang-IFC floorplan: outline from the measured cell area, macro field, taps, pins, grid, scan flops
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_verilog $netlist
+link_design $design
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+
+# Cell area, measured
+# Each plain flop becomes its scan twin and each flop with a clear gets a scan multiplexer, so
+# their area is counted now.
+source flow/scan.tcl
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+set netlist_area 0.0
+set register_area 0.0
+set scan_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set area [master_area [$master getName]]
+    set netlist_area [expr {$netlist_area + $area}]
+    if {[$master isSequential]} {
+        set register_area [expr {$register_area + $area}]
+    }
+    if {[regexp {^(DFFHQNx[123])_ASAP7_75t_(.)$} [$master getName] -> kind vt]} {
+        set twin [dict get $scan_twin $kind]_ASAP7_75t_$vt
+        set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+    } elseif {[string match DFFASRHQNx1_* [$master getName]]} {
+        set scan_area [expr {$scan_area + [master_area AO22x1_ASAP7_75t_L]}]
+    }
+}
+set cell_area [expr {($netlist_area + $scan_area) * $area_growth}]
+
+# Area of a band's units, from their share of the register area
+proc unit_area {patterns} {
+    global block register_area cell_area
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    if {$register_area == 0} { return 0.0 }
+    expr {$cell_area * $area / $register_area}
+}
+
+# Macros by master
+set flow_macros {}
+set small_macros {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        if {![regexp {\[(\d+)\\?\].*_d([01])\.} [$inst getName] -> way depth]} {
+            error "flow-table macro [$inst getName] names no way and depth"
+        }
+        dict set flow_macros $way $depth $inst
+    } else {
+        lappend small_macros $inst
+    }
+}
+set ways [dict size $flow_macros]
+set macro_width [um [[[dict get $flow_macros 0 0] getMaster] getWidth]]
+set macro_height [um [[[dict get $flow_macros 0 0] getMaster] getHeight]]
+
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + ([um [$master getWidth]] + 2 * $halo) * ([um [$master getHeight]] + 2 * $halo)}]
+}
+
+# Outline
+# Columns are paired face to face across a channel, and the pairs stand back to back with only
+# their halos between them. The east band is the strip that the narrow outline removes plus what its
+# own cells need at the narrow density.
+set free_area [expr {$cell_area / $utilization}]
+set core_area [expr {$free_area + $macro_area}]
+set field_width [expr {$ways * $macro_width + 2 * $halo}]
+for {set way 0} {$way < $ways - 1} {incr way} {
+    set field_width [expr {$field_width + ($way % 2 ? 2 * $halo : $channel_width)}]
+}
+set rows_height [expr {2 * $macro_height + 4 * $halo}]
+
+# Small macros go to the north band where it is tall enough for them and some rows, else to the
+# top of the west band beside the field, whose width then takes their area.
+set height [expr {$rows_height + 4 * $band_minimum}]
+set south_height $band_minimum
+set west_macros $small_macros
+for {set round 0} {$round < 20} {incr round} {
+    set strip [expr {$cell_area * (1 / $utilization - 1 / $narrow_utilization) / $height}]
+    set east_width [expr {$strip + max($band_minimum, [unit_area $east_units] / ($narrow_utilization * $rows_height))}]
+    set west_width [expr {[unit_area $west_units] / ($utilization * $rows_height)}]
+    set widest 0.0
+    foreach inst $west_macros {
+        set master [$inst getMaster]
+        set west_width [expr {$west_width + ([um [$master getWidth]] + 2 * $halo) * ([um [$master getHeight]] + 2 * $halo) / $rows_height}]
+        set widest [expr {max($widest, [um [$master getWidth]] + 2 * $halo + $band_minimum)}]
+    }
+    set west_width [expr {max($band_minimum, $widest, $west_width)}]
+    set width [expr {$west_width + $field_width + $east_width}]
+    set height [expr {max($rows_height + 2 * $band_minimum, $core_area / $width)}]
+    set south_height [expr {max($band_minimum, [unit_area $south_units] / ($utilization * $width))}]
+    set north_height [expr {$height - $rows_height - $south_height}]
+    set west_macros {}
+    foreach inst $small_macros {
+        if {[um [[$inst getMaster] getHeight]] + 2 * $halo + $band_minimum > $north_height} { lappend west_macros $inst }
+    }
+}
+if {$north_height < $band_minimum} {
+    set north_height $band_minimum
+    set height [expr {$rows_height + $south_height + $north_height}]
+}
+
+# Snap to the site and row grid
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {ceil($width / $site_width) * $site_width}]
+set core_height [expr {ceil($height / $row_height) * $row_height}]
+set core_lx $die_margin
+set core_ly $die_margin
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
+    -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set narrow_width [expr {$core_width - $strip}]
+puts [format "floorplan: cell area %.0f um2 (netlist %.0f, scan %.0f, growth %.2f), macros with halos %.0f um2" \
+    $cell_area $netlist_area $scan_area $area_growth $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, free %.0f um2; west %.1f, field %.1f, east %.1f (strip %.1f); south %.1f, rows %.1f, north %.1f" \
+    $core_width $core_height $free_area $west_width $field_width $east_width $strip $south_height $rows_height $north_height]
+puts [format "floorplan: narrow outline %.3f um wide at %.0f%%" $narrow_width [expr {100 * $narrow_utilization}]]
+
+# Flow-table macros
+# Way w stands in column w, depth 1 in the north row and depth 0 in the south row. The west column
+# of a pair is mirrored so that the pins of both face the channel.
+proc snap {value step} { expr {round($value / $step) * $step} }
+set column_x [expr {$core_lx + $west_width + $halo}]
+set south_row_y [snap [expr {$core_ly + $south_height + $halo}] $row_height]
+set north_row_y [snap [expr {$south_row_y + $macro_height + 2 * $halo}] $row_height]
+set macro_boxes {}
+for {set way 0} {$way < $ways} {incr way} {
+    set x [snap $column_x $site_width]
+    set orientation [expr {$way % 2 ? "R0" : "MY"}]
+    foreach depth {0 1} y [list $south_row_y $north_row_y] {
+        set inst [dict get $flow_macros $way $depth]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        lappend macro_boxes [list $x $y [expr {$x + $macro_width}] [expr {$y + $macro_height}]]
+    }
+    set field_east [expr {$x + $macro_width + $halo}]
+    set gap [expr {$way % 2 ? 2 * $halo : $channel_width}]
+    set column_x [expr {$x + $macro_width + $gap}]
+}
+
+# The narrow outline must leave every macro and halo where it is.
+if {$field_east > $narrow_width - $pin_margin} {
+    error [format "the field ends at %.1f um, past the narrow outline's %.1f um less the margin" $field_east $narrow_width]
+}
+
+# Small macros, west to east along the top of the north band, or down the west band from its top
+set north_x [expr {$core_lx + $west_width + $halo}]
+set west_y [expr {$core_ly + $core_height - $halo}]
+foreach inst $small_macros {
+    set master [$inst getMaster]
+    set w [um [$master getWidth]]
+    set h [um [$master getHeight]]
+    if {$inst ni $west_macros && $north_x + $w + $halo <= $narrow_width - $pin_margin} {
+        set x [snap $north_x $site_width]
+        set y [snap [expr {$core_ly + $core_height - $halo - $h}] $row_height]
+        set north_x [expr {$x + $w + 2 * $halo}]
+    } else {
+        set x [snap [expr {$core_lx + $west_width - $halo - $w}] $site_width]
+        set y [expr {floor(($west_y - $h) / $row_height) * $row_height}]
+        set west_y [expr {$y - 2 * $halo}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    lappend macro_boxes [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
+}
+
+# Halos
+# Rows are cut a halo away from each macro, and a blockage covers the halo as well.
+foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    odb::dbBlockage_create $block \
+        [expr {round(($lx - $halo) * $dbu)}] [expr {round(($ly - $halo) * $dbu)}] \
+        [expr {round(($ux + $halo) * $dbu)}] [expr {round(($uy + $halo) * $dbu)}]
+}
+foreach inst $macros { $inst setPlacementStatus FIRM }
+
+# Taps and rows
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo -halo_width_y $halo
+
+source flow/pins.tcl
+source flow/pdn.tcl
+scan_replace
+global_connect
+
+# Constraints, read once the scan flops carry the registers' names
+read_sdc $sdc_file
+
+# Record
+file mkdir $flow_dir
+set record [open $flow_dir/floorplan.txt w]
+puts $record "core_width_um $core_width"
+puts $record "core_height_um $core_height"
+puts $record "narrow_width_um $narrow_width"
+puts $record "strip_um $strip"
+puts $record "cell_area_um2 $cell_area"
+puts $record "netlist_area_um2 $netlist_area"
+puts $record "scan_area_um2 $scan_area"
+puts $record "macro_area_um2 $macro_area"
+puts $record "west_band_um $west_width"
+puts $record "east_band_um $east_width"
+puts $record "south_band_um $south_height"
+puts $record "north_band_um $north_height"
+puts $record "field_east_um $field_east"
+close $record
+
+write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def
+write_verilog $flow_dir/floorplan.v
