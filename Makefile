@@ -64,3 +64,6 @@ ci-flow: $(FLOW_DIR)/global_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Clock tree, routing and streaming
+-include flow/backend.mk
