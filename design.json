@@ -56,8 +56,8 @@
   "bench": {
     "top": "kluang_ifc_tb",
     "files": [
-      "tb/kl_frame.sv",
       "tb/kl_ref_model.sv",
+      "tb/kl_frame.sv",
       "tb/kluang_ifc_tb.sv"
     ],
     "inc": [
@@ -68,15 +68,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=parse +seed=1",
-      "+test=registers +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=ecc +seed=1",
-      "+test=aging_handover +seed=1",
-      "+test=key_race +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_reg +seed=1",
+      "+test=workload",
+      "+test=parse",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=aging_handover",
+      "+test=key_race",
+      "+test=reset_core",
+      "+test=reset_reg",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

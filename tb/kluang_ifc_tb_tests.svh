@@ -1,0 +1,1042 @@
+// Test sequences of the Kluang-IFC testbench, included in kluang_ifc_tb
+
+  // common steps
+  task automatic install(flow_t fl, int gap = 0);
+    send_command(CMD_INSERT, fl.key, fl.app, gap);
+  endtask
+
+  task automatic send(header_t h);
+    hdr_queue.push_back(h);
+  endtask
+
+  task automatic wait_queue_below(int depth);
+    while (hdr_queue.size() >= depth) @(posedge clk);
+  endtask
+
+  // random traffic over known flows, unknown flows and odd frames
+  task automatic mixed_traffic(ref flow_t flows[$], input int count, input int unknown_percent, input int odd_percent,
+                               input int gap_percent = 0);
+    for (int n = 0; n < count; n++) begin
+      int pick = $urandom_range(1, 100);
+      header_t h;
+      flow_t fl = flows.size() > 0 ? flows[$urandom_range(0, flows.size() - 1)] : kl_flows::random_flow();
+      if (pick <= odd_percent) h = kl_flows::odd_packet(fl, $urandom_range(0, 15));
+      else if (pick <= odd_percent + unknown_percent || flows.size() == 0) h = kl_flows::packet(kl_flows::random_flow());
+      else h = kl_flows::packet(fl);
+      if ($urandom_range(1, 100) <= gap_percent) h.beat_gap = $urandom_range(1, 3);
+      wait_queue_below(4);
+      send(h);
+    end
+  endtask
+
+  task automatic install_all(ref flow_t flows[$]);
+    foreach (flows[i]) install(flows[i]);
+    quiesce_commands();
+  endtask
+
+  task automatic lookup_each(ref flow_t flows[$]);
+    foreach (flows[i]) begin
+      wait_queue_below(4);
+      send(kl_flows::packet(flows[i]));
+    end
+    wait_headers_done();
+  endtask
+
+  // sends one window of a flow and waits for its result
+  task automatic lookup_once(flow_t fl, output logic hit, output int way);
+    send(kl_flows::packet(fl));
+    wait_headers_done();
+    cycles(2);
+    hit = last_hit.exists(fl.key) ? last_hit[fl.key] : 1'b0;
+    way = last_way.exists(fl.key) ? last_way[fl.key] : -1;
+  endtask
+
+  function automatic logic [255:0] clear_active(logic [255:0] word);
+    decoded_t d = decode(word);
+    d.data[1] = 1'b0;
+    return encode(d.data);
+  endfunction
+
+  // directed windows from tests/cases
+  logic [7:0] directed_bytes[0:136 * 8 - 1];
+
+  task automatic directed_frames();
+    $readmemh("tests/cases/directed_frames.hex", directed_bytes);
+    for (int r = 0; r < 8; r++) begin
+      header_t h;
+      parse_t p;
+      int base = 136 * r;
+      logic [7:0] flags;
+      logic [7:0] model_flags;
+      if ($isunknown(directed_bytes[base])) begin
+        fail("tests/cases/directed_frames.hex could not be read");
+        return;
+      end
+      for (int i = 0; i < 128; i++) h.window[8 * i +: 8] = directed_bytes[base + 8 + i];
+      h.len = {directed_bytes[base], directed_bytes[base + 1]};
+      h.wlan = directed_bytes[base + 2][3:0];
+      h.sta = {directed_bytes[base + 3][3:0], directed_bytes[base + 4]};
+      h.last_first = 1'b0;
+      h.last_second = 1'b1;
+      h.beat_gap = 0;
+      flags = directed_bytes[base + 5];
+      p = parse(h.window, h.len, h.wlan, h.sta, 1'b0);
+      model_flags = {p.fragment, p.udp, p.tcp, p.ipv6, p.ipv4, p.vlan, p.malformed, p.unsupported};
+      checks++;
+      if (model_flags != flags || p.l3 != directed_bytes[base + 6] || p.l4 != directed_bytes[base + 7])
+        fail($sformatf("reference model parses directed frame %0d as flags %b l3 %0d l4 %0d, typed %b %0d %0d",
+                       r, model_flags, p.l3, p.l4, flags, directed_bytes[base + 6], directed_bytes[base + 7]));
+      send(h);
+    end
+    wait_headers_done();
+  endtask
+
+  // register map checks that need no traffic
+  task automatic register_map();
+    logic [31:0] value;
+    logic [11:0] unlisted[8] = '{12'h003, 12'h007, 12'h012, 12'h02F, 12'h051, 12'h3FF, 12'h700, 12'hFFF};
+    check_register(A_PORT_STATUS, " (long after the last core reset)");
+    check_register(A_ID);
+    write_register(A_SCRATCH, 32'($urandom));
+    check_register(A_SCRATCH);
+    for (int k = 0; k < 6; k++) begin
+      write_register(A_KEY0 + 12'(k), 32'($urandom));
+      check_register(A_KEY0 + 12'(k));
+    end
+    write_register(A_CMD_APP, 32'($urandom));
+    check_register(A_CMD_APP);
+    check_register(A_KEY_CMD);
+    check_register(A_STATUS);
+    check_register(A_CONTROL);
+    check_register(A_AGE_INTERVAL);
+    write_register(A_AGE_INTERVAL, 32'($urandom_range(1000, 100000)));
+    check_register(A_AGE_INTERVAL);
+    write_register(A_AGE_INTERVAL, 32'd4096);
+    foreach (unlisted[i]) begin
+      write_register(unlisted[i], 32'($urandom));
+      check_register(unlisted[i], " (unlisted)");
+    end
+
+    // a low half is held until its high half is written
+    begin
+      int entry = $urandom_range(100, 255);
+      logic [31:0] low = 32'($urandom);
+      logic [31:0] high = 32'($urandom);
+      check_register(A_APP_CLASS + 12'(2 * entry));
+      write_register(A_APP_CLASS + 12'(2 * entry), low);
+      check_register(A_APP_CLASS + 12'(2 * entry), " (low half before its high half)");
+      write_register(A_APP_CLASS + 12'(2 * entry + 1), high);
+      check_register(A_APP_CLASS + 12'(2 * entry), " (low half)");
+      check_register(A_APP_CLASS + 12'(2 * entry + 1), " (high half)");
+    end
+    for (int k = 0; k < 8; k++) check_register(A_MARKING + 12'($urandom_range(0, 255)));
+    for (int k = 0; k < 4; k++) check_register(A_APP_CLASS + 12'($urandom_range(0, 511)));
+  endtask
+
+  // parsing, lookups, marking and the register map
+  task automatic test_parse();
+    flow_t flows[$];
+    power_up();
+    program_marking(4, 64);
+    register_map();
+    for (int i = 0; i < 48; i++) begin
+      flow_t fl = kl_flows::random_flow();
+      fl.app = 8'($urandom_range(1, 63));
+      flows.push_back(fl);
+    end
+    install_all(flows);
+    credit_delay_max = 6;
+    miss_ready_percent = 70;
+    lookup_each(flows);
+    mixed_traffic(flows, 500, 20, 25, 10);
+
+    // updates and deletes while traffic runs
+    for (int i = 0; i < 8; i++) begin
+      flow_t fl = flows[i];
+      fl.app = 8'($urandom_range(1, 63));
+      flows[i] = fl;
+      install(fl, $urandom_range(0, 20));
+    end
+    for (int i = 8; i < 14; i++) send_command(CMD_DELETE, flows[i].key, 8'($urandom), $urandom_range(0, 20));
+    mixed_traffic(flows, 300, 10, 10, 10);
+    quiesce_commands();
+    lookup_each(flows);
+    directed_frames();
+    drain();
+    register_map();
+    check_counters("end of run");
+  endtask
+
+  // flow commands by both ports, full sets and a full insert queue
+  task automatic test_registers();
+    flow_t flows[$];
+    flow_t full[$];
+    int s = $urandom_range(0, 511);
+    logic [31:0] value;
+    logic hit;
+    int way;
+    power_up();
+    program_marking(4, 32);
+    check_register(A_KEY_STATUS);
+
+    // fill one set through the insert port, then one more
+    for (int i = 0; i < WAYS + 1; i++) begin
+      flow_t fl = kl_flows::flow_in_set(s);
+      fl.app = 8'($urandom_range(1, 31));
+      full.push_back(fl);
+      install(fl, $urandom_range(0, 3));
+    end
+    quiesce_commands();
+    foreach (full[i]) begin
+      lookup_once(full[i], hit, way);
+      if (hit != (i < WAYS) || (hit && way != i))
+        fail($sformatf("set %0d, flow %0d: hit %0d way %0d after filling the set", s, i, hit, way));
+    end
+    for (int w = 0; w < WAYS; w++) raw_check(s, w);
+
+    // register commands: into the full set, update, delete, misses and bad commands
+    flow_command_by_register(CMD_INSERT, full[WAYS].key, full[WAYS].app);
+    check_register(A_KEY_STATUS, " (insert into a full set)");
+    flow_command_by_register(CMD_INSERT, full[2].key, 8'd77);
+    check_register(A_KEY_STATUS, " (update)");
+    full[2].app = 8'd77;
+    flow_command_by_register(CMD_DELETE, full[4].key, 8'd0);
+    check_register(A_KEY_STATUS, " (delete)");
+    flow_command_by_register(CMD_DELETE, full[4].key, 8'd0);
+    check_register(A_KEY_STATUS, " (delete of a missing key)");
+    flow_command_by_register(2'd2, full[0].key, 8'd1);
+    check_register(A_KEY_STATUS, " (command 2)");
+    flow_command_by_register(2'd3, full[0].key, 8'd1);
+    check_register(A_KEY_STATUS, " (command 3)");
+    flow_command_by_register(CMD_INSERT, full[WAYS].key, full[WAYS].app);
+    check_register(A_KEY_STATUS, " (insert into the freed way)");
+    foreach (full[i]) lookup_once(full[i], hit, way);
+    for (int w = 0; w < WAYS; w++) raw_check(s, w);
+
+    // the same through the insert port
+    send_command(2'd2, full[1].key, 8'd3);
+    send_command(2'd3, full[1].key, 8'd3);
+    send_command(CMD_DELETE, full[1].key, 8'd0);
+    send_command(CMD_DELETE, full[1].key, 8'd0);
+    begin
+      flow_t twice = kl_flows::random_flow();
+      send_command(CMD_INSERT, twice.key, 8'd10);
+      send_command(CMD_INSERT, twice.key, 8'd11);
+      flows.push_back(twice);
+    end
+    quiesce_commands();
+    foreach (full[i]) lookup_once(full[i], hit, way);
+    foreach (flows[i]) lookup_once(flows[i], hit, way);
+    for (int w = 0; w < WAYS; w++) raw_check(s, w);
+
+    // more flows than the table can take per set, back to back, until ins_ready falls
+    begin
+      int low_before = ins_ready_low_cycles;
+      int level_max = 0;
+      for (int i = 0; i < 300; i++) begin
+        flow_t fl = kl_flows::random_flow();
+        fl.app = 8'($urandom_range(1, 31));
+        if (i % 5 == 4) send_command(CMD_DELETE, fl.key, 8'd0);
+        else begin
+          install(fl);
+          flows.push_back(fl);
+        end
+      end
+      while (ins_queue.size() > 0) begin
+        read_register(A_STATUS, value);
+        if (value[14:8] > 64) fail($sformatf("STATUS reports an insert queue level of %0d", value[14:8]));
+        if (value[14:8] > level_max) level_max = value[14:8];
+      end
+      if (ins_ready_low_cycles == low_before) fail("ins_ready never fell with flow commands offered in every cycle");
+      note($sformatf("insert queue: ins_ready low for %0d cycles, highest STATUS level %0d",
+                     ins_ready_low_cycles - low_before, level_max));
+    end
+    quiesce_commands();
+    check_register(A_STATUS);
+    credit_delay_max = 3;
+    lookup_each(flows);
+    mixed_traffic(flows, 300, 20, 5);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // credits, beat timing, hdr_last and the miss queue
+  task automatic test_backpressure();
+    flow_t flows[$];
+    int earlier;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 16; i++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      fl.app = 8'($urandom_range(1, 15));
+      flows.push_back(fl);
+    end
+    install_all(flows);
+
+    // credits beyond the pool are ignored, and no window is taken without a credit
+    extra_credits = 6;
+    cycles(20);
+    credit_hold = 1'b1;
+    earlier = first_beats;
+    for (int i = 0; i < 30; i++) send(kl_flows::packet(flows[$urandom_range(0, 15)]));
+    cycles(300);
+    if (first_beats - earlier != CREDIT_POOL)
+      fail($sformatf("%0d windows taken with credits withheld, the pool is 16", first_beats - earlier));
+    if (inflight.size() != 0) fail("results missing with credits withheld");
+    for (int k = 0; k < 5; k++) begin
+      int now_taken = first_beats;
+      credit_hold = 1'b0;
+      @(posedge clk);
+      credit_hold = 1'b1;
+      wait (credit_due.size() == 0 || 1);
+      cycles(40);
+      if (first_beats - now_taken > 1) fail($sformatf("%0d windows taken for one returned credit", first_beats - now_taken));
+    end
+    credit_hold = 1'b0;
+    wait_headers_done();
+
+    // full rate with prompt credits
+    credit_delay_max = 0;
+    fork
+      mixed_traffic(flows, 400, 10, 5);
+      begin
+        cycles(60);
+        check_rate(500, 248, "full rate");
+      end
+    join
+
+    // gaps between beats and wrong hdr_last bits
+    credit_delay_max = 12;
+    for (int i = 0; i < 200; i++) begin
+      header_t h = $urandom_range(0, 4) == 0 ? kl_flows::odd_packet(flows[$urandom_range(0, 15)], 14) : kl_flows::packet(flows[$urandom_range(0, 15)]);
+      if ($urandom_range(0, 2) == 0) h.beat_gap = $urandom_range(1, 6);
+      wait_queue_below(3);
+      send(h);
+      if ($urandom_range(0, 7) == 0) cycles($urandom_range(1, 10));
+    end
+    wait_headers_done();
+
+    // a full miss queue drops and counts descriptors
+    drain();
+    miss_ready_hold = 1'b1;
+    miss_drops_allowed = 1'b1;
+    begin
+      int delivered = misses_delivered;
+      int drops = miss_drops_seen;
+      logic [31:0] value;
+      for (int i = 0; i < 12; i++) send(kl_flows::packet(kl_flows::random_flow(2)));
+      wait_headers_done();
+      cycles(30);
+      miss_ready_hold = 1'b0;
+      cycles(40);
+      miss_drops_seen += miss_expected.size();
+      miss_expected.delete();
+      delivered = misses_delivered - delivered;
+      drops = miss_drops_seen - drops;
+      note($sformatf("miss queue held: %0d descriptors delivered, %0d dropped", delivered, drops));
+      if (delivered < 4) fail($sformatf("only %0d descriptors kept while miss_ready was low, the queue holds 4", delivered));
+      if (delivered + drops != 12) fail($sformatf("%0d delivered and %0d dropped of 12 misses", delivered, drops));
+      read_register(A_MISS_DROPS, value);
+      if (value != miss_drops_seen) fail($sformatf("MISS_DROPS %0d, %0d descriptors missing", value, miss_drops_seen));
+    end
+    miss_drops_allowed = 1'b0;
+    miss_ready_percent = 50;
+    mixed_traffic(flows, 200, 30, 10, 20);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // single and double errors in table words
+  task automatic test_ecc();
+    flow_t a[$];
+    int sets[5];
+    logic hit;
+    int way;
+    logic [31:0] value;
+    power_up();
+    program_marking(2, 16);
+    foreach (sets[i]) sets[i] = 40 * i + $urandom_range(0, 39);
+    for (int i = 0; i < 10; i++) begin
+      flow_t fl = kl_flows::flow_in_set(sets[i / 2], 2);
+      fl.app = 8'($urandom_range(1, 15));
+      a.push_back(fl);
+    end
+
+    // single error in a new entry, by register command
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'($urandom)});
+    check_register(A_ECC_INJECT);
+    flow_command_by_register(CMD_INSERT, a[0].key, a[0].app);
+    check_register(A_KEY_STATUS);
+    check_register(A_ECC_INJECT, " (after the write that used it)");
+    install(a[1]);
+    quiesce_commands();
+    for (int k = 0; k < 3; k++) begin
+      lookup_once(a[0], hit, way);
+      lookup_once(a[1], hit, way);
+    end
+    raw_check(sets[0], 0);
+    raw_check(sets[0], 1);
+
+    // a delete that finds only a damaged entry, and a delete whose zero word is written with one flip
+    write_register(A_ECC_INJECT, {7'h0, 1'b1, 8'd200, 7'h0, 1'b1, 8'd13});
+    flow_command_by_register(CMD_INSERT, a[4].key, a[4].app);
+    flow_command_by_register(CMD_DELETE, a[4].key, 8'd0);
+    check_register(A_KEY_STATUS, " (delete of an uncorrectable entry)");
+    install(a[5]);
+    quiesce_commands();
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'($urandom)});
+    flow_command_by_register(CMD_DELETE, a[5].key, 8'd0);
+    check_register(A_KEY_STATUS);
+    lookup_once(a[5], hit, way);
+    lookup_once(a[4], hit, way);
+    for (int w = 0; w < 2; w++) raw_check(sets[2], w);
+
+    // an update rewrites a corrected entry clean
+    flow_command_by_register(CMD_INSERT, a[0].key, 8'd99);
+    a[0].app = 8'd99;
+    lookup_once(a[0], hit, way);
+    raw_check(sets[0], 0);
+
+    // single errors on the parity and check bits
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'd255});
+    flow_command_by_register(CMD_INSERT, a[6].key, a[6].app);
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'($urandom_range(247, 254))});
+    flow_command_by_register(CMD_INSERT, a[7].key, a[7].app);
+    lookup_once(a[6], hit, way);
+    lookup_once(a[7], hit, way);
+    raw_check(sets[3], 0);
+    raw_check(sets[3], 1);
+
+    // aging clears an uncorrectable entry
+    write_register(A_ECC_INJECT, {7'h0, 1'b1, 8'd100, 7'h0, 1'b1, 8'd3});
+    flow_command_by_register(CMD_INSERT, a[8].key, a[8].app);
+    install(a[9]);
+    quiesce_commands();
+    lookup_once(a[9], hit, way);
+    begin
+      logic [255:0] word;
+      int polls = 0;
+      write_register(A_AGE_INTERVAL, 32'd64);
+      write_register(A_CONTROL, 32'd1);
+      do begin
+        raw_read(sets[4], 0, word);
+        polls++;
+      end while (word == model.table_[sets[4]][0] && polls < 200);
+      write_register(A_CONTROL, 32'd0);
+      if (word != '0) fail($sformatf("aging changed an uncorrectable word to %h instead of clearing it", word));
+      // one visit at most has passed each set: entries stay valid with an unknown activity bit
+      model.table_[sets[4]][0] = '0;
+      foreach (model.table_[s2, w2]) if (model.table_[s2][w2] != '0) model.active_unknown[s2][w2] = 1'b1;
+      model.forget_aging();
+      aged_out_slack = 1;
+    end
+    lookup_once(a[9], hit, way);
+    lookup_once(a[8], hit, way);
+    foreach (a[i]) if (i != 2 && i != 3) lookup_once(a[i], hit, way);
+
+    // double error in a new entry written through the insert port: never matches and counts as invalid
+    write_register(A_ECC_INJECT, {7'h0, 1'b1, 8'($urandom_range(128, 255)), 7'h0, 1'b1, 8'($urandom_range(0, 127))});
+    install(a[2]);
+    quiesce_commands();
+    check_register(A_ECC_INJECT, " (after the write that used it)");
+    lookup_once(a[2], hit, way);
+    raw_check(sets[1], 0);
+    install(a[3]);
+    quiesce_commands();
+    lookup_once(a[3], hit, way);
+    lookup_once(a[2], hit, way);
+    raw_check(sets[1], 0);
+
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // aging: live flows stay, idle flows go, and hits racing a read-modify-write of their set
+  task automatic test_aging_handover();
+    flow_t live[$];
+    flow_t idle[$];
+    flow_t all[$];
+    logic [31:0] value;
+    int polls = 0;
+    logic hit;
+    int way;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 8; i++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      live.push_back(fl);
+      all.push_back(fl);
+      model.must_stay[fl.key] = 1'b1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      idle.push_back(fl);
+      all.push_back(fl);
+    end
+    install_all(all);
+    lookup_each(all);
+
+    write_register(A_AGE_INTERVAL, 32'd2);
+    write_register(A_CONTROL, 32'd1);
+    fork
+      begin
+        do begin
+          foreach (live[i]) begin
+            wait_queue_below(2);
+            send(kl_flows::packet(live[i]));
+            cycles($urandom_range(2, 8));
+          end
+        end while (polls >= 0);
+      end
+      begin
+        do begin
+          cycles(200);
+          read_register(A_AGED_OUT, value);
+          polls++;
+        end while (value < idle.size() && polls < 400);
+        if (value < idle.size()) fail($sformatf("aging removed %0d of %0d idle flows", value, idle.size()));
+        cycles(3000);
+        read_register(A_AGED_OUT, value);
+        if (value != idle.size()) fail($sformatf("AGED_OUT %0d with %0d idle flows and live flows hit", value, idle.size()));
+        polls = -1;
+      end
+    join
+    write_register(A_CONTROL, 32'd0);
+    wait_headers_done();
+    cycles(100);
+    foreach (idle[i]) begin
+      int s = set_index(idle[i].key);
+      for (int w = 0; w < WAYS; w++) begin
+        decoded_t d = decode(model.table_[s][w]);
+        if (d.data[194:10] == idle[i].key) begin
+          model.table_[s][w] = '0;
+          model.count(A_AGED_OUT);
+        end
+      end
+    end
+    foreach (model.table_[s, w]) if (model.table_[s][w] != '0) model.active_unknown[s][w] = 1'b1;
+    model.forget_aging();
+    model.must_stay.delete();
+    foreach (all[i]) lookup_once(all[i], hit, way);
+
+    race_insert_against_hit();
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // sets full of idle entries, made by letting aging visit them once
+  task automatic idle_sets(int first_set, int count, ref flow_t entries[$]);
+    logic [255:0] word;
+    int polls = 0;
+    for (int k = 0; k < count; k++)
+      for (int w = 0; w < WAYS; w++) begin
+        flow_t fl = kl_flows::flow_in_set(first_set + k, 2);
+        fl.app = 8'($urandom_range(1, 15));
+        entries.push_back(fl);
+        install(fl);
+      end
+    quiesce_commands();
+    write_register(A_AGE_INTERVAL, 32'd64);
+    write_register(A_CONTROL, 32'd1);
+    do begin
+      raw_read(first_set + count - 1, WAYS - 1, word);
+      polls++;
+    end while (word[1] && polls < 100);
+    write_register(A_CONTROL, 32'd0);
+    if (word[1]) fail("aging never visited the prepared sets");
+    foreach (model.table_[s, w]) begin
+      if (s >= first_set && s < first_set + count && w < WAYS) begin
+        model.table_[s][w] = clear_active(model.table_[s][w]);
+        model.active_unknown[s][w] = 1'b0;
+      end else if (model.table_[s][w] != '0) model.active_unknown[s][w] = 1'b1;
+    end
+    model.forget_aging();
+    for (int k = 0; k < count; k++) for (int w = 0; w < WAYS; w++) raw_check(first_set + k, w);
+  endtask
+
+  // an insert into a set of idle entries while the entry in way 0 is hit
+  task automatic race_insert_against_hit();
+    flow_t entries[$];
+    int offsets[12] = '{16, 12, 10, 9, 8, 6, 4, 2, 0, -2, -6, -60};
+    int first_set = 448;
+    idle_sets(first_set, 12, entries);
+    foreach (offsets[k]) begin
+      int s = first_set + k;
+      flow_t victim = entries[WAYS * k];
+      flow_t newcomer = kl_flows::flow_in_set(s, 2);
+      longint t_lookup;
+      longint t_insert;
+      int delta;
+      logic [255:0] way0;
+      logic [255:0] way1;
+      logic evicted;
+      int taken_before = commands_taken;
+      int first_before = first_beats;
+      // line the two handshakes up by cycle
+      if (offsets[k] >= 0) begin
+        send(kl_flows::packet(victim, 0));
+        while (first_beats == first_before) @(posedge clk);
+        t_lookup = inflight[$].t_first;
+        cycles(offsets[k] - 1 > 0 ? offsets[k] - 1 : 0);
+        install(newcomer);
+        while (commands_taken == taken_before) @(posedge clk);
+        t_insert = cycle;
+      end else begin
+        install(newcomer);
+        while (commands_taken == taken_before) @(posedge clk);
+        t_insert = cycle;
+        cycles(-offsets[k] - 2 > 0 ? -offsets[k] - 2 : 0);
+        send(kl_flows::packet(victim, 0));
+        while (first_beats == first_before) @(posedge clk);
+        t_lookup = inflight[$].t_first;
+      end
+      wait_headers_done();
+      quiesce_commands();
+      delta = int'(t_insert - t_lookup);
+      raw_read(s, 0, way0);
+      raw_read(s, 1, way1);
+      evicted = decode(way0).data[194:10] == newcomer.key;
+      note($sformatf("hit against insert: insert %0d cycles after the lookup, entry %s", delta, evicted ? "evicted" : "kept"));
+      checks++;
+      if (delta >= 7 && evicted) fail($sformatf("a hit taken %0d cycles before an insert into its set was evicted by it", delta));
+      if (delta <= -40 && !evicted) fail("an insert did not take the lowest idle way");
+      if (!evicted && decode(way1).data[194:10] != newcomer.key) fail("insert next to a kept entry did not take the next idle way");
+      if (evicted && last_hit.exists(victim.key) && !last_hit[victim.key] && delta >= 7)
+        fail("lookup missed an entry that was still valid");
+      // the table now holds what the slice chose
+      model.table_[s][0] = way0;
+      model.table_[s][1] = way1;
+      model.active_unknown[s][0] = !evicted;
+      model.active_unknown[s][1] = 1'b0;
+    end
+  endtask
+
+  // a delete by key racing an insert into a full set
+  task automatic test_key_race();
+    flow_t entries[$];
+    flow_t flows[$];
+    int first_set = 300;
+    logic hit;
+    int way;
+    logic [31:0] value;
+    power_up();
+    program_marking(2, 16);
+    idle_sets(first_set, 6, entries);
+    for (int k = 0; k < 6; k++) begin
+      int s = first_set + k;
+      flow_t target = entries[WAYS * k + 2];
+      flow_t newcomer = kl_flows::flow_in_set(s, 2);
+      logic [255:0] word;
+      longint unsigned counted[COUNTERS];
+      // ways 0 and 1 become active again through hits, so way 2 is the lowest idle way
+      lookup_once(entries[WAYS * k], hit, way);
+      lookup_once(entries[WAYS * k + 1], hit, way);
+      cycles(50);
+      model.table_[s][0] = entries[WAYS * k].key == decode(model.table_[s][0]).data[194:10] ?
+                           entry_word(entries[WAYS * k].key, entries[WAYS * k].app, 1'b1) : model.table_[s][0];
+      model.table_[s][1] = entry_word(entries[WAYS * k + 1].key, entries[WAYS * k + 1].app, 1'b1);
+      model.active_unknown[s][0] = 1'b0;
+      model.active_unknown[s][1] = 1'b0;
+      raw_check(s, 0);
+      raw_check(s, 1);
+
+      // register delete of the idle entry and a port insert of a new key, in either order
+      for (int r = 0; r < 6; r++) begin
+        logic [31:0] v = r == 5 ? {7'h0, target.key[184:160]} : target.key[32 * r +: 32];
+        write_register(A_KEY0 + 12'(r), v);
+      end
+      counted = model.counter;
+      fork
+        begin
+          cycles($urandom_range(0, 30));
+          send_command(CMD_INSERT, newcomer.key, 8'd5);
+        end
+        write_register(A_KEY_CMD, {30'h0, CMD_DELETE});
+      join
+      quiesce_commands();
+      read_register(A_KEY_STATUS, value);
+      raw_read(s, 2, word);
+      checks++;
+      note($sformatf("delete against insert: KEY_STATUS %0d", value[2:0]));
+      if (decode(word).data[194:10] != newcomer.key || !decode(word).data[0])
+        fail($sformatf("set %0d way 2 does not hold the inserted key after a delete by key of the old one", s));
+      if (value[2:0] != ST_DELETED && value[2:0] != ST_NOT_FOUND)
+        fail($sformatf("KEY_STATUS %0d for a delete", value[2:0]));
+      // bring the model to the order the slice chose
+      begin
+        model.pending.delete();
+        model.counter = counted;
+        if (value[2:0] == ST_DELETED) begin
+          model.table_[s][2] = '0;
+          model.count(A_DELETES);
+        end else begin
+          model.count(A_DELETE_MISSES);
+        end
+        model.table_[s][2] = entry_word(newcomer.key, 8'd5, 1'b1);
+        model.active_unknown[s][2] = 1'b0;
+        model.count(A_INSERTS);
+        reg_status_expected = value[2:0];
+        reg_way_expected = 2;
+      end
+      lookup_once(target, hit, way);
+      lookup_once(newcomer, hit, way);
+      flows.push_back(newcomer);
+    end
+
+    // two inserts of one key, and lookups while their key is being inserted
+    for (int k = 0; k < 6; k++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      fl.app = 8'd9;
+      fork
+        begin
+          install(fl);
+          fl.app = 8'd10;
+          install(fl);
+        end
+        for (int n = 0; n < 12; n++) begin
+          wait_queue_below(2);
+          send(kl_flows::packet(fl));
+        end
+      join
+      flows.push_back(fl);
+    end
+    quiesce_commands();
+
+    // marking changes while traffic runs
+    fork
+      mixed_traffic(flows, 400, 10, 5);
+      for (int k = 0; k < 10; k++) begin
+        int entry = $urandom_range(0, 15);
+        write_register(A_MARKING + 12'($urandom_range(0, 31)), 32'($urandom));
+        write_register(A_APP_CLASS + 12'(2 * entry), 32'($urandom));
+        write_register(A_APP_CLASS + 12'(2 * entry + 1), 32'($urandom));
+      end
+    join
+    drain();
+    foreach (flows[i]) lookup_once(flows[i], hit, way);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // core reset alone, in traffic and in register accesses
+  task automatic test_reset_core();
+    flow_t flows[$];
+    logic hit;
+    int way;
+    logic [31:0] value;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 12; i++) flows.push_back(kl_flows::random_flow(2));
+    install_all(flows);
+    credit_delay_max = 4;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      longint fall;
+      int earlier;
+      // reset in mid-traffic, with headers and flow commands offered throughout
+      fork
+        mixed_traffic(flows, 150, 20, 5);
+        for (int i = 0; i < 20; i++) install(kl_flows::random_flow(2), $urandom_range(0, 8));
+        begin
+          cycles($urandom_range(60, 200));
+          core_reset($urandom_range(4, 12), 0.05 + 0.8 * $urandom_range(0, 100) / 100.0);
+          // port registers answer while the core is in reset or sweeping
+          write_register(A_SCRATCH, 32'($urandom));
+          check_register(A_SCRATCH, " (during the sweep)");
+        end
+      join
+      wait_core_up();
+      // the first window offered is taken in the first cycle after the sweep
+      earlier = first_beats;
+      if (hdr_queue.size() == 0) send(kl_flows::packet(flows[0]));
+      @(posedge clk);
+      @(posedge clk);
+      if (first_beats == earlier) fail("no window taken in the first cycle after the sweep");
+      credit_delay_max = 0;
+      fork
+        mixed_traffic(flows, 300, 20, 5);
+        begin
+          cycles(40);
+          check_rate(400, 198, "rate after a core reset");
+        end
+      join
+      credit_delay_max = 4;
+      drain();
+      check_register(A_PORT_STATUS, " (after a core reset)");
+      check_register(A_PORT_STATUS);
+      quiesce_commands();
+      check_counters($sformatf("after core reset %0d", trial));
+      install_all(flows);
+    end
+
+    // a core reset in the middle of a register flow command
+    for (int trial = 0; trial < 4; trial++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      longint fall = 0;
+      longint acked;
+      int delay = $urandom_range(0, 25) + 12 * trial;
+      for (int r = 0; r < 6; r++) write_register(A_KEY0 + 12'(r), r == 5 ? {7'h0, fl.key[184:160]} : fl.key[32 * r +: 32]);
+      write_register(A_CMD_APP, {24'h0, fl.app});
+      fork
+        begin
+          write_register(A_KEY_CMD, {30'h0, CMD_INSERT});
+          acked = reg_ack_cycle;
+        end
+        begin
+          cycles(delay);
+          fall = cycle;
+          core_reset($urandom_range(4, 8), 0.3);
+        end
+      join
+      wait_core_up();
+      checks++;
+      if (acked >= fall && acked < ready_cycle)
+        fail($sformatf("register flow command acknowledged at cycle %0d, during the core reset or sweep (%0d to %0d)",
+                       acked, fall, ready_cycle));
+      note($sformatf("core reset %0d cycles into a flow command; acknowledged %s", delay, acked < fall ? "before it" : "after the sweep"));
+      if (acked < fall) begin
+        model.pending.delete();
+        reg_status_expected = ST_NONE;
+      end
+      quiesce_commands();
+      check_register(A_KEY_STATUS, " (flow command across a core reset)");
+      check_register(A_INSERTS, " (flow command across a core reset)");
+      check_register(A_UPDATES, " (flow command across a core reset)");
+      lookup_once(fl, hit, way);
+    end
+
+    // a core register access that arrives while the core is in reset
+    begin
+      logic [11:0] address = A_MARKING + 12'($urandom_range(0, 31));
+      logic [31:0] data = 32'($urandom);
+      fork
+        core_reset(10, 0.6);
+        begin
+          cycles(3);
+          write_register(address, data);
+          if (reg_ack_cycle < ready_cycle) fail("a marking write sent during a core reset was acknowledged before the sweep ended");
+        end
+      join
+      wait_core_up();
+      check_register(address, " (written during a core reset)");
+      check_register(A_HEADERS, " (read right after a core reset)");
+    end
+    install_all(flows);
+    lookup_each(flows);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // register-port reset alone, with the core busy
+  logic background_on = 1'b0;
+  logic background_pause = 1'b0;
+
+  task automatic background_traffic(ref flow_t flows[$]);
+    while (background_on) begin
+      header_t h;
+      while (background_pause) @(posedge clk);
+      h = $urandom_range(0, 9) == 0 ? kl_flows::packet(kl_flows::random_flow(2)) : kl_flows::packet(flows[$urandom_range(0, flows.size() - 1)]);
+      wait_queue_below(3);
+      send(h);
+    end
+  endtask
+
+  task automatic reg_reset(int length_cycles);
+    @(posedge reg_clk);
+    #(0.3 + 3.0 * $urandom_range(0, 100) / 100.0);
+    reg_rst_n = 1'b0;
+    scratch_value = '0;
+    foreach (key_regs[k]) key_regs[k] = '0;
+    cmd_app_value = '0;
+    port_status_known = 1'b0;
+    repeat (length_cycles) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_reg();
+    flow_t flows[$];
+    logic hit;
+    int way;
+    logic [31:0] value;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 12; i++) flows.push_back(kl_flows::random_flow(2));
+    install_all(flows);
+    credit_delay_max = 3;
+    background_on = 1'b1;
+    fork
+      background_traffic(flows);
+      begin
+        for (int trial = 0; trial < 9; trial++) begin
+          flow_t fl = kl_flows::random_flow(2);
+          int kind = trial % 3;
+          int delay = $urandom_range(0, 14);
+          longint unsigned inserts = model.counter[A_INSERTS - A_HEADERS];
+          longint unsigned updates = model.counter[A_UPDATES - A_HEADERS];
+          logic [11:0] mark_address = A_MARKING + 12'h050 + 12'(trial);
+          logic [31:0] mark_data = 32'($urandom);
+          logic [31:0] mark_before = model.marking_now(mark_address[7:0]);
+          int id;
+          if (kind == 0) begin
+            for (int r = 0; r < 6; r++) write_register(A_KEY0 + 12'(r), r == 5 ? {7'h0, fl.key[184:160]} : fl.key[32 * r +: 32]);
+            write_register(A_CMD_APP, {24'h0, fl.app});
+          end
+          id = model.next_command_id;
+          // the requester is reset with the port, so its request in flight is withdrawn
+          reg_abort = 1'b0;
+          fork
+            case (kind)
+              0: write_register(A_KEY_CMD, {30'h0, CMD_INSERT});
+              1: write_register(A_SCRATCH, 32'($urandom));
+              default: write_register(mark_address, mark_data);
+            endcase
+            begin
+              repeat (delay) @(posedge reg_clk);
+              reg_abort = 1'b1;
+              fork
+                reg_reset($urandom_range(4, 8));
+                begin
+                  // a new request raised during the reset is taken in the first cycle after it
+                  @(posedge reg_clk);
+                  @(posedge reg_clk);
+                  reg_abort = 1'b0;
+                  write_register(A_KEY_CMD, {30'h0, CMD_INSERT});
+                end
+              join
+            end
+          join
+          note($sformatf("register reset %0d reg_clk cycles into access kind %0d", delay, kind));
+          quiesce_commands();
+          checks++;
+          // the key registers were 0 for the new command, so it inserts or updates key 0
+          read_register(A_KEY_STATUS, value);
+          if (value[2:0] != ST_INSERTED && value[2:0] != ST_UPDATED)
+            fail($sformatf("KEY_STATUS %0d after the first flow command following a register reset", value[2:0]));
+          if (kind == 0) begin
+            logic [31:0] inserted;
+            logic [31:0] updated;
+            logic done_once;
+            read_register(A_INSERTS, inserted);
+            read_register(A_UPDATES, updated);
+            // the withdrawn insert acts at most once
+            done_once = inserted == model.counter[A_INSERTS - A_HEADERS] + 1;
+            if (!done_once && inserted != model.counter[A_INSERTS - A_HEADERS])
+              fail($sformatf("INSERTS %0d, expected %0d or one more", inserted, model.counter[A_INSERTS - A_HEADERS]));
+            if (updated != model.counter[A_UPDATES - A_HEADERS])
+              fail($sformatf("UPDATES %0d, expected %0d: a flow command acted twice", updated, model.counter[A_UPDATES - A_HEADERS]));
+            if (done_once) begin
+              void'(model.take_command(CMD_INSERT, fl.key, fl.app, cycle, 1'b1, 0));
+              model.mark_all_done(cycle);
+              cycles(2);
+            end
+            background_pause = 1'b1;
+            wait_headers_done();
+            lookup_once(fl, hit, way);
+            background_pause = 1'b0;
+          end else if (kind == 2) begin
+            read_register(mark_address, value);
+            if (value != mark_before && value != mark_data)
+              fail($sformatf("marking entry %h read %h after a write cut by a register reset, expected %h or %h",
+                             mark_address, value, mark_before, mark_data));
+            model.write_marking(mark_address, value, cycle, cycle);
+          end
+          check_register(A_KEY_STATUS, " (after a register reset)");
+          check_register(A_SCRATCH, " (after a register reset)");
+          check_register(A_KEY0, " (after a register reset)");
+          check_register(A_CMD_APP, " (after a register reset)");
+          check_register(A_PORT_STATUS);
+          check_register(A_PORT_STATUS);
+        end
+        background_on = 1'b0;
+      end
+    join
+    drain();
+    quiesce_commands();
+    lookup_each(flows);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // random mix of everything but resets
+  task automatic test_random();
+    flow_t flows[$];
+    logic hit;
+    int way;
+    power_up();
+    program_marking(4, 64);
+    for (int i = 0; i < 64; i++) begin
+      flow_t fl = kl_flows::random_flow();
+      fl.app = 8'($urandom_range(1, 63));
+      flows.push_back(fl);
+    end
+    // a few crowded sets
+    for (int i = 0; i < 12; i++) begin
+      flow_t fl = kl_flows::flow_in_set(set_index(flows[i % 3].key));
+      fl.app = 8'($urandom_range(1, 63));
+      flows.push_back(fl);
+    end
+    install_all(flows);
+    for (int round = 0; round < 4; round++) begin
+      credit_delay_max = $urandom_range(0, 20);
+      miss_ready_percent = $urandom_range(40, 100);
+      fork
+        mixed_traffic(flows, 400, 15, 10, 10);
+        for (int k = 0; k < 40; k++) begin
+          int i = $urandom_range(0, flows.size() - 1);
+          int pick = $urandom_range(0, 9);
+          cycles($urandom_range(0, 20));
+          if (pick < 4) begin
+            flow_t fl = kl_flows::random_flow();
+            fl.app = 8'($urandom_range(1, 63));
+            flows.push_back(fl);
+            install(fl);
+          end else if (pick < 6) begin
+            flows[i].app = 8'($urandom_range(1, 63));
+            install(flows[i]);
+          end else if (pick < 8) begin
+            send_command(CMD_DELETE, flows[i].key, 8'd0);
+          end else begin
+            send_command(2'($urandom_range(2, 3)), flows[i].key, 8'd0);
+          end
+        end
+        for (int k = 0; k < 6; k++) begin
+          write_register(A_MARKING + 12'($urandom_range(0, 63)), 32'($urandom));
+          check_register(A_SCRATCH);
+        end
+      join
+      quiesce_commands();
+      for (int k = 0; k < 3; k++) begin
+        int i = $urandom_range(0, flows.size() - 1);
+        flow_command_by_register($urandom_range(0, 3) == 0 ? CMD_DELETE : CMD_INSERT, flows[i].key, 8'($urandom_range(1, 63)));
+        check_register(A_KEY_STATUS);
+        raw_check(set_index(flows[i].key), $urandom_range(0, WAYS - 1));
+      end
+    end
+    drain();
+    quiesce_commands();
+    foreach (flows[i]) begin
+      wait_queue_below(4);
+      send(kl_flows::packet(flows[i]));
+    end
+    drain();
+    check_counters("end of run");
+  endtask
+
+  `include "kluang_ifc_tb_workload.svh"
+
+  task automatic run_test();
+    case (test_name)
+      "parse": test_parse();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "ecc": test_ecc();
+      "aging_handover": test_aging_handover();
+      "key_race": test_key_race();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "random": test_random();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask

@@ -1,0 +1,70 @@
+# The floorplan check must fail on each broken copy of the placed DEF, and for the expected rule
+# tclsh tests/check_floorplan_bad.tcl PLACED_DEF WORK_DIR
+
+lassign $argv placed_def work_dir
+set cases_file tests/cases/floorplan_bad_inputs.txt
+file mkdir $work_dir
+
+set handle [open $placed_def]
+set lines [split [read $handle] "\n"]
+close $handle
+set units 1000
+foreach line [lrange $lines 0 100] {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+}
+
+set passed 0
+set failed 0
+set handle [open $cases_file]
+foreach case [split [read $handle] "\n"] {
+    if {[string trim $case] eq "" || [string index [string trim $case] 0] eq "#"} continue
+    lassign $case name rule instance x orientation
+
+    # Broken copy
+    set prefix "    - [string map {\[ \\\[ \] \\\]} $instance] "
+    set index -1
+    for {set line 0} {$line < [llength $lines] && $index < 0} {incr line} {
+        if {[string first $prefix [lindex $lines $line]] == 0} { set index $line }
+    }
+    if {$index < 0} {
+        puts "FAIL $name: $instance is not in $placed_def"
+        incr failed
+        continue
+    }
+    set component [lindex $lines $index]
+    if {![regexp {^(.*\( )(-?\d+) (-?\d+)( \) )(\S+)( ;)$} $component -> head old_x old_y middle old_orientation tail]} {
+        puts "FAIL $name: cannot read the placement of $instance"
+        incr failed
+        continue
+    }
+    if {$x ne "keep"} { set old_x [expr {round($x * $units)}] }
+    set broken [lreplace $lines $index $index "$head$old_x $old_y$middle$orientation$tail"]
+    set broken_def [file join $work_dir $name.def]
+    set out [open $broken_def w]
+    puts -nonewline $out [join $broken "\n"]
+    close $out
+    unset broken
+
+    # The check must fail, and its line for the rule must name the instance.
+    set ::env(FLOORPLAN_DEF) $broken_def
+    set status [catch {exec openroad -exit -no_init scripts/check_floorplan.tcl >& [file join $work_dir $name.log]}]
+    set handle_log [open [file join $work_dir $name.log]]
+    set log [split [read $handle_log] "\n"]
+    close $handle_log
+    set rule_line [lsearch -inline -regexp $log "^FAIL $rule "]
+    if {$status && $rule_line ne "" && [string first $instance [string map {\\ {}} $rule_line]] >= 0} {
+        puts "PASS $name: the check failed on $rule for $instance"
+        incr passed
+    } elseif {!$status} {
+        puts "FAIL $name: the check passed the broken copy"
+        incr failed
+    } else {
+        puts "FAIL $name: the check failed, but not on $rule for $instance"
+        incr failed
+    }
+    file delete $broken_def
+}
+close $handle
+
+puts "floorplan bad inputs: $passed passed, $failed failed"
+exit [expr {$failed > 0 || $passed == 0}]
