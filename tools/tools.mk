@@ -14,3 +14,6 @@ SYNTHESIS = $(PIN) $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # Layout: one OpenROAD Tcl stage a run
 LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
+
+# Equivalence: tools/eqcheck/equiv.tcl NETLIST STAGES_DIR WORK_DIR WAYS RTL_FILES..
+EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
