@@ -6,13 +6,16 @@ WAYS ?= 6
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+CI_DIR := $(BUILD)/ci
+SIGNOFF_CONFIG := signoff/kluang_ifc.toml
+comma := ,
 RTL := rtl/kl_pkg.sv $(filter-out rtl/kl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/kluang_ifc.v
 
-.PHONY: synth floorplan place picture ci-flow clean-flow FORCE
+.PHONY: synth floorplan place picture ci-flow equiv check-floorplan test-floorplan-check ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/kluang_ifc.v
@@ -61,6 +64,41 @@ ci-flow: $(FLOW_DIR)/global_place.odb
 	rm -f $(FLOW_DIR)/reports/check_setup.rpt $(FLOW_DIR)/reports/macros.rpt $(FLOW_DIR)/reports/supplies.rpt
 	$(LAYOUT) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1 || { tail -20 $(FLOW_DIR)/checks.log; exit 1; }
 	tclsh flow/ci_verdict.tcl $(FLOW_DIR)
+
+# The last netlist of the CI flow, with scan, against the RTL
+equiv: $(FLOW_DIR)/global_place.odb
+	$(EQUIVALENCE) $(FLOW_DIR)/global_place.v $(SYNTH_DIR)/stages $(CI_DIR)/equiv $(WAYS) $(RTL)
+
+# Floorplan and scan rules on the placed design, and the same check on broken copies
+check-floorplan: $(FLOW_DIR)/global_place.odb
+	@mkdir -p $(CI_DIR)
+	@FLOORPLAN_DEF=$(FLOW_DIR)/global_place.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan.log 2>&1; \
+	status=$$?; sed -n '/^floorplan check of/,$$p' $(CI_DIR)/check_floorplan.log; exit $$status
+
+test-floorplan-check: $(FLOW_DIR)/global_place.odb
+	$(PIN) tclsh tests/check_floorplan_bad.tcl $(FLOW_DIR)/global_place.def $(CI_DIR)/floorplan_bad
+
+# Landing check
+# Every step runs whatever the one before gave, so the summary is complete. A run of the sign-off
+# command with --only or --early passes only at SIGNOFF PARTIAL with no failed item.
+define ci_step
+	@start=$$(date +%s); \
+	{ $(2); } > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	$(if $(3),tail -n 1 $(CI_DIR)/$(1).log | grep -q '^SIGNOFF PARTIAL ' && ! grep -Eq '^(FAIL|ERROR) ' $(CI_DIR)/$(1).log; status=$$?;) \
+	verdict=$$(test $$status -eq 0 && echo PASS || echo FAIL); \
+	echo "$$verdict $(1), $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/steps.txt
+	$(call ci_step,function,$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/function,partial)
+	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,early,$(MAKE) --no-print-directory $(FLOW_DIR)/global_place.odb && $(PIN) signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def --out $(CI_DIR)/early,partial)
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory test-floorplan-check)
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

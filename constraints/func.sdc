@@ -12,6 +12,7 @@ set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Mode
+# scan_en is held low in functional mode, so every flop loads from D and the scan paths are not timed.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints_dir common.sdc]

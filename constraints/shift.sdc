@@ -12,6 +12,7 @@ set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Mode
+# scan_en is held high in shift mode, so every flop loads from its scan input and the functional paths into D are not timed.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints_dir common.sdc]

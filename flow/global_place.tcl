@@ -31,3 +31,4 @@ global_placement -density $place_density -timing_driven -incremental
 
 write_db $flow_dir/global_place.odb
 write_def $flow_dir/global_place.def
+write_verilog $flow_dir/global_place.v

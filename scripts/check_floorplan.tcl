@@ -1,0 +1,436 @@
+# Floorplan and scan rules of the placed design
+# FLOORPLAN_DEF=build/flow/global_place.def openroad -exit scripts/check_floorplan.tcl
+
+source flow/settings.tcl
+
+set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$flow_dir/global_place.def"}]
+set results {}
+
+# A rule fills faults and summary. An error inside a rule fails it, so nothing unread can pass.
+proc rule {name body} {
+    global results
+    set ::faults {}
+    set ::summary ""
+    if {[catch {uplevel #0 $body} message]} {
+        lappend ::faults "could not read: $message"
+    }
+    set verdict [expr {[llength $::faults] ? "FAIL" : "PASS"}]
+    set shown [lrange $::faults 0 7]
+    if {[llength $::faults] > 8} { lappend shown "[expr {[llength $::faults] - 8}] more" }
+    set text [join [concat [list $::summary] $shown] "; "]
+    puts [format "%-4s %-13s %s" $verdict $name [string trimleft $text "; "]]
+    lappend results $verdict
+}
+
+proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+
+proc box_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# Design
+if {[catch {
+    if {![file exists $def_file]} { error "$def_file is missing" }
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+    read_def $def_file
+} message]} {
+    puts "FAIL read          $message"
+    puts "floorplan check: FAIL, the design could not be read"
+    exit 1
+}
+puts "floorplan check of $def_file"
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
+
+set flow_macros {}
+set small_macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] eq "fakeram7_256x256"} { lappend flow_macros $inst } else { lappend small_macros $inst }
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macros [concat $flow_macros $small_macros]
+
+# Utilization
+# Taken over the core less every macro with its halo. One point of tolerance is about 2% of the
+# cell area (240 um2 here), the spread between the area that the floorplan is sized from and what
+# placement measures: the core is snapped to the site and row grid, and tap cells and placement
+# buffers are not in the estimate. A larger miss means the outline has to be sized again.
+set target_utilization 0.46
+set target_narrow_utilization 0.55
+set utilization_tolerance 0.01
+rule utilization {
+    set blocked 0.0
+    foreach inst $macros {
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        set lx [expr {max($core_lx, $lx - $halo)}]
+        set ly [expr {max($core_ly, $ly - $halo)}]
+        set ux [expr {min($core_ux, $ux + $halo)}]
+        set uy [expr {min($core_uy, $uy + $halo)}]
+        set blocked [expr {$blocked + ($ux - $lx) * ($uy - $ly)}]
+    }
+    set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $blocked}]
+    set placed [expr {$cell_area / $free_area}]
+    set summary [format "%.1f%%, %.0f um2 of cells on %.0f um2 free (target %.0f%% +- %.0f)" \
+        [expr {100 * $placed}] $cell_area $free_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    if {abs($placed - $target_utilization) > $utilization_tolerance} {
+        lappend faults [format "%.1f%% is off the target" [expr {100 * $placed}]]
+    }
+    if {$utilization != $target_utilization || $narrow_utilization != $target_narrow_utilization} {
+        lappend faults "settings give $utilization and $narrow_utilization"
+    }
+}
+
+# Keep-outs
+# Every macro needs a placement blockage over itself and its halo, and no row may enter that box.
+rule keep-outs {
+    if {$halo <= 0} { lappend faults "settings give a halo of $halo" }
+    set blockages [lmap blockage [$block getBlockages] { box_um [$blockage getBBox] }]
+    set rows [lmap row [$block getRows] { box_um [$row getBBox] }]
+    set tolerance [um 1]
+    foreach inst $macros {
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        set keep_out [list [expr {$lx - $halo}] [expr {$ly - $halo}] [expr {$ux + $halo}] [expr {$uy + $halo}]]
+        set found 0
+        foreach blockage $blockages {
+            set same 1
+            foreach a $blockage b $keep_out {
+                if {abs($a - $b) > $tolerance} { set same 0 }
+            }
+            if {$same} { set found 1 }
+        }
+        if {!$found} { lappend faults "[$inst getName] has no blockage over its halo" }
+        lassign $keep_out klx kly kux kuy
+        foreach row $rows {
+            lassign $row rlx rly rux ruy
+            if {$rlx < $kux - $tolerance && $klx < $rux - $tolerance && $rly < $kuy - $tolerance && $kly < $ruy - $tolerance} {
+                lappend faults "a row enters the halo of [$inst getName]"
+                break
+            }
+        }
+    }
+    set summary "[llength $macros] macros, halo $halo um, [llength $blockages] blockages, [llength $rows] rows"
+}
+
+# Pin sides
+rule pin-sides {
+    set sides {hdr_* west res_* north miss_* east ins_* east reg_* south scan_* south clk south rst_n south}
+    set counted 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set expected ""
+        foreach {pattern side} $sides {
+            if {[string match $pattern $name]} {
+                set expected $side
+                break
+            }
+        }
+        if {$expected eq ""} {
+            lappend faults "$name has no side"
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+            lappend faults "$name is not placed"
+            continue
+        }
+        lassign [box_um [[lindex $pins 0] getBBox]] lx ly ux uy
+        set side inside
+        if {$lx <= $die_lx} {
+            set side west
+        } elseif {$ux >= $die_ux} {
+            set side east
+        } elseif {$uy >= $die_uy} {
+            set side north
+        } elseif {$ly <= $die_ly} {
+            set side south
+        }
+        if {$side ne $expected} { lappend faults "$name on the $side edge" }
+        incr counted
+    }
+    set summary "$counted pins"
+}
+
+# Macro orientation
+# Flow-table columns stand in pairs face to face. The west column of a pair is mirrored (MY), the
+# east one stands in R0, and both rows of a column agree. Every other macro stands in R0.
+set columns {}
+foreach inst $flow_macros {
+    dict lappend columns [lindex [$inst getLocation] 0] $inst
+}
+set columns [lsort -integer -stride 2 -index 0 $columns]
+rule orientation {
+    set index 0
+    dict for {x column} $columns {
+        set expected [expr {$index % 2 ? "R0" : "MY"}]
+        if {[llength $column] != 2} { lappend faults "column at [um $x] um holds [llength $column] macros" }
+        foreach inst $column {
+            if {[$inst getOrient] ne $expected} { lappend faults "[$inst getName] is [$inst getOrient], not $expected" }
+        }
+        incr index
+    }
+    if {$index % 2} { lappend faults "$index columns do not pair" }
+    foreach inst $small_macros {
+        if {[$inst getOrient] ne "R0"} { lappend faults "[$inst getName] is [$inst getOrient], not R0" }
+    }
+    set summary "$index flow-table columns, [llength $small_macros] other macros"
+}
+
+# Channels between the columns of a pair, halos between the pairs
+rule channels {
+    set edges [lmap {x column} $columns { box_um [[lindex $column 0] getBBox] }]
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set gap [expr {[lindex $edges $index+1 0] - [lindex $edges $index 2]}]
+        set least [expr {$index % 2 ? 2 * $halo : $channel_width}]
+        if {$gap < $least - [um 1]} { lappend faults [format "gap %d is %.2f um, under %.2f" $index $gap $least] }
+    }
+    set summary "channels at least $channel_width um"
+}
+
+# Small macros outside the east band
+# The east band is the strip east of the macro field, between the south and north bands.
+rule east-band {
+    set field_east $core_lx
+    set rows_south $core_uy
+    set rows_north $core_ly
+    foreach inst $flow_macros {
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        set field_east [expr {max($field_east, $ux + $halo)}]
+        set rows_south [expr {min($rows_south, $ly - $halo)}]
+        set rows_north [expr {max($rows_north, $uy + $halo)}]
+    }
+    foreach inst $small_macros {
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        if {$ux + $halo > $field_east && $uy + $halo > $rows_south && $ly - $halo < $rows_north} {
+            lappend faults [format "[$inst getName] reaches %.1f um, past the field's east edge at %.1f um" [expr {$ux + $halo}] $field_east]
+        }
+    }
+    set summary [format "field east edge %.1f um, band from %.1f to %.1f um" $field_east $rows_south $rows_north]
+}
+
+# Scan chains
+proc is_buffer {inst} {
+    expr {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Port at the root of a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Instance that drives a data pin through buffers and inverters
+proc data_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} { return tie }
+        if {[llength [$net getBTerms]]} { return port }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return tie }
+        set inst [$driver getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} { return tie }
+        if {![is_buffer $inst]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Scan inputs and scan outputs that a net reaches through buffers and inverters
+proc scan_loads {net {depth 0}} {
+    set loads {}
+    if {$net eq "NULL" || $depth > 12} { return $loads }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend loads [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend loads [list register $inst]
+        } elseif {$pin eq "B1" && [string match *_scan_mux [$inst getName]]} {
+            set register [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
+            if {$register eq "NULL"} { error "[$inst getName] serves no register" }
+            lappend loads [list register $register]
+        } elseif {[is_buffer $inst] && $pin eq "A"} {
+            lappend loads {*}[scan_loads [output_net $inst] [expr {$depth + 1}]]
+        }
+    }
+    return $loads
+}
+
+rule scan-chains {
+    set registers {}
+    set domain {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lappend registers $inst
+        dict set domain $inst [clock_root [$inst findITerm CLK]]
+    }
+
+    # First stages: loaded from another clock domain or a constant, or named so in the RTL
+    set first_stages {}
+    foreach inst $registers {
+        set data [$inst findITerm D]
+        set mux [$block findInst "[$inst getName]_scan_mux"]
+        if {$mux ne "NULL"} { set data [$mux findITerm A1] }
+        set source [data_source $data]
+        if {$source eq "tie"
+            || ([dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst])
+            || [string match *_sync.stage1* [$inst getName]] || [string match *.u_stage1 [$inst getName]]} {
+            lappend first_stages $inst
+        }
+    }
+
+    set chained {}
+    set lengths {}
+    set chain_domains {}
+    set chain 0
+    while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set members {}
+        set end ""
+        for {set step 0} {$step <= [llength $registers]} {incr step} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                lappend faults "chain $chain forks or breaks after [llength $members] registers ([llength $loads] scan loads)"
+                break
+            }
+            lassign [lindex $loads 0] kind target
+            if {$kind eq "port"} {
+                set end $target
+                break
+            }
+            if {[dict exists $chained $target]} {
+                lappend faults "[$target getName] is on chains [dict get $chained $target] and $chain"
+                break
+            }
+            dict set chained $target $chain
+            lappend members $target
+            set net [[$target findITerm QN] getNet]
+        }
+        if {$end ne "" && $end ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $end" }
+        set domains [lsort -unique [lmap inst $members { dict get $domain $inst }]]
+        if {[llength $domains] != 1} { lappend faults "chain $chain spans clocks {$domains}" }
+        if {[llength $members] && [lindex $members end] in $first_stages} {
+            lappend faults "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
+        }
+        lappend lengths [llength $members]
+        lappend chain_domains [lindex $domains 0]
+        incr chain
+    }
+
+    if {$chain != 16} { lappend faults "$chain chains, not 16" }
+    set unchained 0
+    foreach inst $registers {
+        if {![dict exists $chained $inst]} { incr unchained }
+    }
+    if {$unchained} { lappend faults "$unchained registers on no chain" }
+    set regp_chains [lsearch -all $chain_domains reg_clk]
+    if {[llength $regp_chains] != 1} { lappend faults "reg_clk registers on [llength $regp_chains] chains" }
+    foreach root [lsort -unique [dict values $domain]] {
+        if {$root ni {clk reg_clk}} { lappend faults "registers clocked from '$root'" }
+    }
+    set summary "[llength $registers] registers, $chain chains of [join $lengths {, }]; [llength $first_stages] synchronizer first stages; reg_clk on chain [join $regp_chains]"
+}
+
+# Routing layers
+# Signals must stay on M7 or below. The settings name the router's layers, and the pins are checked
+# in the database.
+set top_signal_layer M7
+rule layers {
+    foreach name {signal_layers clock_layers} {
+        if {![info exists $name]} {
+            lappend faults "settings give no $name"
+            continue
+        }
+        set top [lindex [split [set $name] -] end]
+        set layer [$tech findLayer $top]
+        if {$layer eq "NULL"} {
+            lappend faults "$name names no layer $top"
+        } elseif {$name eq "signal_layers" && $top ne $top_signal_layer} {
+            lappend faults "signal_layers reach $top, not $top_signal_layer"
+        } elseif {[$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+            lappend faults "clock_layers reach $top"
+        }
+    }
+    set highest [[$tech findLayer $top_signal_layer] getRoutingLevel]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $highest} {
+                    lappend faults "[$bterm getName] on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    set summary "signals [expr {[info exists signal_layers] ? $signal_layers : "?"}], clocks [expr {[info exists clock_layers] ? $clock_layers : "?"}], pins at most $top_signal_layer"
+}
+
+# Narrow outline
+# The strip that the narrow outline removes is the cell area times (1/0.46 - 1/0.55) over the core
+# height. North and south pins and every macro with its halo must stay west of the new edge. The
+# cell area only grows after this stage, and the strip with it, so the margin left is printed.
+rule narrow-edge {
+    set strip [expr {$cell_area * (1 / $target_utilization - 1 / $target_narrow_utilization) / ($core_uy - $core_ly)}]
+    set narrow_edge [expr {$core_ux - $strip}]
+    set eastmost $core_lx
+    foreach inst $macros {
+        set east [expr {[um [[$inst getBBox] xMax]] + $halo}]
+        set eastmost [expr {max($eastmost, $east)}]
+        if {$east > $narrow_edge} { lappend faults [format "[$inst getName] reaches %.1f um" $east] }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] lx ly ux uy
+        if {$ux >= $die_ux} continue
+        set eastmost [expr {max($eastmost, $ux)}]
+        if {$ux > $narrow_edge} { lappend faults [format "[$bterm getName] at %.1f um" $ux] }
+    }
+    set summary [format "strip %.1f um, narrow edge %.1f um, eastmost kept pin or halo %.1f um (%.1f um to spare)" \
+        $strip $narrow_edge $eastmost [expr {$narrow_edge - $eastmost}]]
+}
+
+# Verdict
+set failed [llength [lsearch -all $results FAIL]]
+if {$failed} {
+    puts "floorplan check: FAIL, $failed of [llength $results] rules"
+    exit 1
+}
+puts "floorplan check: PASS, [llength $results] rules"
