@@ -54,7 +54,6 @@ module kl_aging
   logic [WAYS-1:0]           handed_q;
   logic [WAYS-1:0]           invalidate_q;
   logic [WAYS-1:0]           clear_q;
-  logic [WAYS-1:0]           aged_q;
   logic [WAYS-1:0]           way_q;
   logic [WAYS-1:0]           kept;
   logic [WAYS-1:0]           invalidate;
@@ -101,7 +100,8 @@ module kl_aging
     end
   end
 
-  assign ev_aged_out = (state_q == WRITE) & wr_grant & (|(aged_q & way_q));
+  // AGED_OUT counts every invalidation, idle or uncorrectable
+  assign ev_aged_out = (state_q == WRITE) & wr_grant & (|(invalidate_q & way_q));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -175,7 +175,6 @@ module kl_aging
     if (state_q == DECIDE && result) begin
       invalidate_q <= invalidate;
       clear_q <= clear;
-      aged_q <= result_valid & ~result_active & ~result_uncorrectable;
     end else if (state_q == WRITE && wr_grant) begin
       invalidate_q <= invalidate_q & ~way_q;
       clear_q <= clear_q & ~way_q;

@@ -97,11 +97,9 @@ module kl_insert_rx
   logic [INS_CMD_W-1:0]    pend_op_q;
   logic [KEY_W-1:0]        pend_key_q;
   logic [APP_W-1:0]        pend_app_q;
-  logic [INJECT_W-1:0]     pend_inject_q;
 
   logic [INS_CMD_W-1:0]    work_op_q;
   logic [APP_W-1:0]        work_app_q;
-  logic [INJECT_W-1:0]     work_inject_q;
   logic                    work_register_q;
   logic                    rd_req_q;
   logic                    wr_req_q;
@@ -217,7 +215,6 @@ module kl_insert_rx
       pend_op_q <= cmd_op;
       pend_key_q <= cmd_key;
       pend_app_q <= cmd_app;
-      pend_inject_q <= cmd_inject;
     end
   end
 
@@ -229,8 +226,8 @@ module kl_insert_rx
 
   always_comb begin
     inject_flip = '0;
-    inject_flip[work_inject_q[INJECT_A_LSB +: 8]] = work_inject_q[INJECT_A_EN_BIT];
-    inject_flip[work_inject_q[INJECT_A_EN_BIT+1 +: 8]] = inject_flip[work_inject_q[INJECT_A_EN_BIT+1 +: 8]] ^ work_inject_q[INJECT_W-1];
+    inject_flip[cmd_inject[INJECT_A_LSB +: 8]] = cmd_inject[INJECT_A_EN_BIT];
+    inject_flip[cmd_inject[INJECT_A_EN_BIT+1 +: 8]] = inject_flip[cmd_inject[INJECT_A_EN_BIT+1 +: 8]] ^ cmd_inject[INJECT_W-1];
   end
 
   assign bad_command = work_op_q[1];
@@ -422,13 +419,11 @@ module kl_insert_rx
       work_op_q <= pend_op_q;
       key <= pend_key_q;
       work_app_q <= pend_app_q;
-      work_inject_q <= pend_inject_q;
       work_register_q <= 1'b1;
     end else if (state_q == LOAD) begin
       work_op_q <= queue_rdata[INS_CMD_LSB +: INS_CMD_W];
       key <= queue_rdata[INS_KEY_LSB +: KEY_W];
       work_app_q <= queue_rdata[INS_APP_LSB +: APP_W];
-      work_inject_q <= '0;
       work_register_q <= 1'b0;
     end
   end
@@ -443,10 +438,15 @@ module kl_insert_rx
     assign key_set[i] = ^(key & MASK);
   end
 
+  // ECC_INJECT is sampled in the decision cycle, for queued and register commands
+  // alike, and the register port clears its enables on that same decision
+  // (ev_insert, ev_update, ev_delete). A command that writes nothing leaves it set.
   always_ff @(posedge clk) begin
     if (state_q == PREP) begin
       set <= key_set;
-      wdata <= (is_delete ? '0 : new_word) ^ inject_flip;
+      wdata <= is_delete ? '0 : new_word;
+    end else if (decide && found) begin
+      wdata <= wdata ^ inject_flip;
     end else if (keep_load) begin
       wdata <= keep_next_word;
     end

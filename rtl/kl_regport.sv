@@ -488,8 +488,11 @@ module kl_regport
   end
 
   // Core registers
-  assign command_wrote = cmd_done
-                       & ((cmd_status == ST_INSERTED) | (cmd_status == ST_UPDATED) | (cmd_status == ST_DELETED));
+  // The insert engine takes the ECC_INJECT flips in the cycle in which it decides to
+  // write, for commands from either source, and that decision is what the three events
+  // mark. A write to ECC_INJECT in the same cycle came after the flips were taken, so
+  // it wins over the clear.
+  assign command_wrote = ev_insert | ev_update | ev_delete;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -503,6 +506,10 @@ module kl_regport
       key_way <= '0;
       raw_select <= 13'd0;
     end else begin
+      if (command_wrote) begin
+        inject_a_en <= 1'b0;
+        inject_b_en <= 1'b0;
+      end
       if ((core_state == CORE_EXEC) & write_core) begin
         if (addr_core == REG_CONTROL) begin
           age_enable <= wdata_core[0];
@@ -519,10 +526,6 @@ module kl_regport
         if (addr_core == REG_RAW_SEL) begin
           raw_select <= wdata_core[12:0];
         end
-      end
-      if (command_wrote) begin
-        inject_a_en <= 1'b0;
-        inject_b_en <= 1'b0;
       end
       if (cmd_done) begin
         key_status <= cmd_status;
