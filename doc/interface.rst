@@ -458,7 +458,9 @@ to 511 and then starts again, one set every AGE_INTERVAL cycles (or as
 soon as the previous visit has finished, if that is later). A visit reads
 the set and then, for each way, clears the activity bit of a valid entry
 that has it set, and invalidates (writes zeros to) a valid entry that has
-it clear (``AGED_OUT``) or an entry with an uncorrectable error. A hit
+it clear or an entry with an uncorrectable error. Each invalidation counts
+in ``AGED_OUT``. The cleared entries are written from corrected data, so a
+visit also removes single-bit errors from them. A hit
 writes the activity bit back when it is clear, so a flow without packets
 is removed on the second visit after its last packet.
 
