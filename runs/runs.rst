@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the
+SS corner for setup and the stated corner for hold, in ps. Area is the
+standard-cell area in um2 (macros excluded). Overflow is the global
+router's count. Records of the runs are beside this page.
+
+===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
+No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflow  DRC    Area     Record
+===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
+1    2026-12-19  41689f7    synthesis, 6 ways   +2 est.  0       n/a     n/a       n/a    8,521    trial_synthesis.rst
+2    2026-12-19  41689f7    synthesis, 7 ways   +9 est.  0       n/a     n/a       n/a    8,862    trial_synthesis.rst
+3    2026-12-19  before     placement           -2.3     -2.3    +4.5    0         n/a    n/r      first_placement.rst
+                 6380152
+4    2026-12-19  1489273    placement           +29.0    0       +4.9    0         n/a    11,102   first_placement.rst
+===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
+
+Synthesis areas exclude the macros (36,126 um2 at six ways, 41,712 at
+seven). Placed areas include scan multiplexers and tap cells. "est." marks
+the synthesis tool's own layout estimate, and "n/r" a figure that the run
+did not record.
