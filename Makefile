@@ -103,5 +103,8 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Protocol models, outside CI
+include formal/model.mk
+
 # Clock tree, routing and streaming
 -include flow/backend.mk
