@@ -183,39 +183,40 @@ that set and way. The buffer holds one write-back. A newer write-back replaces a
 waiting one, and the older one is dropped and counted
 (``WRITEBACK_DROPS``).
 
-Every lookup in flight carries its set index. When any write to a set is
-granted, the write-backs of lookups in flight to that set, and a waiting
-buffered write-back to it, are cancelled, so a write-back never puts back
-data older than the last write. Writes happen only in slot B, so the
-lookups in flight at a write are at most the two that read in the slot A
-cycles just before it. Cancellations are not counted. For two lookups of
-one flow, the first write-back sets the activity bit and the second one
-is cancelled, which changes nothing. For two flows in one set, a
-cancelled write-back leaves the second flow's activity bit clear until its
-next packet. The cost is that an idle flow is aged out one visit early,
-which we accept.
+Every lookup in flight carries its set index. When the insert engine or
+aging is granted a write to a set, the write-backs of lookups in flight to
+that set, and a waiting buffered write-back to it, are cancelled, so a
+write-back never puts back data older than the last write. A write-back's
+own write cancels nothing, because it only sets the activity bit of the way
+that its lookup read. Writes happen only in slot B, so the lookups in
+flight at a write are at most the two that read in the slot A cycles just
+before it. Cancellations are not counted.
 
 Hand-over and its window
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write-back whose set is locked when it is formed, or that is waiting in
 the buffer when a lock is taken on its set, is handed to the lock holder
-as a way mask and leaves the buffer. The holder treats a handed way as
-active. Aging then neither clears nor invalidates it, and an insert does
-not evict it. A hand-over made in cycle *t* is seen by the holder from
-cycle *t* + 1.
+with its word and leaves the buffer. The holder treats a handed way as
+active. Aging neither clears nor invalidates it. The insert engine does not
+evict it, and after its own write it writes every handed way that it did
+not replace, with the activity bit set, under the same lock (these writes
+count in ``WRITEBACKS``). It does so for a delete, a delete miss and a
+failed insert too. The insert engine keeps up to three handed ways, which
+is the most that the slot A cycles of one lock can bring.
 
-The holder decides in R+4, so it sees hand-overs from write-backs formed
-up to R+3, that is from lookups that read the set in slot A up to R−1.
+The holder decides in R+4 from the data and hand-overs registered by the
+end of R+3, that is from lookups that read the set in slot A up to R−1.
 Lookups that read the set after R still hit, but their write-backs reach
-the holder after its decision or are cancelled by its writes. The window
-in which a hit can be lost is therefore the slot A cycles after the
-holder's read and before its last write. For one write in R+6 these are
-R+1, R+3 and R+5, three lookups. Every further write of the holder adds
-one lookup, and so does every slot B cycle in which the holder's write
-waits behind the insert engine. A hit in the window is lost only when the
-holder then invalidates or evicts that very way. The flow's next packet
-then misses and the slow path installs it again.
+the holder after its decision or are cancelled by its writes. A hit can
+therefore be lost only by a lookup with R < G < W, where W is the cycle of
+the holder's last write. For the insert engine, W is R+6 plus two cycles
+for each kept way that it writes back, or R+4 when it writes nothing. For
+aging, each invalidation adds two cycles and each clear eight, because a
+clear reads the set again to take that way's corrected word, so a visit
+that clears all six ways ends at R+52. A hit in the window is lost only
+when the holder then invalidates or evicts that very way. The flow's next
+packet then misses and the slow path installs it again.
 
 The example below follows aging on set S with a flow F whose activity bit
 is clear. Lookup L1 of F reads S in R−1 and lookup L2 in R+1.
@@ -226,16 +227,17 @@ Cycle  Slot   Event
 R−1    A      L1 reads S
 R      B      Aging reads S and locks it
 R+1    A      L2 reads S
-R+3    A      L1 hits F and forms a write-back, S is locked, so it is
+R+3    A      L1 hits F and forms a write-back. S is locked, so it is
               handed to aging
 R+4    B      Aging decides and sees F's hand-over, so F is kept
-R+5    A      L2 hits F, its hand-over comes after the decision
+R+5    A      L2 hits F, and its hand-over comes after the decision
 R+6    B      Aging writes its first way and releases S after its last
 =====  =====  ========================================================
 
-Had L1 read S in R+1 instead, aging would have invalidated F. The
-``aging_handover`` run places hits in every slot A cycle from R−7 to R+9
-and checks this window exactly.
+Had L1 read S in R+1 instead, aging would have invalidated F. The read
+cycle R of an engine is not visible at the ports, so the testbench places
+hits around the insert engine's read, whose earliest cycle follows from the
+insert handshake, and checks that a hit outside the window is kept.
 
 Inserts and deletes
 ~~~~~~~~~~~~~~~~~~~
@@ -252,11 +254,13 @@ after it read the set. Raw access to flow-table words is read only.
 Aging
 ~~~~~
 
-An aging visit reads its set under a lock and then writes each way that
-changes, one way per slot B cycle, as the Kluang-IFC interface, Aging,
-describes. Handed ways are left alone. At the reset interval of 4,096
-cycles a full pass over the 512 sets takes about 2.1 million cycles
-(2 ms).
+An aging visit reads its set under a lock and decides for every way at
+once. It invalidates an idle or uncorrectable entry by writing zeros, and
+clears the activity bit of an active one by reading the set again and
+writing that way's corrected word, so the visit also removes single-bit
+errors from the entries that it rewrites. Handed ways are left alone. At
+the reset interval of 4,096 cycles a full pass over the 512 sets takes
+about 2.1 million cycles (2 ms).
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -273,9 +277,33 @@ locked set), data (a lookup returns the last word written before its slot
 A cycle, and no write-back writes data older than the set's last write),
 order (commands act in the order taken, results leave in order) and
 deadlock freedom. Words are abstract values, so SEC-DED, the counters and
-the register-port crossing are left out. Findings of the models are
-entered in this section with the decision they forced, and each
-counterexample becomes a testbench case.
+the register-port crossing are left out, and so are a second set, raw
+reads in the message model and aging's re-read for each clear. A
+three-message channel ran past five minutes, so the message model has two.
+The models and their run times are described in formal/README.rst.
+
+The models found two faults in the protocol as first written, and the
+protocol above contains both fixes:
+
+- Any write to a set cancelled write-backs, a write-back's own write
+  included. With two idle flows A and B in one set, A's write-back
+  cancelled B's, and the next aging visit removed B although it had been
+  hit outside the window. Only writes of the insert engine and aging now
+  cancel write-backs.
+- The insert engine skipped a handed-over way as a victim but left its
+  activity bit clear, so a later aging visit removed a flow that had been
+  hit in time. The insert engine now writes each handed way that it keeps
+  back with the activity bit set.
+
+The writer of the models had to fix these points, which the RTL follows:
+the decision is registered in R+4 and the first write is granted in R+6;
+the lock is released when the last write is granted, or at the decision
+when nothing is written; a client whose read is blocked by the other
+engine's lock does not take the slot, because a waiting insert would
+otherwise stop aging from writing and both would stall; a waiting
+write-back is handed over when the lock is taken. Aging can be held off by
+back-to-back inserts to one set, so the progress check shows that every
+command can finish, not a bound.
 
 Timing budgets
 --------------
