@@ -717,15 +717,16 @@ package kl_ref;
     function void age_visit(int s);
       for (int w = 0; w < ways; w++) begin
         decoded_t d = decode(table_[s][w]);
-        if (d.uncorrectable) begin
+        if (d.uncorrectable || (d.data[0] && !d.data[1])) begin
           table_[s][w] = '0;
-        end else if (d.data[0] && d.data[1]) begin
+          active_unknown[s][w] = 1'b0;
+          count(A_AGED_OUT);
+        end else if (d.data[0]) begin
+          // a kept entry is re-encoded from corrected data, which removes a single-bit error
           data_t n = d.data;
           n[1] = 1'b0;
           table_[s][w] = encode(n);
-        end else if (d.data[0]) begin
-          table_[s][w] = '0;
-          count(A_AGED_OUT);
+          active_unknown[s][w] = 1'b0;
         end
       end
     endfunction

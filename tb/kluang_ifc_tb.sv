@@ -962,8 +962,6 @@ module kluang_ifc_tb;
   endtask
 
   // counters against the model
-  int aged_out_slack = 0;
-
   task automatic check_counters(string when);
     logic [31:0] value;
     for (int i = 0; i < COUNTERS; i++) begin
@@ -981,7 +979,7 @@ module kluang_ifc_tb;
             fail($sformatf("%s: %s is %0d with no hit on an inactive entry", when, counter_name(i), value));
         end
         A_AGED_OUT: begin
-          longint unsigned high = want + model.entries_at_risk(cycle) + aged_out_slack;
+          longint unsigned high = want + model.entries_at_risk(cycle);
           if (value < want || value > high)
             fail($sformatf("%s: AGED_OUT %0d, expected %0d to %0d", when, value, want, high));
         end

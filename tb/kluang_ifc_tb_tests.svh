@@ -133,6 +133,26 @@
     for (int k = 0; k < 4; k++) check_register(A_APP_CLASS + 12'($urandom_range(0, 511)));
   endtask
 
+  // protocols one bit away from TCP or UDP, with non-zero bytes where the ports would be
+  task automatic near_protocols();
+    int ready_percent = miss_ready_percent;
+    miss_ready_percent = 100;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      for (int base = 0; base < 2; base++)
+        for (int v = 0; v < 2; v++) begin
+          logic [7:0] proto = (base == 0 ? 8'd6 : 8'd17) ^ (8'd1 << bit_index);
+          flow_t fl = kl_flows::make_flow(12'($urandom), 4'($urandom_range(0, 3)), v == 1, proto, '0, '0,
+                                          kl_flows::random_address(v == 1), 8'd0);
+          fl.f.sport = 16'($urandom_range(1, 65535));
+          fl.f.dport = 16'($urandom_range(1, 65535));
+          wait_queue_below(2);
+          send(build(fl.f));
+          cycles(2);
+        end
+    wait_headers_done();
+    miss_ready_percent = ready_percent;
+  endtask
+
   // parsing, lookups, marking and the register map
   task automatic test_parse();
     flow_t flows[$];
@@ -162,6 +182,7 @@
     quiesce_commands();
     lookup_each(flows);
     directed_frames();
+    near_protocols();
     drain();
     register_map();
     check_counters("end of run");
@@ -397,6 +418,14 @@
     lookup_once(a[0], hit, way);
     raw_check(sets[0], 0);
 
+    // single errors in the zero bits of an entry, which only an aging rewrite shows
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'd209});
+    flow_command_by_register(CMD_INSERT, a[0].key, a[0].app);
+    write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'($urandom_range(195, 246))});
+    flow_command_by_register(CMD_INSERT, a[1].key, a[1].app);
+    lookup_once(a[0], hit, way);
+    lookup_once(a[1], hit, way);
+
     // single errors on the parity and check bits
     write_register(A_ECC_INJECT, {23'h0, 1'b1, 8'd255});
     flow_command_by_register(CMD_INSERT, a[6].key, a[6].app);
@@ -407,28 +436,43 @@
     raw_check(sets[3], 0);
     raw_check(sets[3], 1);
 
-    // aging clears an uncorrectable entry
-    write_register(A_ECC_INJECT, {7'h0, 1'b1, 8'd100, 7'h0, 1'b1, 8'd3});
-    flow_command_by_register(CMD_INSERT, a[8].key, a[8].app);
+    // aging clears an uncorrectable entry and scrubs the entries it keeps
     install(a[9]);
     quiesce_commands();
+    write_register(A_ECC_INJECT, {7'h0, 1'b1, 8'd100, 7'h0, 1'b1, 8'd3});
+    flow_command_by_register(CMD_INSERT, a[8].key, a[8].app);
+    check_register(A_KEY_STATUS, " (damaged insert next to a live entry)");
     lookup_once(a[9], hit, way);
+    lookup_once(a[8], hit, way);
+    raw_check(sets[4], 1);
     begin
       logic [255:0] word;
       int polls = 0;
+      longint enabled;
       write_register(A_AGE_INTERVAL, 32'd64);
       write_register(A_CONTROL, 32'd1);
+      enabled = reg_req_cycle;
       do begin
-        raw_read(sets[4], 0, word);
+        raw_read(sets[4], 1, word);
         polls++;
-      end while (word == model.table_[sets[4]][0] && polls < 200);
+      end while (word == model.table_[sets[4]][1] && polls < 200);
       write_register(A_CONTROL, 32'd0);
-      if (word != '0) fail($sformatf("aging changed an uncorrectable word to %h instead of clearing it", word));
-      // one visit at most has passed each set: entries stay valid with an unknown activity bit
-      model.table_[sets[4]][0] = '0;
-      foreach (model.table_[s2, w2]) if (model.table_[s2][w2] != '0) model.active_unknown[s2][w2] = 1'b1;
+      checks++;
+      if (word == model.table_[sets[4]][1]) fail($sformatf("aging never visited set %0d", sets[4]));
+      else if (word != '0) fail($sformatf("aging changed an uncorrectable word to %h instead of clearing it", word));
+      if (cycle - enabled < 64 * sets[4])
+        fail($sformatf("aging reached set %0d %0d cycles after it was enabled, at an interval of 64", sets[4], cycle - enabled));
+
+      // Aging started at set 0 and visits one set every 64 cycles, so every set up to sets[4] has been
+      // visited exactly once. Only the entry in way 0 of sets[4] may still wait for its write.
+      for (int s = 0; s <= sets[4]; s++) model.age_visit(s);
+      model.active_unknown[sets[4]][0] = 1'b1;
       model.forget_aging();
-      aged_out_slack = 1;
+    end
+    for (int w = 0; w < 2; w++) begin
+      raw_check(sets[0], w);
+      raw_check(sets[3], w);
+      raw_check(sets[4], w);
     end
     lookup_once(a[9], hit, way);
     lookup_once(a[8], hit, way);
@@ -601,6 +645,7 @@
       if (delta >= 7 && evicted) fail($sformatf("a hit taken %0d cycles before an insert into its set was evicted by it", delta));
       if (delta <= -40 && !evicted) fail("an insert did not take the lowest idle way");
       if (!evicted && decode(way1).data[194:10] != newcomer.key) fail("insert next to a kept entry did not take the next idle way");
+      if (!evicted && !decode(way0).data[1]) fail("an entry kept for its hit was left with the activity bit clear");
       if (evicted && last_hit.exists(victim.key) && !last_hit[victim.key] && delta >= 7)
         fail("lookup missed an entry that was still valid");
       // the table now holds what the slice chose
@@ -609,6 +654,33 @@
       model.active_unknown[s][0] = !evicted;
       model.active_unknown[s][1] = 1'b0;
     end
+  endtask
+
+  // Hits on idle entries in ways 1 to 5 while flow commands to other sets keep the insert engine
+  // busy. Their write-backs then wait for slot B, and each must still land in its own way.
+  task automatic waiting_writebacks(ref flow_t entries[$], input int first_set, input int skip);
+    flow_t others[$];
+    int sets_used = entries.size() / WAYS;
+    logic hit;
+    int way;
+    while (others.size() < 80) begin
+      flow_t fl = kl_flows::random_flow(2);
+      int s = set_index(fl.key);
+      if (s < first_set || s >= first_set + sets_used) others.push_back(fl);
+    end
+    fork
+      foreach (others[i]) install(others[i]);
+      for (int k = skip; k < sets_used; k++)
+        for (int w = 1; w < WAYS; w++) begin
+          wait_queue_below(2);
+          send(kl_flows::packet(entries[WAYS * k + w], 0));
+          cycles($urandom_range(0, 5));
+        end
+    join
+    wait_headers_done();
+    quiesce_commands();
+    for (int k = skip; k < sets_used; k++)
+      for (int w = 0; w < WAYS; w++) lookup_once(entries[WAYS * k + w], hit, way);
   endtask
 
   // a delete by key racing an insert into a full set
@@ -621,7 +693,8 @@
     logic [31:0] value;
     power_up();
     program_marking(2, 16);
-    idle_sets(first_set, 6, entries);
+    idle_sets(first_set, 12, entries);
+    waiting_writebacks(entries, first_set, 6);
     for (int k = 0; k < 6; k++) begin
       int s = first_set + k;
       flow_t target = entries[WAYS * k + 2];
@@ -951,11 +1024,43 @@
         background_on = 1'b0;
       end
     join
+    reset_during_ack(A_SCRATCH);
+    reset_during_ack(A_HEADERS);
+    check_register(A_SCRATCH, " (after a register reset)");
     drain();
     quiesce_commands();
     lookup_each(flows);
     drain();
     check_counters("end of run");
+  endtask
+
+  // a register-port reset while reg_ack is high, in the middle of a reg_clk cycle
+  task automatic reset_during_ack(logic [11:0] address);
+    int waited = 0;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= address;
+    @(posedge reg_clk);
+    while (!reg_ack && waited < 100) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    checks++;
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for a read of %h", address));
+      return;
+    end
+    #1.7;
+    reg_rst_n = 1'b0;
+    reg_req <= 1'b0;
+    scratch_value = '0;
+    foreach (key_regs[k]) key_regs[k] = '0;
+    cmd_app_value = '0;
+    port_status_known = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
   endtask
 
   // random mix of everything but resets
