@@ -14,6 +14,7 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 3    2026-12-19  before     placement           -2.3     -2.3    +4.5    0         n/a    n/r      first_placement.rst
                  6380152
 4    2026-12-19  1489273    placement           +29.0    0       +4.9    0         n/a    11,102   first_placement.rst
+5    2026-12-20  b0b15ff    placement           +59.1    0       +77.2   n/r       n/a    11,158   placement_after_fixes.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Synthesis areas exclude the macros (36,126 um2 at six ways, 41,712 at

@@ -11,7 +11,7 @@ in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 15 SRAM macros.
 
 ![Placed layout](doc/images/kluang_ifc_placed.png)
 
-The picture is the placed design of run 4 (commit 1489273), drawn by
+The picture is the placed design of run 5 (commit b0b15ff), drawn by
 `make picture` (flow/picture.tcl) and reduced in size. The twelve
 flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
@@ -25,17 +25,18 @@ items).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +29 ps placed, ideal clocks | run 4, 1489273 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF | +4.9 ps placed at SS, ideal clocks; FF not run | run 4, 1489273 |
-| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | bench `test=workload`, 50f6264 |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | every bench run, 50f6264 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +59.1 ps placed, ideal clocks | run 5, b0b15ff |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF | not judged yet (ideal clocks at placement); FF not run | |
+| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | bench `test=workload`, b0b15ff |
+| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | every bench run, b0b15ff |
 | Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,054 cells, 14,688 registers | run 1, 41689f7 |
 | SLVT share | at most 25% of cells | 0% (LVT only) | run 1, 41689f7 |
-| Utilization, base outline | 46% of the area that macros and halos leave free | 45.8% placed | run 4, 1489273 |
+| Utilization, base outline | 46% of the area that macros and halos leave free | 45.9% placed | run 5, b0b15ff |
 | Utilization, narrow outline | 55% | not built yet | |
 | Static IR drop | under 2% per rail | not run yet | |
 | Signal layers | M1 to M7 | set in the flow; not yet routed | |
-| Sign-off | SIGNOFF PASS | bench 10 of 11 runs pass; other groups not run | |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 18 of 20; 98.6% lines, 98.7% branches | sign-off command, b0b15ff |
+| Sign-off | SIGNOFF PASS | lock, design, bench, mutants and the early run pass; the other groups not run | make ci, b0b15ff |
 
 Figures marked as placed rest on the typical-only SRAM Liberty views with a
 10% derate, so they are estimates.
@@ -48,14 +49,21 @@ protocol and the RTL (formal/); the RTL at full size (rtl/); the testbench and
 reference model (tb/); constraints by mode (constraints/); synthesis,
 floorplan, power grid, scan and placement (flow/, tools/); CI.
 
-Open items are listed in signoff/pending with their figures. The main ones:
+Open:
 
-- The bench run `test=ecc` fails on a fault of its own test sequence, which
-  is being corrected. Mutants and coverage wait for it.
-- Clock trees, routing, GDS and the whole sign-off run.
-- The outline is to be fixed at RTL freeze from the measured cell area after
-  routing. Placement already uses the floorplan's allowance for the tree and
-  repair.
+- Clock trees, routing, GDS and the whole sign-off run. Checks that need a
+  layout have not been run, so no pending list is kept yet. Misses of the
+  first whole run will stand in signoff/pending with their figures.
+- The outline is to be fixed at RTL freeze from the measured cell area
+  after routing. Placement already uses the floorplan's allowance for the
+  tree and repair (11,158 um2 placed against 11,134 um2 allowed).
+- Known weakness, found by reading the register port and not reached by
+  any test: after a register-port reset, a new request could be
+  acknowledged by a core still finishing the previous access if the core
+  stayed in its wait state for 26 or more core cycles. The longest wait
+  seen in the bench was 15 cycles.
+- Four surviving mutants that no legal input reaches, with their reasons
+  in tb/README.rst.
 
 ## Build and test
 
