@@ -17,3 +17,8 @@ LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
 
 # Equivalence: tools/eqcheck/equiv.tcl NETLIST STAGES_DIR WORK_DIR WAYS RTL_FILES..
 EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
+
+# Simulation of the testbench on the RTL, four-state; the kit's sequential cell models stand in
+# for the clock gate and reset synchronizer cells.
+SIMULATE = $(PIN) $(SIMULATOR) sim --threads 1
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
