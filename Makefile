@@ -91,7 +91,8 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/steps.txt
-	$(call ci_step,function,$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/function,partial)
+	$(call ci_step,function,$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function,partial)
+	$(call ci_step,simulator,$(MAKE) --no-print-directory sim)
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,early,$(MAKE) --no-print-directory $(FLOW_DIR)/global_place.odb && $(PIN) signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def --out $(CI_DIR)/early,partial)
@@ -99,6 +100,21 @@ ci:
 	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory test-floorplan-check)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Testbench runs in the four-state simulator, one log a run; a run passes on its last line alone.
+SIM_DIR := $(BUILD)/sim
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_SOURCES := $(SIM_CELLS) $(RTL) $(sort $(wildcard models/*.v)) tb/kl_ref_model.sv tb/kl_frame.sv tb/kluang_ifc_tb.sv
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    $(SIMULATE) -Itb $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
+	    if [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	        echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	done; exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
