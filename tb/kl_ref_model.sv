@@ -347,12 +347,14 @@ package kl_ref;
     longint done_by;
     logic from_reg;
     int id;
+    logic [MAX_WAYS-1:0] handed;
   } command_t;
 
   typedef struct {
     int status;
     int way;
     logic wrote;
+    int kept;
   } command_outcome_t;
 
   // the table's answer to one lookup
@@ -398,6 +400,7 @@ package kl_ref;
     logic [31:0] app_low_held;
 
     command_t pending[$];
+    command_outcome_t finished[int];
     int next_command_id;
     logic [31:0] ecc_inject;
     int last_reg_status;
@@ -434,6 +437,7 @@ package kl_ref;
       end
       app_low_held = '0;
       pending.delete();
+      finished.delete();
       ecc_inject = '0;
       last_reg_status = ST_NONE;
       last_reg_way = 0;
@@ -459,6 +463,7 @@ package kl_ref;
       c.done_by = (previous > taken ? previous : taken) + settle;
       c.from_reg = from_reg;
       c.id = next_command_id++;
+      c.handed = '0;
       pending.push_back(c);
       return c.id;
     endfunction
@@ -496,6 +501,7 @@ package kl_ref;
       r.status = ST_NONE;
       r.way = 0;
       r.wrote = 1'b0;
+      r.kept = 0;
       if (c.cmd > CMD_DELETE) begin
         r.status = ST_BAD_COMMAND;
         return r;
@@ -505,16 +511,16 @@ package kl_ref;
         logic valid = !d.uncorrectable && d.data[0];
         if (valid && d.data[194:10] == c.key && holder < 0) holder = w;
         if (!valid && free_way < 0) free_way = w;
-        if (valid && !d.data[1] && idle_way < 0) idle_way = w;
+        if (valid && !d.data[1] && !c.handed[w] && idle_way < 0) idle_way = w;
       end
       if (c.cmd == CMD_DELETE) begin
-        if (holder < 0) begin
-          r.status = ST_NOT_FOUND;
-          return r;
+        if (holder < 0) r.status = ST_NOT_FOUND;
+        else begin
+          r.status = ST_DELETED;
+          r.way = holder;
+          words[holder] = '0;
+          r.wrote = 1'b1;
         end
-        r.status = ST_DELETED;
-        r.way = holder;
-        words[holder] = '0;
       end else begin
         if (holder >= 0) begin
           r.status = ST_UPDATED;
@@ -527,14 +533,29 @@ package kl_ref;
           r.way = idle_way;
         end else begin
           r.status = ST_SET_FULL;
-          return r;
         end
-        words[r.way] = entry_word(c.key, c.app, 1'b1);
+        if (r.status != ST_SET_FULL) begin
+          words[r.way] = entry_word(c.key, c.app, 1'b1);
+          r.wrote = 1'b1;
+        end
       end
-      r.wrote = 1'b1;
-      if (inject[8]) words[r.way][inject[7:0]] ^= 1'b1;
-      if (inject[24]) words[r.way][inject[23:16]] ^= 1'b1;
-      inject = '0;
+      if (r.wrote) begin
+        if (inject[8]) words[r.way][inject[7:0]] ^= 1'b1;
+        if (inject[24]) words[r.way][inject[23:16]] ^= 1'b1;
+        inject = '0;
+      end
+
+      // handed ways that the command did not replace go back active, from corrected data
+      for (int w = 0; w < ways; w++) begin
+        if (c.handed[w] && !(r.wrote && r.way == w)) begin
+          decoded_t d = decode(words[w]);
+          if (!d.uncorrectable && d.data[0]) begin
+            d.data[1] = 1'b1;
+            words[w] = encode(d.data);
+            r.kept++;
+          end
+        end
+      end
       return r;
     endfunction
 
@@ -548,6 +569,29 @@ package kl_ref;
         ST_BAD_COMMAND: count(A_BAD_COMMANDS);
         default: ;
       endcase
+    endfunction
+
+    // A hit on way w was handed to the insert engine while it held the lock for command id.
+    // The bench often learns this after the command has been carried out in the model.
+    function void hand_over(int id, int s, int w);
+      foreach (pending[i]) if (pending[i].id == id) begin
+        command_t c = pending[i];
+        c.handed[w] = 1'b1;
+        pending[i] = c;
+        return;
+      end
+      if (finished.exists(id) && finished[id].wrote && finished[id].way == w) return;
+      writeback_written(s, w);
+    endfunction
+
+    // a write-back known to have been written, by the buffer or by a lock holder
+    function void writeback_written(int s, int w);
+      decoded_t d = decode(table_[s][w]);
+      if (d.uncorrectable || !d.data[0]) return;
+      d.data[1] = 1'b1;
+      table_[s][w] = encode(d.data);
+      active_unknown[s][w] = 1'b0;
+      count(A_WRITEBACKS);
     endfunction
 
     // carry out commands known done before the given cycle
@@ -565,7 +609,10 @@ package kl_ref;
           active_unknown[s][r.way] = 1'b0;
           safe_until[s][r.way] = c.taken + longint'(SETS) * age_interval - 32;
         end
+        for (int w = 0; w < ways; w++) if (c.handed[w] && !(r.wrote && r.way == w)) active_unknown[s][w] = 1'b0;
         count_command(r);
+        count(A_WRITEBACKS, r.kept);
+        finished[c.id] = r;
         if (c.from_reg) begin
           last_reg_status = r.status;
           last_reg_way = r.way;

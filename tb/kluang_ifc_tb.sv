@@ -420,6 +420,16 @@ module kluang_ifc_tb;
   int last_way[key_t];
   longint last_result_cycle[key_t];
 
+  // every lookup result while a test keeps a log
+  typedef struct {
+    key_t key;
+    logic hit;
+    longint first_beat;
+    longint at;
+  } lookup_seen_t;
+  lookup_seen_t lookup_log[$];
+  logic lookup_logging = 1'b0;
+
   function automatic void check_result(result_t got);
     inflight_t e;
     lookup_t candidates[$];
@@ -502,6 +512,7 @@ module kluang_ifc_tb;
       last_hit[e.p.key] = chosen.hit;
       last_way[e.p.key] = chosen.way;
       last_result_cycle[e.p.key] = cycle;
+      if (lookup_logging) lookup_log.push_back('{key: e.p.key, hit: chosen.hit, first_beat: e.t_first, at: cycle});
       if (!chosen.hit) begin
         miss_expected.push_back(model.expected_miss(e.p, model.miss_seq));
         model.miss_seq++;
@@ -535,6 +546,8 @@ module kluang_ifc_tb;
   command_item_t ins_queue[$];
   int ins_wait = 0;
   int commands_taken = 0;
+  int command_id = -1;
+  longint command_cycle = -1;
   int ins_ready_low_cycles = 0;
   longint command_settle = 400;
 
@@ -553,7 +566,8 @@ module kluang_ifc_tb;
     end else begin
       if (ins_valid && ins_ready) begin
         c = ins_queue.pop_front();
-        void'(model.take_command(c.data[1:0], c.data[194:10], c.data[9:2], cycle, 1'b0, command_settle));
+        command_id = model.take_command(c.data[1:0], c.data[194:10], c.data[9:2], cycle, 1'b0, command_settle);
+        command_cycle = cycle;
         commands_taken++;
         ins_wait = ins_queue.size() > 0 ? ins_queue[0].gap : 0;
       end
@@ -977,6 +991,8 @@ module kluang_ifc_tb;
         A_WRITEBACKS, A_WRITEBACK_DROPS: begin
           if (model.writeback_possible == 0 && value != 0)
             fail($sformatf("%s: %s is %0d with no hit on an inactive entry", when, counter_name(i), value));
+          if (address == A_WRITEBACKS && value < want)
+            fail($sformatf("%s: WRITEBACKS %0d, but %0d write-backs are known to be written", when, value, want));
         end
         A_AGED_OUT: begin
           longint unsigned high = want + model.entries_at_risk(cycle);

@@ -566,6 +566,7 @@
     race_insert_against_hit();
     drain();
     check_counters("end of run");
+    insert_handover();
   endtask
 
   // sets full of idle entries, made by letting aging visit them once
@@ -789,6 +790,7 @@
     foreach (flows[i]) lookup_once(flows[i], hit, way);
     drain();
     check_counters("end of run");
+    writeback_pair();
   endtask
 
   // core reset alone, in traffic and in register accesses
@@ -1126,6 +1128,315 @@
     end
     drain();
     check_counters("end of run");
+  endtask
+
+  // Cases found by the protocol models. Each runs on a freshly reset core, so aging starts
+  // again at set 0 and the table holds only the flows placed here.
+
+  task automatic fresh_core();
+    core_reset(6);
+    wait_core_up();
+    cycles(2);
+    credit_delay_max = 0;
+    miss_ready_percent = 100;
+  endtask
+
+  // aging at a short interval until way 0 of one set shows its visit
+  task automatic aging_pass(int s, int bit_index);
+    logic [31:0] value;
+    int polls = 0;
+    write_register(A_AGE_INTERVAL, 32'd8);
+    write_register(A_CONTROL, 32'd1);
+    do begin
+      write_register(A_RAW_SEL, {23'h0, 9'(s)});
+      read_register(A_RAW_DATA0, value);
+      polls++;
+    end while (value[bit_index] && polls < 300);
+    write_register(A_CONTROL, 32'd0);
+    if (value[bit_index]) fail($sformatf("aging never reached set %0d", s));
+  endtask
+
+  // The sentinel flow must be the only one in the highest set used. Aging visits the sets in
+  // ascending order, so once the sentinel has been visited every set below it has been too.
+  task automatic install_idle(ref flow_t flows[$], input flow_t sentinel);
+    int top = set_index(sentinel.key);
+    foreach (flows[i]) install(flows[i]);
+    install(sentinel);
+    quiesce_commands();
+    aging_pass(top, 1);
+    for (int s = 0; s <= top; s++) model.age_visit(s);
+    model.forget_aging();
+  endtask
+
+  // The second visit invalidates the idle sentinel. The pass wraps round from where the first
+  // one stopped, so every set used is visited once more.
+  task automatic aging_visit_again(flow_t sentinel, ref int sets[$]);
+    aging_pass(set_index(sentinel.key), 0);
+    foreach (sets[i]) model.age_visit(sets[i]);
+    model.age_visit(set_index(sentinel.key));
+    model.forget_aging();
+  endtask
+
+  task automatic check_writeback_counts(string when);
+    logic [31:0] written;
+    logic [31:0] dropped;
+    read_register(A_WRITEBACKS, written);
+    read_register(A_WRITEBACK_DROPS, dropped);
+    checks++;
+    if (written != model.counter[A_WRITEBACKS - A_HEADERS] || dropped != 0)
+      fail($sformatf("%s: WRITEBACKS %0d and WRITEBACK_DROPS %0d, expected %0d and 0", when, written, dropped,
+                     model.counter[A_WRITEBACKS - A_HEADERS]));
+  endtask
+
+  // Flows A and B of one set, both idle, hit 2 and then 4 cycles apart with nothing else going on.
+  // Both write-backs must be written, so the next aging visit only clears their activity bits.
+  task automatic writeback_pair();
+    int gaps[2] = '{2, 4};
+    int first_set = 20;
+    int sets[$];
+    flow_t pairs[$];
+    flow_t sentinel = kl_flows::flow_in_set(first_set + 2, 2);
+    logic hit;
+    int way;
+    fresh_core();
+    foreach (gaps[k]) begin
+      sets.push_back(first_set + k);
+      pairs.push_back(kl_flows::flow_in_set(first_set + k, 2));
+      pairs.push_back(kl_flows::flow_in_set(first_set + k, 2));
+    end
+    install_idle(pairs, sentinel);
+
+    foreach (gaps[k]) begin
+      flow_t a = pairs[2 * k];
+      flow_t b = pairs[2 * k + 1];
+      longint first_a = -1;
+      longint first_b = -1;
+      lookup_log.delete();
+      lookup_logging = 1'b1;
+      @(negedge clk);
+      send(kl_flows::packet(a, 0));
+      repeat (gaps[k]) @(negedge clk);
+      send(kl_flows::packet(b, 0));
+      wait_headers_done();
+      cycles(20);
+      lookup_logging = 1'b0;
+      foreach (lookup_log[i]) begin
+        if (lookup_log[i].key == a.key) first_a = lookup_log[i].first_beat;
+        if (lookup_log[i].key == b.key) first_b = lookup_log[i].first_beat;
+      end
+      checks++;
+      if (first_b - first_a != gaps[k]) fail($sformatf("flow B taken %0d cycles after flow A, meant %0d", first_b - first_a, gaps[k]));
+      model.writeback_written(sets[k], 0);
+      model.writeback_written(sets[k], 1);
+    end
+    check_writeback_counts("two hits on one set");
+
+    aging_visit_again(sentinel, sets);
+    foreach (gaps[k]) begin
+      logic [31:0] value;
+      for (int w = 0; w < 2; w++) begin
+        write_register(A_RAW_SEL, {19'h0, 4'(w), 9'(sets[k])});
+        read_register(A_RAW_DATA0, value);
+        checks++;
+        if (!value[0])
+          fail($sformatf("set %0d: flow in way %0d was aged out after hits on both flows %0d cycles apart, so its write-back was lost",
+                         sets[k], w, gaps[k]));
+        raw_check(sets[k], w);
+      end
+    end
+    check_register(A_AGED_OUT, " (one idle sentinel, hit flows kept)");
+    foreach (pairs[i]) begin
+      lookup_once(pairs[i], hit, way);
+      checks++;
+      if (!hit) fail($sformatf("set %0d: flow in way %0d missed after the aging visit", sets[i / 2], i % 2));
+    end
+    drain();
+    check_counters("write-back pair");
+  endtask
+
+  // one hit of an idle flow against a flow command on its set
+  typedef struct {
+    int set;
+    logic insert;
+    int offset;
+    int id;
+    longint command;
+    longint first_beat;
+    longint read;
+    longint lock_low;
+    longint lock_high;
+    int verdict;
+  } handover_trial_t;
+
+  localparam int BEFORE_READ = 0;
+  localparam int IN_WINDOW = 1;
+  localparam int AFTER_WRITE = 2;
+
+  // The command is offered `offset` cycles after the owner's first beat. For an insert, windows
+  // of the new key run back to back around the owner's. The last of them to miss read before the
+  // insert's write in R+6 and the first to hit read after it, which brackets R.
+  task automatic handover_trial(flow_t owner, flow_t other, logic insert, int offset, ref handover_trial_t t);
+    int windows = insert ? 22 : 1;
+    int owner_index = insert ? 5 : 0;
+    int lead = 2 * owner_index + offset < 0 ? -(2 * owner_index + offset) : 0;
+    int command_at = lead + 2 * owner_index + offset;
+    int last = command_at > lead + 2 * windows ? command_at : lead + 2 * windows;
+    int taken = commands_taken;
+    longint last_miss = -1;
+    longint first_hit = -1;
+    t.set = set_index(owner.key);
+    t.insert = insert;
+    t.offset = offset;
+    t.read = -1;
+    lookup_log.delete();
+    lookup_logging = 1'b1;
+
+    // windows every second cycle and the command at its cycle
+    @(negedge clk);
+    for (int n = 0; n <= last; n++) begin
+      if (n >= lead && (n - lead) % 2 == 0 && (n - lead) / 2 < windows)
+        send(kl_flows::packet((n - lead) / 2 == owner_index ? owner : other, 0));
+      if (n == command_at) send_command(insert ? CMD_INSERT : CMD_DELETE, other.key, other.app);
+      @(negedge clk);
+    end
+    while (commands_taken == taken) @(negedge clk);
+    t.id = command_id;
+    t.command = command_cycle;
+    wait_headers_done();
+    quiesce_commands();
+    lookup_logging = 1'b0;
+
+    foreach (lookup_log[i]) begin
+      longint read = lookup_log[i].at - 7;
+      if (lookup_log[i].key == owner.key) begin
+        t.first_beat = lookup_log[i].first_beat;
+        t.read = read;
+      end else if (lookup_log[i].hit) begin
+        if (first_hit < 0) first_hit = read;
+      end else begin
+        if (first_hit >= 0) fail($sformatf("set %0d: a lookup of the new key missed after an earlier one hit", t.set));
+        last_miss = read;
+      end
+    end
+    checks++;
+    if (t.read < 0) fail($sformatf("set %0d: no result for the owner's lookup", t.set));
+    if (t.command - t.first_beat != offset)
+      note($sformatf("hand-over trial meant for offset %0d ran at %0d", offset, t.command - t.first_beat));
+    if (insert) begin
+      if (last_miss < 0 || first_hit < 0) fail($sformatf("set %0d: the lookups of the new key did not bracket its write", t.set));
+      t.lock_low = last_miss - 5;
+      t.lock_high = first_hit - 7;
+    end
+  endtask
+
+  // A hit is lost only when R < G < W. W is R+6 for an insert that writes one way and R+4 for a
+  // delete that writes nothing, when the hit was not handed over in time.
+  function automatic int handover_verdict(handover_trial_t t);
+    int span = t.insert ? 6 : 4;
+    if (t.read < t.lock_low) return BEFORE_READ;
+    if (t.read >= t.lock_high + span) return AFTER_WRITE;
+    return IN_WINDOW;
+  endfunction
+
+  // Flow A alone and idle in its set, hit at offsets from -8 to +8 cycles around an insert of a new
+  // key into the set, and then around a delete of an absent key. An aging visit follows. A hit that
+  // reached the engine before its decision must come back from it as a write-back.
+  task automatic insert_handover();
+    int first_set = 16;
+    int sets[$];
+    flow_t owners[$];
+    flow_t others[$];
+    handover_trial_t trials[$];
+    flow_t sentinel;
+    longint delay_low = -NEVER;
+    longint delay_high = NEVER;
+    int in_window = 0;
+    logic hit;
+    int way;
+    fresh_core();
+    for (int k = 0; k < 34; k++) begin
+      sets.push_back(first_set + k);
+      owners.push_back(kl_flows::flow_in_set(first_set + k, 2));
+      others.push_back(kl_flows::flow_in_set(first_set + k, 2));
+    end
+    sentinel = kl_flows::flow_in_set(first_set + 34, 2);
+    install_idle(owners, sentinel);
+
+    for (int k = 0; k < 34; k++) begin
+      handover_trial_t t;
+      handover_trial(owners[k], others[k], k < 17, k % 17 - 8, t);
+      trials.push_back(t);
+    end
+
+    // The inserts show R, which follows the handshake by a delay of the idle engine. We take the
+    // delays that fit every insert, as R is the first slot B cycle at least that long after the
+    // handshake, and apply them to the deletes, whose R cannot be seen.
+    foreach (trials[k]) begin
+      if (!trials[k].insert) continue;
+      if (trials[k].lock_low - 1 - trials[k].command > delay_low) delay_low = trials[k].lock_low - 1 - trials[k].command;
+      if (trials[k].lock_high - trials[k].command < delay_high) delay_high = trials[k].lock_high - trials[k].command;
+    end
+    checks++;
+    if (delay_low > delay_high) fail("the insert engine does not read a fixed number of cycles after the handshake");
+    note($sformatf("insert engine read in the first slot B cycle %0d to %0d cycles after the handshake", delay_low, delay_high));
+    foreach (trials[k]) begin
+      handover_trial_t t = trials[k];
+      if (!t.insert) begin
+        t.lock_low = t.command + delay_low;
+        t.lock_high = t.command + delay_high;
+        if (((t.lock_low - t.read) & 1) == 0) t.lock_low++;
+        if (((t.lock_high - t.read) & 1) == 0) t.lock_high++;
+      end
+      t.verdict = handover_verdict(t);
+      if (t.verdict == BEFORE_READ && t.read + 5 >= t.lock_low) model.hand_over(t.id, t.set, 0);
+      else if (t.verdict != IN_WINDOW) model.writeback_written(t.set, 0);
+      if (t.verdict == IN_WINDOW) in_window++;
+      trials[k] = t;
+    end
+
+    // hits inside the window may or may not have been written back yet
+    begin
+      logic [31:0] written;
+      longint unsigned known = model.counter[A_WRITEBACKS - A_HEADERS];
+      read_register(A_WRITEBACKS, written);
+      checks++;
+      if (written < known || written > known + in_window)
+        fail($sformatf("hits around flow commands: WRITEBACKS %0d, expected %0d to %0d", written, known, known + in_window));
+    end
+
+    // the visit shows which hits inside the window were written back
+    aging_pass(set_index(sentinel.key), 0);
+    foreach (trials[k]) begin
+      logic [31:0] value;
+      handover_trial_t t = trials[k];
+      string command = "insert";
+      string outcome = "kept";
+      write_register(A_RAW_SEL, {23'h0, 9'(t.set)});
+      read_register(A_RAW_DATA0, value);
+      if (!t.insert) command = "delete";
+      if (!value[0]) outcome = "aged out";
+      if (t.verdict == IN_WINDOW) outcome = {outcome, " (inside the window)"};
+      note($sformatf("%s offered %0d cycles after the owner's first beat, owner read in %0d, engine read in %0d to %0d: %s",
+                     command, t.command - t.first_beat, t.read, t.lock_low, t.lock_high, outcome));
+      checks++;
+      if (t.verdict == IN_WINDOW && value[0]) model.writeback_written(t.set, 0);
+      if (t.verdict != IN_WINDOW && !value[0])
+        fail($sformatf("set %0d: the owner was aged out after the %s offered %0d cycles after its first beat, although it read the set outside R+1 to W-1",
+                       t.set, command, t.command - t.first_beat));
+    end
+    foreach (sets[i]) model.age_visit(sets[i]);
+    model.age_visit(set_index(sentinel.key));
+    model.forget_aging();
+    foreach (trials[k]) raw_check(trials[k].set, 0);
+    check_writeback_counts("hits around flow commands, after aging");
+    check_register(A_AGED_OUT, " (hits around flow commands)");
+
+    foreach (trials[k]) begin
+      lookup_once(owners[k], hit, way);
+      if (trials[k].insert) lookup_once(others[k], hit, way);
+    end
+    drain();
+    check_counters("insert hand-over");
   endtask
 
   `include "kluang_ifc_tb_workload.svh"
