@@ -656,10 +656,11 @@ Run                         What it checks
                             after the sweep, full rate after the reset
 ``+test=reset_reg``         Register-port reset in the middle of an access, an
                             access in the first cycle after the release
-``+test=aging_handover``    Hits around an aging read and an insert read of the
-                            same set, the hand-over window
+``+test=aging_handover``    Hits around an insert read of the same set, the
+                            hand-over window, the second model counterexample
 ``+test=key_race``          Delete by key against an insert into a full set, two
-                            inserts of one key, an insert against a miss
+                            inserts of one key, an insert against a miss, the
+                            first model counterexample
 ``+test=ecc``               Injected single and double errors, raw reads, the
                             all-zero word
 ``+test=registers``         Register map, table writes during traffic
