@@ -22,3 +22,7 @@ EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
 # for the clock gate and reset synchronizer cells.
 SIMULATE = $(PIN) $(SIMULATOR) sim --threads 1
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Gate-level runs of the scan and reset checks: the kit's cell models with their specify blocks
+# off, so every cell switches in zero time from an unknown start.
+SIMULATE_GATES = $(PIN) $(SIMULATOR) sim --threads 1 -nospecify
