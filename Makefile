@@ -116,6 +116,127 @@ sim:
 	        echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \
 	done; exit $$failed
 
+# Own checks of what the sign-off command does not measure, each with a broken input that must
+# fail it. Results go to build/own.
+OWN_DIR := $(BUILD)/own
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+GATE_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_DIR)/final.v)
+SCAN_DIR ?= $(OWN_DIR)/scan
+RESET_DIR ?= $(OWN_DIR)/reset
+RESET_RTL ?= $(RTL)
+VT_DESIGN ?= $(FLOW_DIR)/final.def
+
+.PHONY: scan-sim test-scan-sim reset-x reset-x-rtl reset-x-gates test-reset-x check-vt test-check-vt own-checks
+
+# The kit has models of its RVT cells only. LVT and SLVT cells behave the same, so the models are
+# copied under their names, leaving out the primitives that the RVT copy already defines.
+$(OWN_DIR)/cells.v: $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "FAIL no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	@{ cat $(CELL_MODELS); for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS) | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }'; \
+	done; } > $@
+
+# Fill and tap cells carry no logic and are left out of the simulated netlist.
+define gate_copy
+	test -r $(1) || { echo "FAIL read  $(1) is missing"; exit 1; }; \
+	grep -v -E '^ *(FILLER|TAPCELL|DECAP)' $(1) > $(2)
+endef
+
+# Scan shift through every chain of the routed netlist: lengths and polarities are traced from the
+# netlist, then a random pattern is shifted through all chains at once.
+scan-sim: $(OWN_DIR)/cells.v
+	@mkdir -p $(SCAN_DIR)
+	@$(PIN) tclsh scripts/scan_trace.tcl $(GATE_NETLIST) $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/trace.log 2>&1; \
+	status=$$?; cat $(SCAN_DIR)/trace.log; exit $$status
+	@$(call gate_copy,$(GATE_NETLIST),$(SCAN_DIR)/netlist.v)
+	@$(SIMULATE_GATES) $(OWN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_DIR)/netlist.v -I$(SCAN_DIR) tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_DIR)/shift.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|scan shift:)' $(SCAN_DIR)/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(SCAN_DIR)/shift.log; then \
+	    grep -q '^scan shift:' $(SCAN_DIR)/shift.log || echo "scan shift: FAIL, the simulation ended without a verdict, see $(SCAN_DIR)/shift.log"; \
+	    exit 1; fi
+
+test-scan-sim:
+	@mkdir -p $(OWN_DIR)/scan_bad
+	@$(PIN) tclsh tests/scan_sim_bad.tcl $(GATE_NETLIST) $(OWN_DIR)/scan_bad
+
+# Four-state reset check, on the RTL and on the routed netlist; a run passes on its verdict alone.
+define reset_run
+	$(2) tests/reset/reset_x_tb.sv --top reset_x_tb > $(RESET_DIR)/$(1).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|NOTE|reset check:)' $(RESET_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset check: PASS' $(RESET_DIR)/$(1).log; then \
+	    grep -q '^reset check:' $(RESET_DIR)/$(1).log || echo "reset check: FAIL, the simulation ended without a verdict, see $(RESET_DIR)/$(1).log"; \
+	    exit 1; fi
+endef
+
+reset-x-rtl:
+	@mkdir -p $(RESET_DIR)
+	@echo "reset check of the RTL"
+	@$(call reset_run,rtl,$(SIMULATE) $(SIM_CELLS) $(RESET_RTL) $(MACRO_MODELS))
+
+reset-x-gates: $(OWN_DIR)/cells.v
+	@mkdir -p $(RESET_DIR)
+	@echo "reset check of $(GATE_NETLIST)"
+	@$(call gate_copy,$(GATE_NETLIST),$(RESET_DIR)/netlist.v)
+	@$(call reset_run,gates,$(SIMULATE_GATES) $(OWN_DIR)/cells.v $(MACRO_MODELS) $(RESET_DIR)/netlist.v)
+
+reset-x:
+	@$(MAKE) --no-print-directory reset-x-rtl; rtl=$$?; \
+	$(MAKE) --no-print-directory reset-x-gates; gates=$$?; \
+	test $$rtl -eq 0 -a $$gates -eq 0
+
+# The RTL with the asynchronous clear of res_valid taken out must fail on res_valid alone.
+test-reset-x:
+	@rm -rf $(OWN_DIR)/reset_bad && mkdir -p $(OWN_DIR)/reset_bad
+	@cp -r rtl $(OWN_DIR)/reset_bad/
+	@patch -s -d $(OWN_DIR)/reset_bad -p1 < tests/cases/reset_x_res_valid_unclear.patch
+	@$(MAKE) --no-print-directory reset-x-rtl RESET_RTL="$(addprefix $(OWN_DIR)/reset_bad/,$(RTL))" RESET_DIR=$(OWN_DIR)/reset_bad \
+	    > $(OWN_DIR)/reset_bad/run.log 2>&1; status=$$?; \
+	faults=$$(grep -c '^FAIL' $(OWN_DIR)/reset_bad/run.log); \
+	if [ $$status -ne 0 ] && [ $$faults -eq 1 ] && grep -q '^FAIL res_valid ' $(OWN_DIR)/reset_bad/run.log; then \
+	    echo "PASS res_valid_unclear: the reset check failed on res_valid alone"; \
+	else \
+	    echo "FAIL res_valid_unclear: exit $$status with $$faults failed items, see $(OWN_DIR)/reset_bad/run.log"; exit 1; \
+	fi
+
+# SLVT share of the standard cells
+check-vt:
+	@mkdir -p $(OWN_DIR)
+	@$(PIN) tclsh scripts/check_vt.tcl $(VT_DESIGN) > $(OWN_DIR)/check_vt.log 2>&1; \
+	status=$$?; cat $(OWN_DIR)/check_vt.log; exit $$status
+
+test-check-vt:
+	@mkdir -p $(OWN_DIR)
+	@tclsh scripts/check_vt.tcl tests/cases/vt_too_many_slvt.def > $(OWN_DIR)/vt_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL SLVT ' $(OWN_DIR)/vt_bad.log; then \
+	    echo "PASS vt_too_many_slvt: the check failed on the SLVT share"; \
+	else \
+	    echo "FAIL vt_too_many_slvt: exit $$status, see $(OWN_DIR)/vt_bad.log"; exit 1; \
+	fi
+
+# Every own check in turn, each run whatever the one before gave
+define own_step
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(1) > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
+	verdict=$$(test $$status -eq 0 && echo PASS || echo FAIL); \
+	echo "$$verdict $(1), $$(( $$(date +%s) - start )) s" | tee -a $(OWN_DIR)/steps.txt
+endef
+
+own-checks:
+	@mkdir -p $(OWN_DIR) && rm -f $(OWN_DIR)/steps.txt
+	$(call own_step,check-floorplan)
+	$(call own_step,test-floorplan-check)
+	$(call own_step,scan-sim)
+	$(call own_step,test-scan-sim)
+	$(call own_step,reset-x)
+	$(call own_step,test-reset-x)
+	$(call own_step,check-vt)
+	$(call own_step,test-check-vt)
+	@passed=$$(grep -c '^PASS' $(OWN_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(OWN_DIR)/steps.txt); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
