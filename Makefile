@@ -237,6 +237,17 @@ own-checks:
 	@passed=$$(grep -c '^PASS' $(OWN_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(OWN_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Sign-off of the base outline: the layout from synthesis to GDS, then the sign-off command and
+# the project's own checks. Outside CI; a failure of either makes the target fail.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory finish
+	@status=0; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 8 > $(BUILD)/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

@@ -153,9 +153,13 @@ puts [format "floorplan: narrow outline %.3f um wide at %.0f%%" $narrow_width [e
 # Way w stands in column w, depth 1 in the north row and depth 0 in the south row. The west column
 # of a pair is mirrored so that the pins of both face the channel.
 proc snap {value step} { expr {round($value / $step) * $step} }
+
+# Every macro pin is on M4 with its centre 0.012 um above a multiple of the track pitch, as the
+# M4 tracks are, so a macro's y must be a multiple of that pitch for the router to reach its pins.
+set pin_pitch 0.048
 set column_x [expr {$core_lx + $west_width + $halo}]
-set south_row_y [snap [expr {$core_ly + $south_height + $halo}] $row_height]
-set north_row_y [snap [expr {$south_row_y + $macro_height + 2 * $halo}] $row_height]
+set south_row_y [snap [expr {$core_ly + $south_height + $halo}] $pin_pitch]
+set north_row_y [snap [expr {$south_row_y + $macro_height + 2 * $halo}] $pin_pitch]
 set macro_boxes {}
 for {set way 0} {$way < $ways} {incr way} {
     set x [snap $column_x $site_width]
@@ -184,11 +188,11 @@ foreach inst $small_macros {
     set h [um [$master getHeight]]
     if {$inst ni $west_macros && $north_x + $w + $halo <= $narrow_width - $pin_margin} {
         set x [snap $north_x $site_width]
-        set y [snap [expr {$core_ly + $core_height - $halo - $h}] $row_height]
+        set y [expr {floor(($core_ly + $core_height - $halo - $h) / $pin_pitch) * $pin_pitch}]
         set north_x [expr {$x + $w + 2 * $halo}]
     } else {
         set x [snap [expr {$core_lx + $west_width - $halo - $w}] $site_width]
-        set y [expr {floor(($west_y - $h) / $row_height) * $row_height}]
+        set y [expr {floor(($west_y - $h) / $pin_pitch) * $pin_pitch}]
         set west_y [expr {$y - 2 * $halo}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
@@ -204,6 +208,64 @@ foreach box $macro_boxes {
         [expr {round(($ux + $halo) * $dbu)}] [expr {round(($uy + $halo) * $dbu)}]
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
+
+# Port registers
+# Every port is driven or captured by a register next to its edge, so these registers are held to
+# a strip along it. The router's placer closes a region to all other cells, so each strip is only
+# as deep as its registers need at the port density, in whole rows or sites.
+proc port_region {name edge span patterns} {
+    global block dbu core_lx core_ly core_width core_height port_density row_height site_width
+    set members {}
+    set area 0.0
+    set widest 0.0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend members $inst
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                set widest [expr {max($widest, [$master getWidth] / double($dbu))}]
+                break
+            }
+        }
+    }
+    if {$members eq {}} { error "region $name: no register matches $patterns" }
+    lassign $span from to
+    set length [expr {$to - $from}]
+    set depth [expr {$area / ($port_density * $length)}]
+    switch $edge {
+        west {
+            set depth [expr {ceil(max($depth, 2 * $widest) / $site_width) * $site_width}]
+            set box [list $core_lx $from [expr {$core_lx + $depth}] $to]
+        }
+        east {
+            set depth [expr {ceil(max($depth, 2 * $widest) / $site_width) * $site_width}]
+            set ux [expr {$core_lx + $core_width}]
+            set box [list [expr {$ux - $depth}] $from $ux $to]
+        }
+        south {
+            set depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
+            set box [list $from $core_ly $to [expr {$core_ly + $depth}]]
+        }
+        north {
+            set depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
+            set uy [expr {$core_ly + $core_height}]
+            set box [list $from [expr {$uy - $depth}] $to $uy]
+        }
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "floorplan: %d port registers (%.0f um2) held to %s, %.2f um deep" [llength $members] $area $name $depth]
+}
+port_region west_ports west [list $core_ly [expr {$core_ly + $core_height}]] $west_port_registers
+port_region east_ports east [list $core_ly [expr {$core_ly + $core_height}]] $east_port_registers
+port_region north_ports north [list [expr {$core_lx + $west_width}] [expr {$core_lx + $narrow_width - $pin_margin}]] $north_port_registers
+port_region south_ports south [list [expr {$core_lx + $pin_margin}] [expr {$core_lx + $narrow_width - $pin_margin}]] $south_port_registers
 
 # Taps and rows
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

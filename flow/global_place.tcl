@@ -27,7 +27,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $record
 
-global_placement -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 write_db $flow_dir/global_place.odb
 write_def $flow_dir/global_place.def

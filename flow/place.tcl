@@ -14,6 +14,10 @@ set_dont_use $dont_use
 # Clock wires run on M5 in the tree to come.
 set_wire_rc -clock -layer M5
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches.
+buffer_ports
+
 # Repair at the slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 repair_design

@@ -24,6 +24,15 @@ set slow_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
+# The fast corner, where hold is judged; the macros have one typical view for both corners.
+set fast_libs [list \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib]
+
 # Cells that repair and placement may not add; the RVT library serves only the instantiated
 # clock gates and reset synchronizers.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*_ASAP7_75t_L *_ASAP7_75t_R}
@@ -48,10 +57,18 @@ set west_units {u_hdr_rx.* u_convert.* u_parse.* u_hash.*}
 set east_units {u_miss.* u_flow_table.u_insert.port_*}
 set south_units {u_regport.* u_flow_table.u_aging.*}
 
+# Port registers, held to a strip along their edge at this density
+set port_density 0.5
+set west_port_registers {u_hdr_rx.cap_* u_hdr_rx.hdr_ready*}
+set north_port_registers {u_result.out_* u_result.res_valid* u_result.credit_return*}
+set east_port_registers {u_flow_table.u_insert.port_* u_flow_table.u_insert.ins_ready* u_miss.port_desc* u_miss.miss_valid*}
+set south_port_registers {u_regport.*_in* u_regport.reg_ack* u_regport.reg_rdata* u_core_reset.* u_regp_reset.*}
+
 # Pins
 set pin_margin 5.0
-set hor_pin_layers {M4 M6}
-set ver_pin_layers {M5}
+# M5 and M6 carry the supply straps up to the core edge, so pins keep to M3 and M4.
+set hor_pin_layers {M4}
+set ver_pin_layers {M3}
 
 # Power grid
 set supply_pitch 10.8
@@ -59,3 +76,35 @@ set supply_pitch 10.8
 # Placement
 set place_density 0.60
 set threads 8
+
+# Clock tree
+# Skew among the registers of one clock, in ps; the port registers must stay within 5% of the
+# period of the mean arrival.
+set clock_skew_limit 30
+
+# Buffers only, no inverters, so that a macro clock gate can be moved up its branch by whole levels.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# The macros' clocks lead the registers' mean arrival by this much at the fast corner, in ps, so
+# that the macros' 50 ps hold is met with few hold cells. What the lead comes to at the slow
+# corner is taken from the arbiter cycle.
+set macro_lead 30
+
+set macro_branch_buffer BUFx4f_ASAP7_75t_L
+set macro_hold_cell BUFx2_ASAP7_75t_L
+
+# Hold slack kept in hand at the fast corner, in ps, for what routing takes
+set hold_margin 5
+
+# Routing
+# M1 takes signals too: without its tracks the south band at the mouth of the east channel overflows.
+set signal_layers M1-M7
+set clock_layers M2-M7
+
+# Setup slack kept in hand on the global routes, in ps; detailed routing took about 25 ps of it
+# from the SEC-DED paths at the slow corner.
+set route_setup_margin 25
+
+# Finishing
+# Both threshold flavours, since a gap beside the RVT clock gates and synchronizers needs RVT fill.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,41 @@
+# Clock tree, routing and streaming, included by the Makefile
+
+.PHONY: cts global_route route finish
+
+CORNERS := slow fast
+STAGE_REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_$(corner)_summary.rpt)
+
+cts: $(FLOW_DIR)/cts.odb $(call STAGE_REPORTS,cts)
+global_route: $(FLOW_DIR)/global_route.odb $(call STAGE_REPORTS,global_route)
+route: $(FLOW_DIR)/route.odb $(call STAGE_REPORTS,route)
+finish: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call STAGE_REPORTS,final)
+
+$(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
+	$(call inputs_hash,cts,$(FLOW_DIR)/place.sha $(SDC) flow/settings.tcl flow/cts.tcl)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb flow/global_route.tcl
+	$(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/route.tcl
+	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/finish.tcl
+	$(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
+
+# One corner a session, so that hold is judged as sign-off judges it
+$(FLOW_DIR)/reports/%_slow_summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl
+	STAGE=$* CORNER=slow $(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report_$*_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/report_$*_slow.log; exit 1; }
+
+$(FLOW_DIR)/reports/%_fast_summary.rpt: $(FLOW_DIR)/%.odb flow/report.tcl
+	STAGE=$* CORNER=fast $(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report_$*_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/report_$*_fast.log; exit 1; }
+
+# GDS: the routed DEF with the cells' own layouts, streamed by KLayout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py
+	$(PIN) klayout -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -rd def_path=$(FLOW_DIR)/final.def -rd gds_path=$@ > $(FLOW_DIR)/stream.log 2>&1 || { tail -20 $(FLOW_DIR)/stream.log; exit 1; }
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }

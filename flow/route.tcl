@@ -1,0 +1,30 @@
+# Kluang-IFC detailed routing on the global routes
+
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+read_db $flow_dir/global_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use
+read_guides $flow_dir/global_route.guide
+
+set reports $flow_dir/reports
+file mkdir $reports
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set drc [open $reports/route_drc.rpt]
+puts "route: [regexp -all {violation type} [read $drc]] violations left"
+close $drc
+check_antennas -report_file $reports/route_antennas.rpt
+
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
