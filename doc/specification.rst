@@ -592,18 +592,44 @@ registers alone. The east band is the strip plus about 5 um for its own
 cells at 55%, so no macro or halo moves at the shrink. What is left over
 goes to the channels.
 
-The small macros are 42 um to 46.8 um tall, and any vertical line through
-the macro field already crosses 172 um of flow-table macros, so the north
-band must be at least 48.8 um tall (the insert-queue macro with halos)
-where they stand. The first estimate leaves only 33 um for the north and
-south bands together and does not hold them. With them in the north band
-the core is about 226 um tall. At that height the narrow outline, whose
-area is the cell area over 0.55 plus the macros, must still be at least
-258.5 um wide (west band, field, channels and the east band's own cells).
-That holds for a cell area of about 10,400 um2 or more. At the first
-estimate the narrow outline would be 243 um wide. If the measured area
-is below that figure, the small macros do not fit at 46% and the
-floorplan is revised and reviewed again before the outline is fixed.
+The small macros are 42 um to 46.8 um tall and do not fit the north band
+of the first estimate, so the floorplan puts them at the top of the west
+band, beside way 0, where the band is as tall as the field. They stay west
+of the narrow edge either way.
+
+Proposed outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 7 (commit 6ecc158, see the runs table) routed the full design and
+measured 11,741 um2 of standard cells and 243 um2 of tap cells, fill
+aside, which is 11,984 um2 against the 11,134 um2 that its floorplan had
+allowed from the synthesized netlist (49.3% of its free area). We propose
+to fix the outline from that routed area, with the bands and the field as
+they are:
+
+=======================================  ==========================  ============
+Quantity                                 Rule                        Proposed
+=======================================  ==========================  ============
+Cells and taps, routed                   run 7                       11,984 um2
+Free area                                cells / 0.46                26,052 um2
+Macros with 1 um halos                   15 macros                   39,378 um2
+Core area                                free + macros               65,430 um2
+Core height                              south 11.1 + rows 172.0     205.2 um
+                                         + north 21.9, on rows
+Core width                               area / height               318.9 um
+Strip                                    cells x (1/0.46 − 1/0.55)   20.8 um
+                                         / height
+Narrow core width                        width − strip               298.1 um
+=======================================  ==========================  ============
+
+The die equals the core (no margin). The 8.5 um of extra width goes to the
+west and east bands. The field's east halo ends at 280.0 um today and the
+narrow edge lies at 298.1 um, so the field may move up to 13.1 um east
+before it comes within the 5 um pin margin of that edge. The narrow outline then holds the same cells at 55.0% of its free
+area (21,789 um2). The RTL changes that followed run 7 (the register-port
+reset fix) add fewer than a hundred cells, which moves these figures by
+well under 1%. The proposal is to freeze the RTL at the commit that lands
+that fix, and to rebuild the base outline from it with these figures.
 
 Power
 -----

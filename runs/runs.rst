@@ -15,9 +15,16 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                  6380152
 4    2026-12-19  1489273    placement           +29.0    0       +4.9    0         n/a    11,102   first_placement.rst
 5    2026-12-20  b0b15ff    placement           +59.1    0       +77.2   n/r       n/a    11,158   placement_after_fixes.rst
+6    2026-12-20  before     routed, trial       -31.2    -532.2  +8.0    0         255    n/r      first_full_pass.rst
+                 d448991
+7    2026-12-20  6ecc158    sign-off            -18.7    -75.8   -1.5    3 tracks  19, 2  11,741   first_full_pass.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
-Synthesis areas exclude the macros (36,126 um2 at six ways, 41,712 at
+Run 6 was a trial of the clock-tree and routing stages in a scratch copy of
+an earlier commit, with the macros moved to the M4 track pitch and
+routability-driven placement. It decided the changes of run 7. Its hold
+figure is at FF. Run 7's hold figure is the shift mode at FF, and its DRC figure
+gives the router's markers, then the deck's. Synthesis areas exclude the macros (36,126 um2 at six ways, 41,712 at
 seven). Placed areas include scan multiplexers and tap cells. "est." marks
 the synthesis tool's own layout estimate, and "n/r" a figure that the run
 did not record.

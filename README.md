@@ -11,35 +11,40 @@ in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 15 SRAM macros.
 
 ![Placed layout](doc/images/kluang_ifc_placed.png)
 
-The picture is the placed design of run 5 (commit b0b15ff), drawn by
+The picture is the placed design of run 7 (commit 6ecc158), drawn by
 `make picture` (flow/picture.tcl) and reduced in size. The twelve
 flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
-west band. North is up.
+west band. North is up. The routed layout of the same run is in
+runs/first_full_pass.rst.
 
-**Status: not signed off.** The design has been taken through placement.
-Clock trees, routing and the sign-off run are the next work (see Open
-items).
+**Status: not signed off.** Run 7 took the full design through clock trees,
+routing and GDS in the base outline and started one complete sign-off run.
+The run's failing checks are listed in signoff/pending with their figures.
+Its timing-constraint and clock checks had not reported when the session
+that ran it ended, so they are not judged here (see the run record).
 
 ## Targets and results
 
+Sign-off figures come from the extracted layout. Figures that touch the
+SRAMs rest on their typical-only Liberty views with a 10% derate, so they are
+estimates.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +59.1 ps placed, ideal clocks | run 5, b0b15ff |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF | not judged yet (ideal clocks at placement); FF not run | |
-| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | bench `test=workload`, b0b15ff |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | every bench run, b0b15ff |
-| Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,054 cells, 14,688 registers | run 1, 41689f7 |
-| SLVT share | at most 25% of cells | 0% (LVT only) | run 1, 41689f7 |
-| Utilization, base outline | 46% of the area that macros and halos leave free | 45.9% placed | run 5, b0b15ff |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | -18.7 ps, 5 endpoints (sign-off); +26.4 ps placed | run 7, 6ecc158 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF | func met at both corners; shift at FF -1.5 ps, one endpoint | run 7, 6ecc158 |
+| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | bench `test=workload`, 6ecc158 |
+| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | every bench run, 6ecc158 |
+| Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,054 cells after synthesis, 79,142 standard cells routed (fill and taps aside) | runs 1 and 7 |
+| SLVT share | at most 25% of cells | 0% (79,121 LVT, 21 RVT) | run 7, 6ecc158, `make check-vt` |
+| Utilization, base outline | 46% of the area that macros and halos leave free | 45.9% placed before the clock tree; the routed area is in the run record | runs 5 and 7 |
 | Utilization, narrow outline | 55% | not built yet | |
-| Static IR drop | under 2% per rail | not run yet | |
-| Signal layers | M1 to M7 | set in the flow; not yet routed | |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 18 of 20; 98.6% lines, 98.7% branches | sign-off command, b0b15ff |
-| Sign-off | SIGNOFF PASS | lock, design, bench, mutants and the early run pass; the other groups not run | make ci, b0b15ff |
-
-Figures marked as placed rest on the typical-only SRAM Liberty views with a
-10% derate, so they are estimates.
+| Static IR drop | under 2% per rail | passes (sign-off `ir`) | run 7, 6ecc158 |
+| Signal layers | M1 to M7 | M1 to M7, clocks M2 to M7 | run 7, 6ecc158 |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 17 of 20; 99.4% lines, 99.2% branches | sign-off command in `make ci`, after the register-port fix |
+| Gate-level bench on the routed netlist | every run passes | 9 of 11 runs (reset_reg, random seed 2 fail) | run 7, 6ecc158 |
+| Sign-off | SIGNOFF PASS | not reached; see signoff/pending | run 7, 6ecc158 |
 
 ## Closed and open
 
@@ -49,21 +54,36 @@ protocol and the RTL (formal/); the RTL at full size (rtl/); the testbench and
 reference model (tb/); constraints by mode (constraints/); synthesis,
 floorplan, power grid, scan and placement (flow/, tools/); CI.
 
-Open:
+Open (signoff/pending has each with its figure):
 
-- Clock trees, routing, GDS and the whole sign-off run. Checks that need a
-  layout have not been run, so no pending list is kept yet. Misses of the
-  first whole run will stand in signoff/pending with their figures.
+- Setup at SS misses by 18.7 ps on the overall parity bit of the
+  re-encoded write words, and hold in the shift mode at FF by 1.5 ps.
+- Eight pins on M3 short to the via stacks under the M5 straps at the
+  north and south edges (routing, LVS). Two DRC markers (V0.M1.AUX.3) are
+  not diagnosed yet.
+- On the routed netlist, one random bench run drops a miss descriptor that
+  the RTL sends. The cause is not known yet.
+- The register-port reset races that the bench found after run 7 are fixed
+  in the RTL; the layout has not been rebuilt with that fix.
 - The outline is to be fixed at RTL freeze from the measured cell area
-  after routing. Placement already uses the floorplan's allowance for the
-  tree and repair (11,158 um2 placed against 11,134 um2 allowed).
-- Known weakness, found by reading the register port and not reached by
-  any test: after a register-port reset, a new request could be
-  acknowledged by a core still finishing the previous access if the core
-  stayed in its wait state for 26 or more core cycles. The longest wait
-  seen in the bench was 15 cycles.
+  after routing (proposal below). Placement already uses the floorplan's
+  allowance for the tree and repair.
 - Four surviving mutants that no legal input reaches, with their reasons
-  in tb/README.rst.
+  in tb/README.rst, and a new survivor in the register port that a bench
+  test can reach (a port register written and read back twice).
+- Flat timing across a hierarchy does not apply: the slice is one flat
+  level.
+
+## Proposed RTL freeze
+
+We propose to freeze the RTL at the commit that lands the register-port
+reset fix (the last RTL change that run 7 called for), and to fix the base
+outline from the routed cell area of run 7 (11,984 um2 of cells and taps,
+fill aside): a core of 318.9 um by 205.2 um (die equal to core), with the
+bands and macro field as they are, 46% over the free area of 26,052 um2.
+The narrow outline at 55% removes a strip of 20.8 um from the east edge,
+leaving a core 298.1 um wide. The arithmetic is in doc/specification.rst,
+section Outline.
 
 ## Build and test
 
