@@ -76,9 +76,21 @@ them (shortened):
     FAIL  drc          3 of 4 items passed
             fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...' at (83.46, 12.82), (24.52, 60.88)
 
+::
+
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for kluang_ifc: run once with --record, and commit it
+    SIGNOFF FAIL kluang_ifc (not signed off): 20 passed; failed: gatesim, structure, crossings,
+         routing, drc, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt,
+         levels, faults
+
 Passed: lock, size, bench, design, placement, coverage, equiv, rtl
-(1,557 of 48,471 points on 20,000 random cycles), parasitics, corners,
-power, ir, macros, mutants (see the end of this record for the rest).
+(1,557 of 48,471 points on 20,000 random cycles), grid, parasitics,
+corners, power, ir, macros, mutants, exceptions, clocks, constrained, sdc
+and goals. The run took 79 minutes on 12 cores, most of them in the
+constraint audit and the clock check. Its figures include static IR drop
+0.996% (7.0 mV) at 106.4 mW, clock skew 34 ps, insertion delay 316 ps and
+port-register skew 17 ps.
 
 Worst paths
 -----------

@@ -19,10 +19,9 @@ west band. North is up. The routed layout of the same run is in
 runs/first_full_pass.rst.
 
 **Status: not signed off.** Run 7 took the full design through clock trees,
-routing and GDS in the base outline and started one complete sign-off run.
-The run's failing checks are listed in signoff/pending with their figures.
-Its timing-constraint and clock checks had not reported when the session
-that ran it ended, so they are not judged here (see the run record).
+routing and GDS in the base outline, and one complete sign-off run on it
+ended SIGNOFF FAIL with 20 checks passed. Its failing checks are listed in
+signoff/pending with their figures (see the run record).
 
 ## Targets and results
 
@@ -40,11 +39,11 @@ estimates.
 | SLVT share | at most 25% of cells | 0% (79,121 LVT, 21 RVT) | run 7, 6ecc158, `make check-vt` |
 | Utilization, base outline | 46% of the area that macros and halos leave free | 45.9% placed before the clock tree; the routed area is in the run record | runs 5 and 7 |
 | Utilization, narrow outline | 55% | not built yet | |
-| Static IR drop | under 2% per rail | passes (sign-off `ir`) | run 7, 6ecc158 |
+| Static IR drop | under 2% per rail | 1.0% (7.0 mV) at 106 mW with the stated macro powers | run 7, 6ecc158 |
 | Signal layers | M1 to M7 | M1 to M7, clocks M2 to M7 | run 7, 6ecc158 |
 | Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 17 of 20; 99.4% lines, 99.2% branches | sign-off command in `make ci`, after the register-port fix |
 | Gate-level bench on the routed netlist | every run passes | 9 of 11 runs (reset_reg, random seed 2 fail) | run 7, 6ecc158 |
-| Sign-off | SIGNOFF PASS | not reached; see signoff/pending | run 7, 6ecc158 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; gatesim, structure, crossings, routing, drc, lvs, slack, electrical and record fail | run 7, 6ecc158 |
 
 ## Closed and open
 
