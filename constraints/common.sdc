@@ -58,7 +58,8 @@ set access_copy [get_pins {u_regport.write_core*/D u_regport.addr_core*/D u_regp
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to $access_copy
 set_false_path -hold -from [get_clocks reg_clk] -to $access_copy
 
-# The acknowledge and the core's ready level cross back to reg_clk through a two-stage synchronizer.
+# The acknowledge and the core's ready and armed levels cross back to reg_clk through a two-stage
+# synchronizer.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_regport.u_ack_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.u_ack_sync.stage1*/D}]
 
@@ -67,8 +68,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.u_ack_sync.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_regport.reg_rdata*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.reg_rdata*/D}]
 
-# The core's synchronized reset clears core_alive on reg_clk at once. Its release may land in either
-# cycle of reg_clk, and both outcomes relaunch a pending access, so the clear is bounded by one core
-# period and has no removal check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_regport.core_alive*/RESETN}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.core_alive*/RESETN}]
+# The core's synchronized reset clears core_alive and ack_fresh on reg_clk at once. Its release may
+# land in either cycle of reg_clk, and both outcomes relaunch a pending access, so the clear is
+# bounded by one core period and has no removal check. ack_fresh is low whenever the release comes,
+# since nothing sets it while core_alive is low.
+set core_clears [get_pins {u_regport.core_alive*/RESETN u_regport.ack_fresh*/RESETN}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $core_clears
+set_false_path -hold -from [get_clocks clk] -to $core_clears

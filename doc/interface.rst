@@ -482,16 +482,23 @@ Core reset alone (``rst_n`` low, ``reg_rst_n`` high):
   the core is in reset or sweeping is held without acknowledge and is
   performed once after the sweep, in the core's new state. If the access
   had already been performed before the reset, its effect was cleared by
-  the reset, so the access acts exactly once on the new state. Port
-  registers answer as usual. PORT_STATUS bit 0 is set.
+  the reset, so the access acts exactly once on the new state. An
+  acknowledge of a core access that rose at the last ``reg_clk`` edge
+  before ``rst_n`` fell is taken back at once, before the requester can
+  sample it, and the access is performed after the sweep. Port registers
+  answer as usual. PORT_STATUS bit 0 is set.
 
 Register-port reset alone (``reg_rst_n`` low, ``rst_n`` high):
 
 - ``reg_ack`` falls at once, asynchronously, and stays low during the
   reset. Port registers return to their reset values.
 - An access in flight may or may not have been performed in the core. The
-  core finishes its side of the handshake and waits for the register side
-  to come out of reset before taking another access.
+  core finishes that access and its side of the handshake, and waits for
+  the register side to come out of reset before taking another access. The
+  register side launches no new access until the core has finished, so an
+  acknowledge from the old access never answers a new request.
+- A request that the requester drops before ``reg_ack`` rises, as it may
+  when it is reset together with the port, is not acknowledged.
 - The core keeps working. Traffic on the other ports is not disturbed.
 - A request that is high in the first ``reg_clk`` cycle after the release
   is performed once and acknowledged.

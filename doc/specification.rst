@@ -472,7 +472,10 @@ assert asynchronously and release on the second rising edge of the
 domain's clock. The port handshake registers (``hdr_ready``,
 ``ins_ready``, ``res_valid``, ``miss_valid`` and ``reg_ack``) are cleared
 asynchronously from them, so no transfer completes once a reset input
-falls. All other control state (valid bits, pointers, counters, state
+falls. ``reg_ack`` is the OR of two registers. The first cycle of the
+acknowledge of a core access comes from ``ack_fresh``, which the core reset
+clears as well, because the requester samples ``reg_ack`` only at the next
+``reg_clk`` edge and a core reset before then has undone the access. All other control state (valid bits, pointers, counters, state
 machines) is reset synchronously and data registers are not reset. What
 a reset of one domain alone does is given in the Kluang-IFC interface,
 Resets.
@@ -483,7 +486,10 @@ longer than one ``reg_clk`` period, so the register side always sees a
 core reset (``PORT_STATUS`` depends on it). A register-port reset lasts at
 least 16 ns and the core sees it too. Each side sees the other side's
 reset through a synchronizer and takes no new request or acknowledge from
-it until that reset has been seen low and released again. The idle state
+it until that reset has been seen low and released again. The core also
+returns an ``armed`` level, which it raises only when it is idle, so after a
+register-port reset the register side launches nothing until the core has
+finished the access it was doing. The idle state
 of the handshake equals its reset state on both sides, so a reset of one
 side neither repeats nor misdirects an access.
 

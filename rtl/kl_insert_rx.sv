@@ -79,17 +79,15 @@ module kl_insert_rx
   logic                    ready_clear_n;
   logic                    take;
   logic                    port_valid_q;
+  logic                    port_ready_q;
   logic [CMD_BITS-1:0]     port_data_q;
   logic [QUEUE_ADDR_W-1:0] write_ptr_q;
   logic [QUEUE_ADDR_W-1:0] read_ptr_q;
   logic [INS_LEVEL_W-1:0]  count_q;
-  logic                    pop_q;
   logic                    pop_d;
   logic                    mem_read;
   logic                    mem_write;
-  logic                    port_valid_d;
   logic [INS_LEVEL_W-1:0]  count_d;
-  logic [INS_LEVEL_W-1:0]  level_d;
   logic                    ready_d;
   logic [INS_W-1:0]        queue_rdata;
 
@@ -152,8 +150,10 @@ module kl_insert_rx
   endfunction
 
   // east port registers
+  // The capture registers load every cycle and the command is qualified a cycle later by the
+  // copy of ins_ready, so that no logic stands between the 518 ps input delay and a register.
   assign ready_clear_n = core_rst_n | scan_en;
-  assign take = ins_valid & ins_ready;
+  assign take = port_valid_q & port_ready_q;
 
   always_ff @(posedge clk or negedge ready_clear_n) begin
     if (!ready_clear_n) begin
@@ -164,14 +164,14 @@ module kl_insert_rx
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      port_data_q <= ins_data[CMD_BITS-1:0];
-    end
+    port_valid_q <= ins_valid;
+    port_data_q <= ins_data[CMD_BITS-1:0];
   end
 
-  // queue macro, one access a cycle with reads first
-  assign mem_read = pop_q;
-  assign mem_write = port_valid_q & ~pop_q;
+  // queue macro, one access a cycle
+  // A taken command is written in the next cycle, ahead of a pop, which then waits a cycle.
+  assign mem_write = take;
+  assign mem_read = (state_q == POP) & ~take;
 
   kl_sram_64x256 u_sram_queue (
     .clk     (clk),
@@ -183,31 +183,27 @@ module kl_insert_rx
     .rdata   (queue_rdata)
   );
 
-  // The port register can take a command next cycle when it is empty then or
-  // drains into the macro then, and the queue has room.
+  // A command taken while ins_ready is high now reaches the queue next cycle, so room is kept
+  // for it before ins_ready is raised again.
   assign pop_d = (state_q == IDLE) & ~clearing & ~pend_q & (count_q != '0);
-  assign port_valid_d = (port_valid_q & ~mem_write) | take;
   assign count_d = count_q + INS_LEVEL_W'(mem_write) - INS_LEVEL_W'(mem_read);
-  assign level_d = count_d + INS_LEVEL_W'(port_valid_d);
-  assign ready_d = core_rst_n & ~clearing & (level_d < INS_LEVEL_W'(INS_QUEUE_DEPTH)) & ~(port_valid_d & pop_d);
+  assign ready_d = core_rst_n & ~clearing & ((count_d + INS_LEVEL_W'(ins_ready)) < INS_LEVEL_W'(INS_QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      port_valid_q <= 1'b0;
+      port_ready_q <= 1'b0;
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       count_q <= '0;
-      pop_q <= 1'b0;
     end else begin
-      port_valid_q <= port_valid_d;
+      port_ready_q <= ins_ready;
       write_ptr_q <= write_ptr_q + QUEUE_ADDR_W'(mem_write);
       read_ptr_q <= read_ptr_q + QUEUE_ADDR_W'(mem_read);
       count_q <= count_d;
-      pop_q <= pop_d;
     end
   end
 
-  assign ins_level = count_q + INS_LEVEL_W'(port_valid_q);
+  assign ins_level = count_q + INS_LEVEL_W'(take);
 
   // register command, one outstanding
   always_ff @(posedge clk) begin
@@ -346,7 +342,9 @@ module kl_insert_rx
           end
         end
         POP: begin
-          state_q <= LOAD;
+          if (mem_read) begin
+            state_q <= LOAD;
+          end
         end
         LOAD: begin
           state_q <= PREP;

@@ -4,9 +4,10 @@
 // level handshake, with its address, data and flow-command key copied into registers that
 // stay unchanged until the next access, and the read data come back held while the
 // acknowledge is high. Each side sees the other's state through a synchronizer: the register
-// side launches only while the core is out of reset and past its clearing sweep, and takes
-// its request down to launch again if the core goes down, while the core ignores the request
-// level after a reset of either side until it has seen it low.
+// side launches only while the core is out of reset, past its clearing sweep and armed, and
+// takes its request down to launch again if the core goes down, while the core ignores the
+// request level after a reset of either side until it has seen it low and finished any access
+// it was doing.
 
 module kl_regport
   import kl_pkg::*;
@@ -93,6 +94,7 @@ module kl_regport
     PORT_LAUNCH,
     PORT_CORE,
     PORT_DOWN,
+    PORT_ANSWER,
     PORT_DONE
   } port_state_t;
 
@@ -117,7 +119,9 @@ module kl_regport
   logic                  answered;
   logic                  core_clear_n;
   logic                  core_alive;
-  logic                  reg_ack_next;
+  logic                  fresh_clear_n;
+  logic                  ack_fresh;
+  logic                  ack_held;
   logic [31:0]           port_rdata;
   logic                  core_was_reset;
   logic [31:0]           scratch;
@@ -130,6 +134,7 @@ module kl_regport
   logic [KEY_W-1:0]      key_held;
   logic [APP_W-1:0]      app_held;
   logic                  core_up_regp;
+  logic                  armed_regp;
   logic                  ack_regp;
 
   // Core domain
@@ -187,18 +192,18 @@ module kl_regport
 
   // Core state seen on reg_clk
   kl_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_ack_sync (
     .clk (reg_clk),
-    .D   ({core_up, xack}),
-    .Q   ({core_up_regp, ack_regp})
+    .D   ({core_up, armed, xack}),
+    .Q   ({core_up_regp, armed_regp, ack_regp})
   );
 
   // Access decode
   assign to_core = core_address(addr_in);
   assign port_access = (port_state == PORT_IDLE) & req_in & ~to_core;
   assign launch = ((port_state == PORT_LAUNCH) | ((port_state == PORT_IDLE) & req_in & to_core))
-                & core_up_regp & ~ack_regp;
+                & core_up_regp & armed_regp & ~ack_regp;
   assign answered = (port_state == PORT_CORE) & core_alive & core_up_regp & ack_regp;
 
   // Core reset seen at once
@@ -258,9 +263,16 @@ module kl_regport
         PORT_CORE: begin
           if (answered) begin
             xreq <= 1'b0;
-            port_state <= PORT_DONE;
+            port_state <= PORT_ANSWER;
           end else if (!core_alive | !core_up_regp) begin
             xreq <= 1'b0;
+            port_state <= PORT_DOWN;
+          end
+        end
+        PORT_ANSWER: begin
+          if (ack_fresh | core_alive) begin
+            port_state <= PORT_DONE;
+          end else begin
             port_state <= PORT_DOWN;
           end
         end
@@ -278,17 +290,35 @@ module kl_regport
     end
   end
 
-  // South port registers
+  // South port acknowledge
+  // reg_req is taken straight from the pin here, because req_in is a cycle late and a requester
+  // may withdraw its request as its own reset begins. reg_ack then never rises after it fell.
+  // A core access is acknowledged by ack_fresh alone in its first cycle, and a core reset clears
+  // it. The requester samples reg_ack only at the next edge, and a core reset before then has
+  // undone the access, which goes round again instead. ack_held takes over with a cycle of
+  // overlap, so reg_ack does not glitch.
   assign regp_clear_n = regp_rst_n | scan_en;
-  assign reg_ack_next = port_access | answered | ((port_state == PORT_DONE) & req_in);
+  assign fresh_clear_n = regp_clear_n & core_clear_n;
+
+  always_ff @(posedge reg_clk or negedge fresh_clear_n) begin
+    if (!fresh_clear_n) begin
+      ack_fresh <= 1'b0;
+    end else begin
+      ack_fresh <= (answered & reg_req) | ((port_state == PORT_ANSWER) & ack_fresh);
+    end
+  end
 
   always_ff @(posedge reg_clk or negedge regp_clear_n) begin
     if (!regp_clear_n) begin
-      reg_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
-      reg_ack <= reg_ack_next;
+      ack_held <= (port_access & reg_req)
+                | ((port_state == PORT_ANSWER) & ack_fresh)
+                | ((port_state == PORT_DONE) & req_in & ack_held);
     end
   end
+
+  assign reg_ack = ack_fresh | ack_held;
 
   // Read data from the core are held while the acknowledge is high, which the register side
   // sees two cycles late through its synchronizer.
@@ -354,6 +384,10 @@ module kl_regport
     .Q   ({regp_up_core, req_core})
   );
 
+  // The core arms again only once it is idle, so that the register side, which waits for armed,
+  // cannot take the acknowledge of an access begun before its reset for a new one. armed falls
+  // about 4 ns into a register-port reset and is seen on reg_clk two edges later, well before
+  // the shortest reset ends.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_up <= 1'b0;
@@ -362,7 +396,7 @@ module kl_regport
       core_up <= ~clearing;
       if (!regp_up_core) begin
         armed <= 1'b0;
-      end else if (!req_core) begin
+      end else if (!req_core & (core_state == CORE_IDLE)) begin
         armed <= 1'b1;
       end
     end
