@@ -41,7 +41,7 @@ estimates.
 | Utilization, narrow outline | 55% | not built yet | |
 | Static IR drop | under 2% per rail | 1.0% (7.0 mV) at 106 mW with the stated macro powers | run 7, 6ecc158 |
 | Signal layers | M1 to M7 | M1 to M7, clocks M2 to M7 | run 7, 6ecc158 |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 17 of 20; 99.4% lines, 99.2% branches | sign-off command in `make ci`, after the register-port fix |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 11 of 11 runs; 28 of 30 and 17 of 20; 99.4% lines, 99.2% branches | sign-off command in `make ci`, e13e1bf |
 | Gate-level bench on the routed netlist | every run passes | 9 of 11 runs (reset_reg, random seed 2 fail) | run 7, 6ecc158 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; gatesim, structure, crossings, routing, drc, lvs, slack, electrical and record fail | run 7, 6ecc158 |
 
@@ -75,8 +75,9 @@ Open (signoff/pending has each with its figure):
 
 ## Proposed RTL freeze
 
-We propose to freeze the RTL at the commit that lands the register-port
-reset fix (the last RTL change that run 7 called for), and to fix the base
+We propose to freeze the RTL at commit e13e1bf, which lands the
+register-port reset fix (the last RTL change that run 7 called for), and to
+fix the base
 outline from the routed cell area of run 7 (11,984 um2 of cells and taps,
 fill aside): a core of 318.9 um by 205.2 um (die equal to core), with the
 bands and macro field as they are, 46% over the free area of 26,052 um2.
