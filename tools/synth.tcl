@@ -11,8 +11,8 @@ set lef_dir $platform/lef
 set_thread_count 8
 
 # Libraries
-# LVT at SS carries the logic. The RTL instantiates the ICG and the reset synchronizer cells in
-# RVT, so the RVT sequential library is read as well and every other RVT cell is barred.
+# LVT at SS carries the logic. The RTL instantiates the ICG in RVT, so the RVT sequential library
+# is read as well and every other RVT cell is barred.
 # The macros come last, since the first library sets the time unit.
 read_liberty [list \
     $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -40,7 +40,7 @@ read_lef [list \
 # the M1 pins as they do in the stock platform.
 set barred {*/DFFHQx4_ASAP7_75t_L */DFFLQx4_ASAP7_75t_L */SDF*_ASAP7_75t_L */ICG*_ASAP7_75t_L *x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L}
 foreach cell [get_lib_cells */*_ASAP7_75t_R] {
-    if {[get_name $cell] ni {ICGx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R}} {
+    if {[get_name $cell] ne "ICGx1_ASAP7_75t_R"} {
         lappend barred */[get_name $cell]
     }
 }

@@ -19,7 +19,7 @@ LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
 EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
 
 # Simulation of the testbench on the RTL, four-state; the kit's sequential cell models stand in
-# for the clock gate and reset synchronizer cells.
+# for the clock gate cell.
 SIMULATE = $(PIN) $(SIMULATOR) sim --threads 1
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
