@@ -1,17 +1,17 @@
 -- Flow-table slot B protocol as messages between the set, its lookups and its two engines
 
 const
-  -- 1 = the protocol as first written, 0 = with the fix
-  WB_CANCELS_WB : 0;
   -- 1 = the insert engine writes back a handed way that it does not replace
   HANDOVER_REFRESH : 1;
 
   LOOKUPS : 2;
-  QUEUE : 2;
+  -- enough for every message in flight, which the overflow check shows
+  QUEUE : 3;
 
 type
   Way : 0..1;
-  KeyId : 1..2;
+  -- key 3 is only ever inserted, so that an insert can evict
+  KeyId : 1..3;
   AppId : 0..1;
   LookupId : scalarset(LOOKUPS);
   Slot : 1..QUEUE;
@@ -35,14 +35,17 @@ type
     way : Way;
     key : KeyId;
     app : AppId;
-    cancelled : boolean;
-    window : boolean;
+    -- read before the holder's read, so formed before its decision
+    early : boolean;
+    -- ghost: the holder's write to this way was granted since the read
+    in_window : boolean;
+    -- ghost, in the buffer only: formed after the insert engine decided
+    after_decision : boolean;
   end;
 
   Message : record
     kind : Kind;
     way : Way;
-    window : boolean;
   end;
 
   Channel : record
@@ -95,8 +98,9 @@ begin
   undefine t.way;
   undefine t.key;
   undefine t.app;
-  undefine t.cancelled;
-  undefine t.window;
+  undefine t.early;
+  undefine t.in_window;
+  undefine t.after_decision;
 end;
 
 procedure ResetEngine(h : Holder);
@@ -109,7 +113,7 @@ begin
   end;
 end;
 
-procedure Send(h : Holder; k : Kind; w : Way; window : boolean);
+procedure Send(h : Holder; k : Kind; w : Way);
 var
   m : Message;
 begin
@@ -118,7 +122,6 @@ begin
   m.kind := k;
   if k = HANDOVER then
     m.way := w;
-    m.window := window;
   end;
   to_engine[h].count := to_engine[h].count + 1;
   to_engine[h].slots[to_engine[h].count] := m;
@@ -157,30 +160,51 @@ begin
          (engine[h].state = WAIT_ACK & AnyWrite(h));
 end;
 
-procedure CheckRemoval(w : Way);
+-- the flow of a discarded hit stays with its activity bit clear
+function Owed(t : Token) : boolean;
+begin
+  return table[t.way].valid & table[t.way].key = t.key & !table[t.way].active;
+end;
+
+procedure Discard(t : Token; excused : boolean);
+begin
+  if !excused & Owed(t) then
+    lost_hit[t.way] := true;
+  end;
+end;
+
+-- removal of a way by aging or eviction, checked at its write grant
+procedure CheckRemoval(w : Way; writer : Holder);
 begin
   assert !lost_hit[w] "removed a way whose earlier hit was lost";
-  for i : LookupId do
-    if lookup[i].full & !lookup[i].cancelled & lookup[i].way = w then
-      assert lookup[i].window "removed a way with an earlier hit in flight";
-    end;
+  if buffer.full & buffer.way = w then
+    assert writer = INSERTER & buffer.after_decision "removed a way with a write-back waiting";
   end;
 end;
 
-procedure CancelInFlight(w : Way);
+-- an engine write cancels the write-backs to its way, in flight or waiting
+procedure CancelWriteBacks(w : Way; writer : Holder);
 begin
   for i : LookupId do
-    if lookup[i].full & !lookup[i].cancelled then
-      lookup[i].cancelled := true;
-      if !lookup[i].window & lookup[i].way != w then
-        lost_hit[lookup[i].way] := true;
-      end;
+    if lookup[i].full & lookup[i].way = w then
+      Discard(lookup[i], lookup[i].in_window);
+      ClearToken(lookup[i]);
     end;
+  end;
+  if buffer.full & buffer.way = w then
+    Discard(buffer, writer = INSERTER & buffer.after_decision);
+    ClearToken(buffer);
   end;
 end;
 
-procedure WriteWay(w : Way; e : Entry);
+procedure WriteWay(w : Way; e : Entry; writer : Holder);
 begin
+  assert locked & owner = writer "write to a set locked by another client";
+  for i : LookupId do
+    if lookup[i].full & lookup[i].way = w then
+      lookup[i].in_window := true;
+    end;
+  end;
   if table[w].valid then
     present[table[w].key] := false;
   end;
@@ -191,8 +215,16 @@ begin
     expected_app[e.key] := e.app;
   end;
   lost_hit[w] := false;
-  CancelInFlight(w);
-  ClearToken(buffer);
+  CancelWriteBacks(w, writer);
+end;
+
+procedure Release();
+begin
+  locked := false;
+  undefine owner;
+  if buffer.full then
+    buffer.after_decision := false;
+  end;
 end;
 
 -- decisions, taken on the data of the read
@@ -228,9 +260,6 @@ begin
           target := w;
         end;
       end;
-      if idle then
-        CheckRemoval(target);
-      end;
     end;
   end;
 
@@ -254,9 +283,6 @@ procedure DecideAging();
 begin
   for w : Way do
     if table[w].valid & !engine[AGER].handed[w] then
-      if !table[w].active then
-        CheckRemoval(w);
-      end;
       engine[AGER].writes[w] := true;
     end;
   end;
@@ -290,7 +316,7 @@ end;
 
 ruleset op : Op; k : KeyId; a : AppId do
   rule "flow command"
-    engine[INSERTER].state = IDLE & (op = INSERT | a = 0)
+    engine[INSERTER].state = IDLE & (op = INSERT | a = 0) & (k != 3 | (op = INSERT & a = 0))
   ==>
   begin
     command.op := op;
@@ -315,7 +341,7 @@ end;
 
 ruleset i : LookupId; k : KeyId do
   rule "lookup reads"
-    !lookup[i].full
+    !lookup[i].full & k != 3
   ==>
   var
     hit : boolean;
@@ -331,8 +357,8 @@ ruleset i : LookupId; k : KeyId do
           lookup[i].way := w;
           lookup[i].key := k;
           lookup[i].app := table[w].app;
-          lookup[i].cancelled := false;
-          lookup[i].window := locked;
+          lookup[i].early := false;
+          lookup[i].in_window := false;
         end;
       end;
     end;
@@ -342,22 +368,54 @@ ruleset i : LookupId; k : KeyId do
   end;
 end;
 
+function Pending(h : Holder; w : Way) : boolean;
+begin
+  for s : Slot do
+    if s <= to_engine[h].count & to_engine[h].slots[s].kind = HANDOVER & to_engine[h].slots[s].way = w then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the insert engine takes a hand-over until its decision, aging for a way
+-- until that way's write is granted
+function TakesHandOver(w : Way) : boolean;
+begin
+  if !locked then
+    return false;
+  end;
+  if engine[owner].state = WAIT_DATA | engine[owner].state = DECIDE then
+    return true;
+  end;
+  return owner = AGER & engine[AGER].writes[w];
+end;
+
 ruleset i : LookupId do
   rule "lookup forms its write-back"
-    lookup[i].full & (!locked | lookup[i].cancelled | to_engine[owner].count < QUEUE)
+    lookup[i].full
   ==>
+  var
+    t : Token;
+    handed : boolean;
   begin
-    if !lookup[i].cancelled then
-      if locked then
-        Send(owner, HANDOVER, lookup[i].way, lookup[i].window);
-      else
-        -- a newer write-back replaces a waiting one, which is dropped
-        buffer := lookup[i];
-        undefine buffer.cancelled;
-        undefine buffer.window;
-      end;
-    end;
+    t := lookup[i];
     ClearToken(lookup[i]);
+    handed := TakesHandOver(t.way);
+
+    -- a way already handed over is not sent again, because it would carry the same word
+    if handed & !engine[owner].handed[t.way] & !Pending(owner, t.way) then
+      Send(owner, HANDOVER, t.way);
+    end;
+
+    -- aging only marks the way, so the write-back stays in the buffer
+    if !(handed & owner = INSERTER) then
+      -- a newer write-back replaces a waiting one, which is dropped
+      buffer := t;
+      undefine buffer.early;
+      undefine buffer.in_window;
+      buffer.after_decision := locked & owner = INSERTER;
+    end;
   end;
 end;
 
@@ -365,34 +423,49 @@ end;
 
 ruleset h : Holder do
   rule "grant read"
-    engine[h].request = READ & !locked & to_engine[h].count < QUEUE - 1
+    engine[h].request = READ & !locked
   ==>
   begin
     assert !locked "second read-modify-write on the set";
     locked := true;
     owner := h;
     engine[h].request := NONE;
-
-    -- a waiting write-back goes to the new holder ahead of the data
-    if buffer.full then
-      Send(h, HANDOVER, buffer.way, false);
-      ClearToken(buffer);
+    for i : LookupId do
+      if lookup[i].full then
+        lookup[i].early := true;
+      end;
     end;
-    Send(h, DATA, 0, false);
+
+    -- a waiting write-back is handed over ahead of the data
+    if buffer.full then
+      Send(h, HANDOVER, buffer.way);
+      if h = INSERTER then
+        ClearToken(buffer);
+      end;
+    end;
+    Send(h, DATA, 0);
   end;
 
+  -- a hand-over still on its way to aging holds off aging's next write
   rule "grant write"
-    engine[h].request = WRITE & to_engine[h].count < QUEUE
+    engine[h].request = WRITE & to_engine[h].count = 0
   ==>
   var
     w : Way;
     e : Entry;
   begin
-    assert locked & owner = h "write to a set locked by another client";
-    w := FirstWrite(h);
+    if h = INSERTER & !isundefined(command.target) & engine[h].writes[command.target] then
+      w := command.target;
+    else
+      w := FirstWrite(h);
+    end;
+
     if h = INSERTER then
       if !isundefined(command.target) & w = command.target then
         if command.op = INSERT then
+          if table[w].valid & table[w].key != command.key then
+            CheckRemoval(w, INSERTER);
+          end;
           e.valid := true;
           e.active := true;
           e.key := command.key;
@@ -409,16 +482,17 @@ ruleset h : Holder do
       e := table[w];
       e.active := false;
     else
+      CheckRemoval(w, AGER);
       ClearEntry(e);
     end;
+
     engine[h].writes[w] := false;
     engine[h].request := NONE;
-    WriteWay(w, e);
+    WriteWay(w, e, h);
     if !AnyWrite(h) then
-      locked := false;
-      undefine owner;
+      Release();
     end;
-    Send(h, ACK, 0, false);
+    Send(h, ACK, 0);
   end;
 end;
 
@@ -428,15 +502,13 @@ rule "grant write-back"
 var
   w : Way;
 begin
+  assert !locked "write-back granted to a locked set";
   w := buffer.way;
   assert table[w].valid & table[w].key = buffer.key & table[w].app = buffer.app
     "stale write-back";
   table[w].active := true;
   lost_hit[w] := false;
   ClearToken(buffer);
-  if WB_CANCELS_WB = 1 then
-    CancelInFlight(w);
-  end;
 end;
 
 -- engines take messages in order, and one they do not expect is an error
@@ -471,13 +543,14 @@ ruleset h : Holder do
     case HANDOVER:
       if engine[h].state = WAIT_DATA | engine[h].state = DECIDE then
         engine[h].handed[m.way] := true;
-      elsif engine[h].state = WAIT_ACK then
-        -- after the decision the hand-over is lost
-        if !m.window then
-          lost_hit[m.way] := true;
+      elsif h = AGER & engine[h].state = WAIT_ACK & engine[h].writes[m.way] then
+        engine[h].writes[m.way] := false;
+        if !AnyWrite(h) then
+          Release();
+          ResetEngine(h);
         end;
       else
-        error "hand-over to an engine that holds no lock";
+        error "hand-over in a state that does not expect it";
       end;
     end;
   end;
@@ -486,7 +559,7 @@ ruleset h : Holder do
   -- than the holder's read-to-decision time
   rule "engine decides"
     engine[h].state = DECIDE & to_engine[h].count = 0 &
-    forall i : LookupId do !(lookup[i].full & !lookup[i].window) end
+    forall i : LookupId do !(lookup[i].full & lookup[i].early) end
   ==>
   begin
     if h = INSERTER then
@@ -498,8 +571,7 @@ ruleset h : Holder do
       engine[h].state := WAIT_ACK;
       engine[h].request := WRITE;
     else
-      locked := false;
-      undefine owner;
+      Release();
       ResetEngine(h);
       if h = INSERTER then
         undefine command;
@@ -524,8 +596,12 @@ invariant "no lost insert"
       end
   end;
 
-invariant "write-back buffer empty while the set is locked"
-  locked -> !buffer.full;
+invariant "a write-back waits under a lock only where the holder has no claim on its way"
+  (buffer.full & locked) ->
+    (owner = INSERTER & engine[INSERTER].state = WAIT_ACK) |
+    (owner = AGER &
+      (engine[AGER].handed[buffer.way] | Pending(AGER, buffer.way) |
+       (engine[AGER].state = WAIT_ACK & !engine[AGER].writes[buffer.way])));
 
 liveness "every command finishes"
   engine[INSERTER].state = IDLE & engine[AGER].state = IDLE & !buffer.full &

@@ -1,8 +1,6 @@
 -- Flow-table slot B protocol, cycle by cycle, one set of two ways
 
 const
-  -- 1 = the protocol as first written, 0 = with the fix
-  WB_CANCELS_WB : 0;
   -- 1 = the insert engine writes back a handed way that it does not replace
   HANDOVER_REFRESH : 1;
 
@@ -12,7 +10,8 @@ const
 
 type
   Way : 0..1;
-  KeyId : 1..2;
+  -- key 3 is only ever inserted, so that an insert can evict
+  KeyId : 1..3;
   AppId : 0..1;
   Stage : 0..4;
 
@@ -33,8 +32,10 @@ type
     way : Way;
     key : KeyId;
     app : AppId;
-    cancelled : boolean;
-    window : boolean;
+    -- ghost: the holder's write to this way was granted since the read
+    in_window : boolean;
+    -- ghost, in the buffer only: formed after the insert engine decided
+    after_decision : boolean;
   end;
 
   Engine : record
@@ -61,6 +62,7 @@ var
   inserter : Engine;
   command : Command;
   ager : Engine;
+  aging_gap : boolean;
   raw_pending : boolean;
 
   -- ghost state for the checks
@@ -84,8 +86,8 @@ begin
   undefine t.way;
   undefine t.key;
   undefine t.app;
-  undefine t.cancelled;
-  undefine t.window;
+  undefine t.in_window;
+  undefine t.after_decision;
 end;
 
 procedure ResetEngine(var e : Engine);
@@ -115,33 +117,51 @@ begin
   error "no write pending";
 end;
 
--- removal of a way by aging or eviction
-procedure CheckRemoval(w : Way);
+-- the flow of a discarded hit stays with its activity bit clear
+function Owed(t : Token) : boolean;
 begin
-  assert !lost_hit[w] "removed a way whose earlier hit was lost";
-  for s : Stage do
-    if stage[s].full & !stage[s].cancelled & stage[s].way = w then
-      assert stage[s].window "removed a way with an earlier hit in flight";
-    end;
+  return table[t.way].valid & table[t.way].key = t.key & !table[t.way].active;
+end;
+
+procedure Discard(t : Token; excused : boolean);
+begin
+  if !excused & Owed(t) then
+    lost_hit[t.way] := true;
   end;
 end;
 
--- a write to the set cancels the write-backs of lookups in flight
-procedure CancelInFlight(w : Way);
+-- removal of a way by aging or eviction, checked at its write grant
+procedure CheckRemoval(w : Way; writer : Client);
+begin
+  assert !lost_hit[w] "removed a way whose earlier hit was lost";
+  if buffer.full & buffer.way = w then
+    assert writer = INSERTER & buffer.after_decision "removed a way with a write-back waiting";
+  end;
+end;
+
+-- an engine write cancels the write-backs to its way, in flight or waiting
+procedure CancelWriteBacks(w : Way; writer : Client);
 begin
   for s : Stage do
-    if stage[s].full & !stage[s].cancelled then
-      stage[s].cancelled := true;
-      if !stage[s].window & stage[s].way != w then
-        lost_hit[stage[s].way] := true;
-      end;
+    if stage[s].full & stage[s].way = w then
+      Discard(stage[s], stage[s].in_window);
+      ClearToken(stage[s]);
     end;
+  end;
+  if buffer.full & buffer.way = w then
+    Discard(buffer, writer = INSERTER & buffer.after_decision);
+    ClearToken(buffer);
   end;
 end;
 
 procedure WriteWay(w : Way; e : Entry; writer : Client);
 begin
   assert lock = writer "write to a set locked by another client";
+  for s : Stage do
+    if stage[s].full & stage[s].way = w then
+      stage[s].in_window := true;
+    end;
+  end;
   if table[w].valid then
     present[table[w].key] := false;
   end;
@@ -152,8 +172,7 @@ begin
     expected_app[e.key] := e.app;
   end;
   lost_hit[w] := false;
-  CancelInFlight(w);
-  ClearToken(buffer);
+  CancelWriteBacks(w, writer);
 end;
 
 -- decisions
@@ -189,9 +208,6 @@ begin
           target := w;
         end;
       end;
-      if idle then
-        CheckRemoval(target);
-      end;
     end;
   end;
 
@@ -219,11 +235,22 @@ procedure DecideAging();
 begin
   for w : Way do
     if table[w].valid & !ager.handed[w] then
-      if !table[w].active then
-        CheckRemoval(w);
-      end;
       ager.writes[w] := true;
     end;
+  end;
+end;
+
+-- aging acts on a handed way only until that way's write is granted
+procedure HandToAging(w : Way);
+begin
+  if ager.state = WAIT then
+    ager.handed[w] := true;
+  else
+    -- the arbiter chose this write in this cycle, so the next slot B stays empty
+    if w = FirstWrite(ager) then
+      aging_gap := true;
+    end;
+    ager.writes[w] := false;
   end;
 end;
 
@@ -237,10 +264,12 @@ begin
   e.timer := 0;
   undefine e.wait;
 
-  -- a waiting write-back goes to the new holder
+  -- the insert engine takes a waiting write-back with its word, aging only marks its way
   if buffer.full then
     e.handed[buffer.way] := true;
-    ClearToken(buffer);
+    if who = INSERTER then
+      ClearToken(buffer);
+    end;
   end;
 end;
 
@@ -249,9 +278,16 @@ var
   w : Way;
   e : Entry;
 begin
-  w := FirstWrite(inserter);
+  if !isundefined(command.target) & inserter.writes[command.target] then
+    w := command.target;
+  else
+    w := FirstWrite(inserter);
+  end;
   if !isundefined(command.target) & w = command.target then
     if command.op = INSERT then
+      if table[w].valid & table[w].key != command.key then
+        CheckRemoval(w, INSERTER);
+      end;
       e.valid := true;
       e.active := true;
       e.key := command.key;
@@ -270,6 +306,9 @@ begin
     lock := NOBODY;
     ResetEngine(inserter);
     undefine command;
+    if buffer.full then
+      buffer.after_decision := false;
+    end;
   end;
 end;
 
@@ -283,6 +322,7 @@ begin
     e := table[w];
     e.active := false;
   else
+    CheckRemoval(w, AGER);
     ClearEntry(e);
   end;
   ager.writes[w] := false;
@@ -297,16 +337,13 @@ procedure GrantWriteBack();
 var
   w : Way;
 begin
-  assert lock = NOBODY "write-back to a locked set";
+  assert lock = NOBODY "write-back granted to a locked set";
   w := buffer.way;
   assert table[w].valid & table[w].key = buffer.key & table[w].app = buffer.app
     "stale write-back";
   table[w].active := true;
   lost_hit[w] := false;
   ClearToken(buffer);
-  if WB_CANCELS_WB = 1 then
-    CancelInFlight(w);
-  end;
 end;
 
 procedure Arbitrate();
@@ -317,6 +354,12 @@ begin
     GrantInsertWrite();
   elsif ager.state = REQ & lock != INSERTER then
     GrantRead(ager, AGER);
+  elsif ager.state = WRITE & aging_gap then
+    aging_gap := false;
+    if !AnyWrite(ager) then
+      lock := NOBODY;
+      ResetEngine(ager);
+    end;
   elsif ager.state = WRITE then
     GrantAgingWrite();
   elsif raw_pending then
@@ -372,22 +415,18 @@ var
   t : Token;
 begin
   t := stage[4];
-  if t.full & !t.cancelled then
-    if lock = INSERTER | lock = AGER then
-      if (lock = INSERTER & inserter.state = WAIT) | (lock = AGER & ager.state = WAIT) then
-        if lock = INSERTER then
-          inserter.handed[t.way] := true;
-        else
-          ager.handed[t.way] := true;
-        end;
-      elsif !t.window then
-        lost_hit[t.way] := true;
-      end;
+  if t.full then
+    if lock = INSERTER & inserter.state = WAIT then
+      inserter.handed[t.way] := true;
     else
+      if lock = AGER & (ager.state = WAIT | ager.writes[t.way]) then
+        HandToAging(t.way);
+      end;
+
       -- a newer write-back replaces a waiting one, which is dropped
       buffer := t;
-      undefine buffer.cancelled;
-      undefine buffer.window;
+      undefine buffer.in_window;
+      buffer.after_decision := lock = INSERTER;
     end;
   end;
   ClearToken(stage[4]);
@@ -408,8 +447,7 @@ begin
         stage[0].way := w;
         stage[0].key := k;
         stage[0].app := table[w].app;
-        stage[0].cancelled := false;
-        stage[0].window := lock != NOBODY;
+        stage[0].in_window := false;
       end;
     end;
   end;
@@ -440,6 +478,7 @@ begin
   ClearToken(buffer);
   ResetEngine(inserter);
   ResetEngine(ager);
+  aging_gap := false;
   undefine command;
   raw_pending := false;
   for k : KeyId do
@@ -450,7 +489,7 @@ end;
 
 -- one core cycle with what arrives in it: a lookup in slot A (0 = none),
 -- a flow command when the engine is idle, an aging visit, a raw read
-ruleset look : 0..2; cmd : 0..6; tick : 0..1; raw : 0..1 do
+ruleset look : 0..2; cmd : 0..7; tick : 0..1; raw : 0..1 do
   rule "cycle"
     (look = 0 | slot_a) &
     (cmd = 0 | inserter.state = IDLE) &
@@ -464,14 +503,15 @@ ruleset look : 0..2; cmd : 0..6; tick : 0..1; raw : 0..1 do
     if cmd != 0 then
       if cmd <= 4 then
         command.op := INSERT;
-      else
-        command.op := DELETE;
-      end;
-      if command.op = INSERT then
         command.key := (cmd - 1) / 2 + 1;
         command.app := (cmd - 1) % 2;
-      else
+      elsif cmd <= 6 then
+        command.op := DELETE;
         command.key := cmd - 4;
+      else
+        command.op := INSERT;
+        command.key := 3;
+        command.app := 0;
       end;
       inserter.state := REQ;
       inserter.wait := 0;
@@ -520,8 +560,11 @@ invariant "no lost insert"
       end
   end;
 
-invariant "write-back buffer empty while the set is locked"
-  lock != NOBODY -> !buffer.full;
+invariant "a write-back waits under a lock only where the holder has no claim on its way"
+  buffer.full ->
+    (lock = NOBODY) |
+    (lock = INSERTER & inserter.state = WRITE) |
+    (lock = AGER & (ager.handed[buffer.way] | (ager.state = WRITE & !ager.writes[buffer.way])));
 
 liveness "every command finishes"
   inserter.state = IDLE & ager.state = IDLE & !raw_pending & !buffer.full;

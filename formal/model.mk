@@ -34,23 +34,18 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	  echo "$*: FAIL, see $(MODEL_DIR)/$*.log"; exit 1; fi
 	touch $@
 
-# The protocol as first written must still fail each model with the lost hit.
-# A model that stops finding it has lost its check.
+# Without the insert engine's write of handed ways each model must still find
+# the lost hit. A model that stops finding it has lost its check.
 model-as-written: | model-check-tool
 	mkdir -p $(MODEL_DIR)
 	set -e; for name in $(MODEL_NAMES); do \
-	  for variant in 11:wb_cancels_wb 00:no_refresh; do \
-	    flags=$${variant%%:*}; label=$${variant#*:}; \
-	    out=$(MODEL_DIR)/$${name}_$${label}; \
-	    sed -e "s/^  WB_CANCELS_WB : [01];/  WB_CANCELS_WB : $${flags%?};/" \
-	        -e "s/^  HANDOVER_REFRESH : [01];/  HANDOVER_REFRESH : $${flags#?};/" \
-	        formal/$$name.m > $$out.m; \
-	    rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$out.c $$out.m; \
-	    gcc $(MODEL_CFLAGS) -o $$out.bin $$out.c -lpthread; \
-	    if timeout $(MODEL_LIMIT) ./$$out.bin > $$out.log 2>&1; then \
-	      echo "$$name ($$label): expected a counterexample, none found"; exit 1; fi; \
-	    grep -q "removed a way whose earlier hit was lost" $$out.log || \
-	      { echo "$$name ($$label): failed for another reason, see $$out.log"; exit 1; }; \
-	    echo "$$name ($$label): counterexample found as expected"; \
-	  done; \
+	  out=$(MODEL_DIR)/$${name}_no_refresh; \
+	  sed -e "s/^  HANDOVER_REFRESH : [01];/  HANDOVER_REFRESH : 0;/" formal/$$name.m > $$out.m; \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$out.c $$out.m; \
+	  gcc $(MODEL_CFLAGS) -o $$out.bin $$out.c -lpthread; \
+	  if timeout $(MODEL_LIMIT) ./$$out.bin > $$out.log 2>&1; then \
+	    echo "$$name (no_refresh): expected a counterexample, none found"; exit 1; fi; \
+	  grep -q "removed a way whose earlier hit was lost" $$out.log || \
+	    { echo "$$name (no_refresh): failed for another reason, see $$out.log"; exit 1; }; \
+	  echo "$$name (no_refresh): counterexample found as expected"; \
 	done
