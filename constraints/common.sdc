@@ -37,16 +37,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 
-# Asynchronous resets
-# rst_n and reg_rst_n clear their reset synchronizers at once and are released through them, so their
-# paths are bounded by one core period rather than timed against a clock, and have no hold check.
+# Reset inputs
+# rst_n and reg_rst_n are asynchronous and reach only the first flop of their reset synchronizers,
+# so their paths are bounded by one core period rather than timed against a clock, and have no
+# hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register port crossings
-# The request and the register side's reset level cross to clk through a two-stage synchronizer.
+# The request and the register side's port reset cross to clk through a two-stage synchronizer.
 # One core period bounds the wire to its first stage.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins {u_regport.u_req_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_regport.u_req_sync.stage1*/D}]
@@ -67,11 +68,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.u_ack_sync.
 # synchronized acknowledge is seen.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_regport.reg_rdata*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regport.reg_rdata*/D}]
-
-# The core's synchronized reset clears core_alive and ack_fresh on reg_clk at once. Its release may
-# land in either cycle of reg_clk, and both outcomes relaunch a pending access, so the clear is
-# bounded by one core period and has no removal check. ack_fresh is low whenever the release comes,
-# since nothing sets it while core_alive is low.
-set core_clears [get_pins {u_regport.core_alive*/RESETN u_regport.ack_fresh*/RESETN}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $core_clears
-set_false_path -hold -from [get_clocks clk] -to $core_clears

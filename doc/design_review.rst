@@ -71,13 +71,14 @@ each has a test or run that covers it.
        in reset took three beats. The other handshake outputs behaved the
        same.
      - high
-     - Reset synchronizers assert asynchronously and release
-       synchronously. The port handshake registers clear asynchronously
-       behind a scan multiplexer, with the clear held off while
-       ``scan_en`` is high. The shortest reset pulse is stated.
-     - ``+test=reset_core`` and ``+test=reset_reg`` check that no
-       handshake completes once a reset input is low, and the four-state
-       reset simulation
+     - The port handshake registers clear at the third rising edge after
+       the reset input falls, and the logic behind them is reset one
+       cycle later, so no port takes a transfer while its logic is in
+       reset. Transfers up to that edge are lost with the reset. The
+       shortest reset pulse is stated. (A first fix cleared the port
+       registers asynchronously, which DR-14 showed to be unsafe.)
+     - ``+test=reset_edges``, ``+test=reset_core`` and
+       ``+test=reset_reg``, and the four-state reset simulation
    * - DR-6
      - The strip was computed as the removed free area (3,024 um2) over
        the core width, giving 12 um. Over the core height it is 13 um to
@@ -129,6 +130,80 @@ each has a test or run that covers it.
        is taken as slightly pessimistic, and the power notes give both
        parts.
      - Sign-off power and IR drop
+
+Second review
+-------------
+
+A second review read the plan again once the RTL existed. Each case below
+held for the plan as written. Each got a directed test, which was run on
+the design as it then stood (the commit before the fixes) and again after
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-11
+     - A core reset while a register access has its request level raised
+       towards the core. If the core ignores that level until it has seen
+       it low, and the register side keeps it high until an acknowledge,
+       neither side moves and the port hangs until ``reg_rst_n``.
+     - high
+     - None needed in the design, which already takes the request level
+       down on the register side when it sees the core go down and
+       launches the access again after the sweep. The specification now
+       states the outcome: one ``reg_ack``, and the access acts once,
+       either before the reset (and is cleared by it) or after the sweep.
+     - ``+test=reset_core_access``: resets at many offsets inside an
+       access, and requests raised during the reset
+   * - DR-12
+     - The plan did not say which activity bit an insert writes. Written
+       clear, a flow installed ahead of its first packet can be
+       invalidated by the next aging visit or evicted by the next insert
+       into a full set.
+     - medium
+     - None needed in the design, whose inserts and updates already write
+       the bit set. The interface now states the minimum lifetime of an
+       installed flow without packets.
+     - ``+test=flow_lifetime``
+   * - DR-13
+     - A core reset between the two beats of a window, with the header
+       source still running. Its second beat arrives where a first beat is
+       expected, and every later window is paired wrongly.
+     - high
+     - A beat with ``hdr_last`` high where a first beat is expected is
+       taken and dropped. It uses no credit and gives no result.
+     - ``+test=orphan_beat``, and ``+test=reset_edges``
+   * - DR-14
+     - The port handshake outputs were cleared asynchronously by
+       ``rst_n``, at any point in the cycle. The neighbours keep running
+       on ``clk``, so a change close to their edge is a timing violation
+       that no port budget covers.
+     - high
+     - Reset assertion is synchronized as well as release. Every
+       handshake output changes only on a rising edge of its own clock
+       (see DR-5 for the order against the logic behind it).
+     - ``+test=reset_edges`` and a monitor in every test that fails any
+       change of those outputs away from a clock edge
+   * - DR-15
+     - Aging holds a set and writes one way after another. A lookup that
+       hits an idle way after aging's read has its write-back cancelled
+       by aging's write to a different way, so aging then invalidates a
+       flow that had a packet, although its own write comes many cycles
+       later.
+     - medium
+     - Write-backs are cancelled only by an engine write to their own way.
+       Aging's decision for a way becomes final at that way's write, and a
+       hand-over before then keeps the way. A hit is now lost only when it
+       reads in one of the two slot A cycles before aging's write to its
+       way.
+     - ``+test=aging_hit_window``, the Murphi models and
+       ``+test=aging_handover``
 
 Cases found sound
 -----------------

@@ -20,22 +20,25 @@ Port           Dir    Description
 =============  =====  ========================================================
 ``clk``        in     Core clock, 941 ps (1.0625 GHz)
 ``reg_clk``    in     Register-port clock, 4 ns, asynchronous to ``clk``
-``rst_n``      in     Core reset, active low, asynchronous assertion
-``reg_rst_n``  in     Register-port reset, active low, asynchronous assertion
+``rst_n``      in     Core reset, active low, asynchronous to ``clk``
+``reg_rst_n``  in     Register-port reset, active low, asynchronous to ``reg_clk``
 ``scan_en``    in     Scan shift enable, 0 in functional mode
 ``scan_in``    in     [15:0] scan chain inputs
 ``scan_out``   out    [15:0] scan chain outputs
 =============  =====  ========================================================
 
 Each reset must stay low for at least 4 cycles of its own clock. Both
-resets are synchronized inside the slice: assertion acts at once, and the
-release takes effect on the second rising edge of the domain's clock after
-the reset input rises. The two resets are independent, and either may be
-asserted alone at any time.
+resets are synchronized inside the slice, and every output changes only
+on a rising edge of its own clock, in reset too. The handshake outputs of
+a domain are cleared by the third rising edge of its clock after the reset
+input falls, counting the first edge at which the input is low as the
+first. The domain leaves reset on the second rising edge after the reset
+input rises, so it works normally from the third. The two resets are
+independent, and either may be asserted alone at any time. What each reset
+does at the ports is given under Resets below.
 
 ``scan_en`` must be 0 in functional mode. While it is 1 the macros are
-disabled and the asynchronous clears of the port registers are held off,
-so the slice does not work and its outputs carry scan data.
+disabled, so the slice does not work and its outputs carry scan data.
 
 Header input (west)
 -------------------
@@ -59,10 +62,17 @@ in the first, bytes 64 to 127 in the second. Byte *i* of a beat is
 ``hdr_data[8*i+7:8*i]``, so byte 0 of the window (the low byte of the
 802.11 frame control field) is ``hdr_data[7:0]`` of the first beat. The
 beat after a first beat is always taken as the second beat. ``hdr_last``
-must be 0 on the first beat and 1 on the second. A window whose
-``hdr_last`` bits are otherwise is still processed, and its result is
-marked malformed. ``hdr_wlan_id``, ``hdr_sta_idx`` and ``hdr_len`` are read
-with the first beat only.
+must be 0 on the first beat and 1 on the second. A window whose second
+beat has ``hdr_last`` low is still processed, and its result is marked
+malformed. ``hdr_wlan_id``, ``hdr_sta_idx`` and ``hdr_len`` are read with
+the first beat only.
+
+A beat with ``hdr_last`` high that is taken where a first beat is expected
+is dropped. It gets no lookup, result, miss descriptor or count, and it
+uses no credit, although ``hdr_ready`` treats it like a first beat and
+takes it only while a credit is free. This is what happens to the second
+beat of a window whose first beat was lost in a core reset (see Resets),
+so the windows after it pair correctly.
 
 ``hdr_len`` counts the bytes of the decrypted 802.11 frame from the frame
 control field to the end of the payload, without FCS. Bytes of the window
@@ -201,7 +211,7 @@ version 6):
 
 A frame is unsupported when it is not converted, has no valid LLC/SNAP
 header, or carries neither IPv4 nor IPv6. It is malformed when its
-``hdr_last`` bits are wrong, its IPv4 IHL is below 5, its IP version
+second beat has ``hdr_last`` low, its IPv4 IHL is below 5, its IP version
 disagrees with the ethertype, or the end of the L4 ports (or, without
 ports, of the IP header) lies beyond ``hdr_len`` or beyond the 128-byte
 window. Unsupported and malformed frames are not looked up: they get hit
@@ -462,36 +472,60 @@ it clear or an entry with an uncorrectable error. Each invalidation counts
 in ``AGED_OUT``. The cleared entries are written from corrected data, so a
 visit also removes single-bit errors from them. A hit
 writes the activity bit back when it is clear, so a flow without packets
-is removed on the second visit after its last packet.
+is removed on the second visit after its last packet. A visit leaves a
+way alone when a hit on it reaches aging before aging's write to that
+way. Only a hit whose lookup reads the set just before that write is
+lost (see the Kluang-IFC specification, Hand-over and its window).
 
 Resets
 ------
 
+Edges below are rising edges of the domain's own clock, and edge 1 is the
+first at which the reset input is sampled low. A transfer completes at an
+edge where its valid signal, and its ready signal where it has one, are
+sampled high.
+
 Core reset alone (``rst_n`` low, ``reg_rst_n`` high):
 
-- ``hdr_ready``, ``ins_ready``, ``res_valid`` and ``miss_valid`` fall at
-  once, asynchronously, so no transfer completes on those ports in the
-  cycle in which ``rst_n`` falls or later.
-- Windows, results, miss descriptors and queued commands in flight are
-  lost. Counters and configuration return to their reset values, and the
-  result and miss sequence numbers restart from 0.
+- ``hdr_ready``, ``ins_ready``, ``res_valid`` and ``miss_valid`` are
+  cleared by edge 3 and are sampled low from edge 4 on. A transfer can
+  still complete at edges 1 to 3 and at none after them.
+
+  ==============  ============================================================
+  Port            Transfers at edges 1 to 3
+  ==============  ============================================================
+  ``hdr_``        Taken and lost, like every window whose result has not
+                  been sent by edge 3
+  ``ins_``        Taken and lost, like every queued command
+  ``res_``        Complete result words of windows taken before the reset
+  ``miss_``       Complete descriptors
+  ==============  ============================================================
+
+- Counters and configuration return to their reset values, and the result
+  and miss sequence numbers restart from 0.
+- When the reset falls between the two beats of a window, the first beat
+  is lost. The second beat, if it is sent after the reset, is dropped as a
+  beat with ``hdr_last`` high where a first beat is expected (see Header
+  input), and the windows after it pair correctly.
 - After the release the slice clears all three tables (the clearing
   sweep, 256 cycles). ``hdr_ready`` and ``ins_ready`` rise in the first
   cycle after the sweep, at most 270 cycles after ``rst_n`` rises.
 - A register access that needs the core and is pending, or arrives, while
   the core is in reset or sweeping is held without acknowledge and is
-  performed once after the sweep, in the core's new state. If the access
-  had already been performed before the reset, its effect was cleared by
-  the reset, so the access acts exactly once on the new state. An
-  acknowledge of a core access that rose at the last ``reg_clk`` edge
-  before ``rst_n`` fell is taken back at once, before the requester can
-  sample it, and the access is performed after the sweep. Port registers
-  answer as usual. PORT_STATUS bit 0 is set.
+  performed once after the sweep, in the core's new state. The exception
+  is an access that the core finished by edge 3. It may still be
+  acknowledged up to 5 ``reg_clk`` cycles after ``rst_n`` falls, and the
+  reset then clears its effect like all core state (a read returns the
+  value from before the reset). Either way the requester sees exactly one
+  ``reg_ack``, and a core reset never lowers a ``reg_ack`` that has risen.
+  Port registers answer as usual. PORT_STATUS bit 0 is set.
 
 Register-port reset alone (``reg_rst_n`` low, ``rst_n`` high):
 
-- ``reg_ack`` falls at once, asynchronously, and stays low during the
-  reset. Port registers return to their reset values.
+- ``reg_ack`` is cleared by edge 3 of ``reg_clk`` and is sampled low from
+  edge 4 until the release. It can still rise at edge 1 or 2, for an
+  access that was answered with ``reg_req`` high. Port registers return to
+  their reset values.
 - An access in flight may or may not have been performed in the core. The
   core finishes that access and its side of the handshake, and waits for
   the register side to come out of reset before taking another access. The
@@ -517,23 +551,28 @@ Two lookups to one set                 Both read the table. A write-back of the
                                        of its own way, so it never cancels
                                        another write-back.
 Write-back against an insert, aging    A write by the insert engine or aging
-or register-port command on one set    cancels the write-backs to that set of
-                                       lookups in flight. A write-back
-                                       that finds its set locked by the insert
-                                       or aging engine, or is waiting when the
-                                       lock is taken, is handed to the lock
-                                       holder, which treats that way as
-                                       active: aging neither clears nor
-                                       invalidates it, and the insert engine
-                                       does not evict it but writes it back
+or register-port command on one set    cancels only the write-backs to the
+                                       way that it writes: those of lookups
+                                       in flight that read the set before it,
+                                       and a waiting one. A write-back to a
+                                       set locked by the insert engine that
+                                       forms before the engine's decision, or
+                                       is waiting when the lock is taken, is
+                                       handed to the engine, which does not
+                                       evict that way and writes it back
                                        with the activity bit set, under its
-                                       lock. A hit by a lookup that read
-                                       the set after the holder's read and
-                                       whose write-back reaches the holder
-                                       after the holder has decided on that
-                                       way can still be lost (see the
-                                       specification's flow-table protocol for
-                                       the exact window).
+                                       lock. A write-back to a set locked by
+                                       aging marks its way, which aging then
+                                       leaves alone unless that way's write
+                                       has already been granted. Every other
+                                       write-back to a locked set, the marked
+                                       ones included, waits and is written
+                                       after the lock is released. A hit is
+                                       lost only when the holder's write to
+                                       that very way is granted between the
+                                       lookup's read and its write-back (see
+                                       the Kluang-IFC specification,
+                                       Hand-over and its window).
 Lookup against a write to its set      A lookup reads the word written in the
                                        write slot just before it. A lookup of
                                        a set locked by a read-modify-write
@@ -559,10 +598,18 @@ MARKING during traffic                 the write use the new value. Which
                                        headers in flight see it is free.
 Register access during or right after  Held until the core is out of reset
 a core reset                           and the sweep has ended, then
-                                       performed once (see Resets).
-Register access during or right after  Not acknowledged during the reset. A
-a register-port reset                  request in the first cycle after the
-                                       release is performed once.
+                                       performed once. An access that the
+                                       core finished before the reset
+                                       reached it may be acknowledged during
+                                       the reset instead, and the reset
+                                       clears its effect (see Resets).
+Register access during or right after  Not acknowledged from edge 3 of the
+a register-port reset                  reset until the release. A request in
+                                       the first cycle after the release is
+                                       performed once.
+Core reset between the two beats of a  The first beat is lost. A second beat
+window                                 sent after the reset is dropped, and
+                                       later windows pair correctly.
 Write-back against a newer write-back  One write-back waits at a time. A newer
                                        one replaces it, and the older is
                                        dropped and counted.

@@ -160,7 +160,9 @@ Set locks
 
 The insert engine and aging read a set and write it later. Each takes a
 lock on its set when its read is granted (cycle R) and holds it until its
-last write is granted, or until its decision when it writes nothing. The
+last write is granted, or until its decision when it writes nothing.
+Aging also releases it when it gives up its last remaining way to a
+hand-over. The
 arbiter grants no read to one of them while the other holds the lock on
 that set, and the later one reads the set afresh once the lock is gone.
 Lookups are never held. A lookup may read a locked set and then sees the
@@ -183,61 +185,106 @@ that set and way. The buffer holds one write-back. A newer write-back replaces a
 waiting one, and the older one is dropped and counted
 (``WRITEBACK_DROPS``).
 
-Every lookup in flight carries its set index. When the insert engine or
-aging is granted a write to a set, the write-backs of lookups in flight to
-that set, and a waiting buffered write-back to it, are cancelled, so a
-write-back never puts back data older than the last write. A write-back's
-own write cancels nothing, because it only sets the activity bit of the way
-that its lookup read. Writes happen only in slot B, so the lookups in
-flight at a write are at most the two that read in the slot A cycles just
-before it. Cancellations are not counted.
+Every lookup in flight carries its set index and a mask of the ways that
+the insert engine or aging has since been granted a write to in that set.
+A lookup forms its write-back only if its hit way is not in the mask, so
+a write-back never puts back data older than the last write to its way.
+Writes happen only in slot B, so a write granted in cycle W is added to
+the masks of the lookups that read the set in W−1 and W−3, and to no
+others. A waiting write-back is cancelled only by an engine write to its
+own set and way. Writes to other ways of the set, and a write-back's own
+write, cancel nothing, because a write-back sets only the activity bit of
+its own way. Cancellations are not counted.
+
+The buffer is never granted a write to a locked set. A write-back whose
+set is locked and that is not taken by the insert engine (see below)
+waits in the buffer until the lock is released. It is then written,
+unless an engine write to its way has cancelled it or a newer write-back
+has replaced it.
 
 Hand-over and its window
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write-back whose set is locked when it is formed, or that is waiting in
-the buffer when a lock is taken on its set, is handed to the lock holder
-with its word and leaves the buffer. The holder treats a handed way as
-active. Aging neither clears nor invalidates it. The insert engine does not
-evict it, and after its own write it writes every handed way that it did
-not replace, with the activity bit set, under the same lock (these writes
-count in ``WRITEBACKS``). It does so for a delete, a delete miss and a
-failed insert too. The insert engine keeps up to three handed ways, which
-is the most that the slot A cycles of one lock can bring.
+A lock holder takes a hand-over only for a way on which it still has to
+act, and it treats a handed way as active.
 
-The holder decides in R+4 from the data and hand-overs registered by the
-end of R+3, that is from lookups that read the set in slot A up to R−1.
-Lookups that read the set after R still hit, but their write-backs reach
-the holder after its decision or are cancelled by its writes. A hit can
-therefore be lost only by a lookup with R < G < W, where W is the cycle of
-the holder's last write. For the insert engine, W is R+6 plus two cycles
-for each kept way that it writes back, or R+4 when it writes nothing. For
-aging, each invalidation adds two cycles and each clear eight, because a
-clear reads the set again to take that way's corrected word, so a visit
-that clears all six ways ends at R+52. A hit in the window is lost only
-when the holder then invalidates or evicts that very way. The flow's next
-packet then misses and the slow path installs it again.
+The insert engine takes hand-overs from its read until its decision in
+R+4. A write-back that forms on its set in R+1 or R+3, or that is waiting
+in the buffer when the lock is taken, is handed to it with its word and
+leaves the buffer. The engine does not evict a handed way, and after its
+own write it writes every handed way that it did not replace, with the
+activity bit set, under the same lock (these writes count in
+``WRITEBACKS``). It does so for a delete, a delete miss and a failed
+insert too. It keeps up to three handed ways, which is the most that the
+slot A cycles of one lock can bring. A write-back that forms after the
+decision goes to the buffer and waits there for the lock to be released.
 
-The example below follows aging on set S with a flow F whose activity bit
-is clear. Lookup L1 of F reads S in R−1 and lookup L2 in R+1.
+Aging decides for every way in R+4, but its decision for a way is final
+only when that way's write is granted. A write-back that forms on its set
+while it holds the lock, or that is waiting in the buffer when the lock
+is taken, marks its way as handed and stays in the buffer. Aging leaves a
+way alone if it is handed before its write is granted. The arbiter chooses
+aging's write in the slot A cycle before the grant, and a hand-over of
+that way in that very cycle stops the grant. Slot B then stays empty and
+aging goes on with its next way, which is granted two cycles later, as it
+would have been after the write. Handed ways therefore never lengthen a
+visit.
+
+A hit can then be lost only when the holder's write to that very way is
+granted after the lookup's read and before its write-back is formed or
+handed over. For aging, a hit on an idle entry in way *w* is lost exactly
+when the lookup reads the set in G = W\ :sub:`w` − 3 or
+G = W\ :sub:`w` − 1, where W\ :sub:`w` is the cycle in which aging's
+write to *w* is granted. The write marks both lookups, so neither forms
+its write-back. A lookup in W\ :sub:`w` − 5 forms its write-back in
+W\ :sub:`w` − 1 and stops the grant. A lookup in R−1 or earlier is handed
+over before the decision. The first write of a visit is granted in R+6
+and later ones follow in order of way, two cycles for each invalidation
+and eight for each clear, because a clear reads the set again to take
+that way's corrected word. A visit that clears all six ways ends at R+52.
+
+For the insert engine, a hit is lost when the engine evicts or deletes
+that way and the lookup reads the set in R+1, R+3 or R+5, after the
+engine's read and before its write in R+6. The write-back of R+1 forms in
+R+5, after the decision, and the write cancels it in the buffer. The
+lookups of R+3 and R+5 are marked by the write. A hit on a way that the
+engine does not write is never lost to it. The flow of a lost hit misses
+on its next packet and the slow path installs it again.
+
+A hit on an active entry forms no write-back at all. Aging clears the
+activity bit of such a way at its write, so a packet whose lookup reads
+the set before that write is absorbed by the clear, whether it reads
+before or after R. The flow then lasts until the next visit only if
+another packet reads the set after the clear.
+
+The example below follows aging on set S with two idle flows, E in way 0
+and F in way 1. Without hits, aging would invalidate way 0 in R+6 and
+way 1 in R+8.
 
 =====  =====  ========================================================
 Cycle  Slot   Event
 =====  =====  ========================================================
-R−1    A      L1 reads S
 R      B      Aging reads S and locks it
-R+1    A      L2 reads S
-R+3    A      L1 hits F and forms a write-back. S is locked, so it is
-              handed to aging
-R+4    B      Aging decides and sees F's hand-over, so F is kept
-R+5    A      L2 hits F, and its hand-over comes after the decision
-R+6    B      Aging writes its first way and releases S after its last
+R+1    A      Lookup L1 of F reads S
+R+3    A      Lookup L2 of E reads S
+R+4    B      Aging decides to invalidate ways 0 and 1
+R+5    A      L1 hits F and forms a write-back. It marks way 1 as
+              handed and waits in the buffer. The arbiter chooses
+              aging's write to way 0
+R+6    B      Aging invalidates E in way 0, which marks L2. Way 1 is
+              handed, so the visit ends and S is released
+R+7    A      L2 hits E and forms no write-back. The arbiter chooses
+              the buffer
+R+8    B      F's write-back is written with the activity bit set
 =====  =====  ========================================================
 
-Had L1 read S in R+1 instead, aging would have invalidated F. The read
-cycle R of an engine is not visible at the ports, so the testbench places
-hits around the insert engine's read, whose earliest cycle follows from the
-insert handshake, and checks that a hit outside the window is kept.
+Had L1 read S in R+5 or R+7 instead, aging would have invalidated F in
+R+8. The read cycle R of an engine is not visible at the ports. A
+white-box test finds it in ``u_flow_table.u_aging`` (or
+``u_flow_table.u_insert``) as the cycle in which ``rd_grant`` is high
+while ``lock`` is still low. ``lock`` rises in R+1 and falls after the
+cycle in which the last write is granted. Each write grant is a cycle
+with ``wr_grant`` high, and the one-hot ``way`` names its way.
 
 Inserts and deletes
 ~~~~~~~~~~~~~~~~~~~
@@ -258,42 +305,56 @@ An aging visit reads its set under a lock and decides for every way at
 once. It invalidates an idle or uncorrectable entry by writing zeros, and
 clears the activity bit of an active one by reading the set again and
 writing that way's corrected word, so the visit also removes single-bit
-errors from the entries that it rewrites. Handed ways are left alone. At
-the reset interval of 4,096 cycles a full pass over the 512 sets takes
+errors from the entries that it rewrites. It works through the ways in
+order and leaves alone a way that is handed over before its write is
+granted. At the reset interval of 4,096 cycles a full pass over the 512 sets takes
 about 2.1 million cycles (2 ms).
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The protocol above is model-checked before the flow-table RTL is written,
-at one set of two ways with two keys. The message model has the lookup
-with its write-back, the insert engine, aging, the arbiter, the locks,
-the write-back buffer and hand-over, and a message that a state does not
+at one set of two ways with three keys. The third key is only inserted, so
+that an insert into a full set can evict. The message model has the lookup
+with its write-back, the insert engine, aging, the arbiter, the locks, the
+write-back buffer and hand-over, and a message that a state does not
 expect is an error. The pipeline model steps the slot phase, the lookup
 pipeline from G to G+4, the holder's R to R+6 sequence and the buffer
 cycle by cycle, with only the waits and bypasses stated on this page. Both
-check ownership (one lock holder per set, and only the holder writes a
-locked set), data (a lookup returns the last word written before its slot
-A cycle, and no write-back writes data older than the set's last write),
-order (commands act in the order taken, results leave in order) and
-deadlock freedom. Words are abstract values, so SEC-DED, the counters and
-the register-port crossing are left out, and so are a second set, raw
-reads in the message model and aging's re-read for each clear. A
-three-message channel ran past five minutes, so the message model has two.
+check ownership (one lock holder per set, only the holder writes a locked
+set, and the buffer is never granted a write to a locked set), data (a
+lookup returns the last word written before its slot A cycle, and no
+write-back writes data older than the set's last write), order (commands
+act in the order taken, results leave in order), deadlock freedom and the
+hit window. A hit may be lost only when the holder's write to its way is
+granted after the lookup's read and before its write-back forms, or when
+the insert engine evicts the way after deciding before the write-back
+formed. The pipeline model reaches both lookups of the aging window given
+above and finds no loss outside it. Words are abstract values, so
+SEC-DED, the counters and the register-port crossing are left out, and so
+are a second set, raw reads in the message model and aging's re-read for
+each clear. Three messages per channel hold everything in flight, and the
+model checks that.
 The models and their run times are described in formal/README.rst.
 
-The models found two faults in the protocol as first written, and the
-protocol above contains both fixes:
+The models found three faults in earlier versions of the protocol, and
+the protocol above contains all three fixes:
 
 - Any write to a set cancelled write-backs, a write-back's own write
   included. With two idle flows A and B in one set, A's write-back
   cancelled B's, and the next aging visit removed B although it had been
   hit outside the window. Only writes of the insert engine and aging now
-  cancel write-backs.
+  cancel write-backs, and only those to the way that they write.
 - The insert engine skipped a handed-over way as a victim but left its
   activity bit clear, so a later aging visit removed a flow that had been
   hit in time. The insert engine now writes each handed way that it keeps
   back with the activity bit set.
+- An engine write cancelled every write-back to its set. A flow hit
+  between aging's writes to two ways lost its write-back to the write of
+  the other way, and the next visit removed it. The insert engine's write
+  to a free way did the same to a hit on an idle flow in R+5. Cancellation
+  is now per way, aging's decision for a way is final only at its write
+  grant, and a write-back waits in the buffer while the set is locked.
 
 The writer of the models had to fix these points, which the RTL follows:
 the decision is registered in R+4 and the first write is granted in R+6;
@@ -301,9 +362,13 @@ the lock is released when the last write is granted, or at the decision
 when nothing is written; a client whose read is blocked by the other
 engine's lock does not take the slot, because a waiting insert would
 otherwise stop aging from writing and both would stall; a waiting
-write-back is handed over when the lock is taken. Aging can be held off by
-back-to-back inserts to one set, so the progress check shows that every
-command can finish, not a bound.
+write-back is handed over when the lock is taken, with its word to the
+insert engine and as a mark on its way to aging; aging acts on a way only
+until that way's write is granted, and a hand-over in the cycle in which
+the arbiter chooses that write stops the grant; aging releases the lock
+when a hand-over takes the last way it still had to write. Aging can be
+held off by back-to-back inserts to one set, so the progress check shows
+that every command can finish, not a bound.
 
 Timing budgets
 --------------
@@ -456,42 +521,81 @@ both           10 ns        ``shift`` (``scan_en`` = 1), 100 MHz
 =============  ===========  =======================================
 
 Only the register port crosses between the clocks. Its request and
-acknowledge are levels that cross through two-flop synchronizers
-(``kl_sync``), and the address and data are held stable under the
-handshake, so they are sampled without a synchronizer. Every crossing path
-and the asynchronous reset inputs get ``set_max_delay`` of one core period
+acknowledge, and the levels by which each side sees the other in or out of
+reset, cross through two-flop synchronizers (``kl_sync``). The address and
+data are held stable under the handshake, so they are sampled without a
+synchronizer. Every crossing path, and each reset input on its way to the
+first stage of its synchronizer, gets ``set_max_delay`` of one core period
 with ``-ignore_clock_latency`` and no hold check. No other path between
 the clocks exists.
 
 Resets
 ~~~~~~
 
-Each reset input goes through its own ``kl_reset_sync`` (two DFFASRHQNx1
-cells) in its own domain, giving ``core_rst_n`` and ``regp_rst_n``. They
-assert asynchronously and release on the second rising edge of the
-domain's clock. The port handshake registers (``hdr_ready``,
-``ins_ready``, ``res_valid``, ``miss_valid`` and ``reg_ack``) are cleared
-asynchronously from them, so no transfer completes once a reset input
-falls. ``reg_ack`` is the OR of two registers. The first cycle of the
-acknowledge of a core access comes from ``ack_fresh``, which the core reset
-clears as well, because the requester samples ``reg_ack`` only at the next
-``reg_clk`` edge and a core reset before then has undone the access. All other control state (valid bits, pointers, counters, state
-machines) is reset synchronously and data registers are not reset. What
-a reset of one domain alone does is given in the Kluang-IFC interface,
-Resets.
+Each reset input goes through its own ``kl_reset_sync``, three plain flops
+(``stage1`` to ``stage3``) on the domain's clock. No register in the design
+has an asynchronous set or clear. The first two stages synchronize the
+input, and two resets come out:
 
-The shortest reset pulse is 4 cycles of the domain's own clock. The core's
-synchronized reset then stays low for at least 6 core cycles (5.6 ns),
-longer than one ``reg_clk`` period, so the register side always sees a
-core reset (``PORT_STATUS`` depends on it). A register-port reset lasts at
-least 16 ns and the core sees it too. Each side sees the other side's
-reset through a synchronizer and takes no new request or acknowledge from
-it until that reset has been seen low and released again. The core also
-returns an ``armed`` level, which it raises only when it is idle, so after a
-register-port reset the register side launches nothing until the core has
-finished the access it was doing. The idle state
-of the handshake equals its reset state on both sides, so a reset of one
-side neither repeats nor misdirects an access.
+====================  ====================  ======================  ========================
+Core domain           Register-port domain  Value                   Resets
+====================  ====================  ======================  ========================
+``core_port_rst_n``   ``regp_port_rst_n``   ``stage2``              Port handshake registers
+``core_rst_n``        ``regp_rst_n``        ``stage2 | stage3``     All other control state
+====================  ====================  ======================  ========================
+
+The port handshake registers are ``hdr_ready``, ``ins_ready``,
+``res_valid``, ``miss_valid`` and ``reg_ack``, with the copies that the
+logic reads (``ready_copy`` of ``hdr_ready`` and ``port_full`` of
+``miss_valid``). Counting edges as in the Kluang-IFC interface, Resets,
+the port reset is low after edge 2, so the port registers are cleared at
+edge 3. The logic reset follows one edge later, and the logic is reset from
+edge 4. The last transfer that a port can complete is therefore at edge 3,
+into logic that is not yet in reset, and what it carries is then cleared
+with the rest of the state. No port accepts a transfer while the logic
+behind it is in reset. Both resets rise at the second edge after the reset
+input rises, so the release is the same for ports and logic. Valid bits,
+pointers, counters and state machines are reset by the logic reset, and
+data registers are not reset.
+
+The shortest reset pulse is 4 cycles of the domain's own clock. The port
+registers are then cleared at edges 3 to 6 and the logic is reset at edges
+4 to 6. A pulse of one cycle would clear the port registers and leave the
+logic running.
+
+``reg_ack`` is a single register. It rises at an edge where ``reg_req``
+is high on the pin and the access is answered, and it stays high until
+``reg_req`` is sampled low. ``reg_req`` is taken from the pin rather than
+from its capture register, because a requester may withdraw its request as
+its own reset begins, and ``reg_ack`` must then not rise.
+
+No reset crosses between the domains except through a synchronizer. The
+core sees a register-port reset as ``regp_port_rst_n`` through
+``u_req_sync``. We cross the port reset rather than ``regp_rst_n``
+because it is a single flop, with no gate to glitch, and because it falls
+one ``reg_clk`` cycle before the register side's last possible launch, so
+the core has disarmed before that launch reaches it. ``armed`` falls less
+than 4 ns after ``regp_port_rst_n``. In the shortest reset the register
+side sees it low from edge 5 and runs again only at edge 7, so it cannot
+launch on an ``armed`` left over from before the reset.
+
+The register side sees a core reset as ``core_up`` low through
+``u_ack_sync``. ``core_up`` stays low through the reset and the 256-cycle
+sweep, far longer than a ``reg_clk`` period, so the register side always
+sees a core reset and PORT_STATUS bit 0 is always set by it. The register
+side answers a core access only when it sees ``xack`` and ``core_up`` high
+together. Such an acknowledge belongs to an access that the core finished
+by edge 3 of any reset that followed, so the access is complete and the
+reset clears its effect like all core state. Such an acknowledge can rise
+up to 5 ``reg_clk`` cycles after ``rst_n`` falls. If the register side sees
+``core_up`` low first, it lowers ``xreq`` and launches the access again
+once ``core_up`` and ``armed`` are high, which is after the sweep. A
+request first raised while the core is in reset or sweeping waits for the
+same condition. The core raises ``armed`` only when it is idle and sees
+the request low, so it never takes the level of an old request for a new
+one. The idle state of the handshake equals its reset state on both sides,
+so a reset of one side neither repeats nor misdirects an access, and the
+requester sees exactly one ``reg_ack`` for each request.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -499,11 +603,11 @@ Scan and clock gating
 Every register is a scan register, in 16 chains. The ``reg_clk``
 registers form chain 15 on their own and the ``clk`` registers are
 spread evenly over chains 0 to 14. The chain lengths come from the netlist
-at RTL freeze. ASAP7 scan flops have no reset, so the asynchronously
-cleared registers (the port handshake registers and the reset
-synchronizers) get a scan multiplexer in front, and their clears are held
-off while ``scan_en`` is high (``core_rst_n | scan_en``). The tester holds
-both reset inputs high during shift. Clock gates are ASAP7 ICG cells
+at RTL freeze. ASAP7 scan flops have no reset, and no register needs one,
+because every reset in the design is synchronous and reaches its registers
+through their D inputs. The reset synchronizers are scan flops like the
+rest, so test patterns control both resets. The tester holds both reset
+inputs high during shift. Clock gates are ASAP7 ICG cells
 behind ``kl_clock_gate`` with the test enable on ``scan_en``. Each
 macro's clock is gated by its chip enable, because the macro Liberty
 charges clock power on every edge.
@@ -556,16 +660,20 @@ Pins
 ================  ======  =====  ==========================================
 Edge              Pins    Layer  Interfaces
 ================  ======  =====  ==========================================
-West              545     M4/M6  ``hdr_``
-North             514     M5/M7  ``res_``
-East              516     M4/M6  ``miss_``, ``ins_``
-South             116     M5/M7  ``reg_``, ``scan_``, clocks and resets
+West              545     M4     ``hdr_``
+North             514     M3     ``res_``
+East              516     M4     ``miss_``, ``ins_``
+South             116     M3     ``reg_``, ``scan_``, clocks and resets
 ================  ======  =====  ==========================================
 
 Pins of one bus are placed in bit order. North and south pins lie west of
 the narrow outline's east edge with a margin of at least 5 um, so they keep
 their exact places at the shrink. East pins move west with the edge and
-keep their order and layers.
+keep their order and layers. Pins stay on M3 and M4 because the supply
+straps take M5 and M6 up to the edges. Each M5 strap pair has via stacks
+down to the rails of the edge rows, so north and south pins keep 0.15 um
+clear of every pair, and an east edge that would cut through a pair moves
+east past it.
 
 Outline
 ~~~~~~~
@@ -645,7 +753,7 @@ straps cover the whole core, macros included, and reach the macros' M4
 supply stripes from M5. M7 and M8 straps above them form the slice's
 supply pins, which the chip grid feeds. Straps are laid from the west edge
 at fixed pitches, so the narrow grid is the base grid cut at the new edge.
-Signals use M1 to M7, and the strap pitch over the north row leaves
+Signals use M2 to M7, and the strap pitch over the north row leaves
 enough M5 and M7 tracks for the read data.
 
 The static IR drop must stay under 2% on each rail, measured from the

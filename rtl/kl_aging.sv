@@ -3,8 +3,9 @@
 // or uncorrectable one is invalidated, and a way handed over by a hit is left alone. It
 // then works through the chosen ways, lowest first. An invalidation writes zeros, and a
 // clear reads the set again to take that way's corrected entry, re-encoded, and writes it.
-// Each request is raised in the cycle of the decision or grant before it, so that the
-// arbiter sees it in the slot A cycle in which it chooses the next slot B owner.
+// A way handed over before its write is granted is dropped from the visit. Each request
+// is raised in the cycle of the decision or grant before it, so that the arbiter sees it
+// in the slot A cycle in which it chooses the next slot B owner.
 
 module kl_aging
   import kl_pkg::*;
@@ -62,6 +63,8 @@ module kl_aging
   logic [WAYS-1:0]           pending;
   logic [WAYS-1:0]           next_way;
   logic [WAYS-1:0]           remaining;
+  logic                      way_handed;
+  logic                      way_done;
   logic                      step;
 
   // visit timer
@@ -83,12 +86,17 @@ module kl_aging
   assign invalidate = (result_uncorrectable | (result_valid & ~result_active)) & ~kept;
   assign clear = result_valid & result_active & ~result_uncorrectable & ~kept;
 
+  // A way handed over while its write waits is given up. The arbiter refuses the grant
+  // in the cycle of the hand-over itself, and the request is dropped in the next.
+  assign way_handed = |(handed_q & way_q);
+  assign way_done = (state_q == WRITE) & (wr_grant | way_handed);
+
   // next way: from the decision, or what is left after a write
-  assign remaining = (invalidate_q | clear_q) & ~way_q;
+  assign remaining = (invalidate_q | clear_q) & ~way_q & ~handed_q;
   assign pending = (state_q == DECIDE) ? (invalidate | clear) : remaining;
   assign invalidate_now = (state_q == DECIDE) ? invalidate : invalidate_q;
   assign step = ((state_q == DECIDE) & result & (|(invalidate | clear)))
-              | ((state_q == WRITE) & wr_grant & (|remaining));
+              | (way_done & (|remaining));
 
   always_comb begin
     next_way = '0;
@@ -145,7 +153,7 @@ module kl_aging
           end
         end
         WRITE: begin
-          if (wr_grant) begin
+          if (way_done) begin
             wr_req_q <= 1'b0;
             if (!step) begin
               lock_q <= 1'b0;
@@ -175,7 +183,7 @@ module kl_aging
     if (state_q == DECIDE && result) begin
       invalidate_q <= invalidate;
       clear_q <= clear;
-    end else if (state_q == WRITE && wr_grant) begin
+    end else if (way_done) begin
       invalidate_q <= invalidate_q & ~way_q;
       clear_q <= clear_q & ~way_q;
     end
@@ -210,10 +218,13 @@ module kl_aging
     if (core_rst_n && state_q == DECIDE && result) begin
       assert (handover == '0);
     end
+    if (core_rst_n && wr_grant) begin
+      assert (!way_handed);
+    end
   end
 
   assign rd_req = rd_req_q;
-  assign wr_req = wr_req_q;
+  assign wr_req = wr_req_q & ~way_handed;
   assign lock = lock_q;
   assign way = way_q;
 

@@ -6,6 +6,7 @@ module kl_flow_table
   parameter int WAYS = 6
 ) (
   input  logic                      clk,
+  input  logic                      port_rst_n,
   input  logic                      core_rst_n,
   input  logic                      scan_en,
 
@@ -111,6 +112,7 @@ module kl_flow_table
   logic                      ins_rd_grant;
   logic                      ins_wr_grant;
   logic                      ins_wr_keep;
+  logic                      ins_handover_open;
   logic [WAYS-1:0]           ins_handover_form;
   logic [WAYS-1:0]           ins_handover_buffer;
   logic [ENTRY_W-1:0]        wb_word;
@@ -156,6 +158,7 @@ module kl_flow_table
     .ins_rd_grant  (ins_rd_grant),
     .ins_wr_grant  (ins_wr_grant),
     .ins_wr_keep   (ins_wr_keep),
+    .ins_handover_open (ins_handover_open),
     .ins_handover_form (ins_handover_form),
     .ins_handover_buffer (ins_handover_buffer),
     .wb_word       (wb_word),
@@ -237,6 +240,7 @@ module kl_flow_table
     .WAYS (WAYS)
   ) u_insert (
     .clk                  (clk),
+    .port_rst_n           (port_rst_n),
     .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
     .clearing             (clearing),
@@ -262,6 +266,7 @@ module kl_flow_table
     .rd_grant             (ins_rd_grant),
     .wr_grant             (ins_wr_grant),
     .wr_keep              (ins_wr_keep),
+    .handover_open        (ins_handover_open),
     .handover_form        (ins_handover_form),
     .handover_buffer      (ins_handover_buffer),
     .form_word            (renc_word),

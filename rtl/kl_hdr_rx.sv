@@ -3,15 +3,16 @@
 // The header pins are captured every cycle with no enable, and a beat counts one cycle later,
 // when the captured hdr_valid meets the hdr_ready that was on the pin with it. Beats pair into
 // windows, and the first beat of a window is taken only when a result credit can be reserved
-// for it. Bytes beyond hdr_len are cleared as the beats move into the hold registers, so the
-// parser reads them as 0.
+// for it. A beat marked last where a first beat is expected is taken and dropped, so a second
+// beat orphaned by a reset cannot shift the pairing of later windows. Bytes beyond hdr_len are
+// cleared as the beats move into the hold registers, so the parser reads them as 0.
 
 module kl_hdr_rx
   import kl_pkg::*;
 (
   input  logic                clk,
+  input  logic                port_rst_n,
   input  logic                core_rst_n,
-  input  logic                scan_en,
   input  logic                clearing,
   input  logic                credit_return,
 
@@ -31,8 +32,6 @@ module kl_hdr_rx
   output logic [LEN_W-1:0]    win_len,
   output logic                win_bad_last
 );
-
-  logic                clear_n;
 
   logic                cap_valid;
   logic [511:0]        cap_data;
@@ -54,7 +53,6 @@ module kl_hdr_rx
   logic                credit_add;
   logic                ready_next;
 
-  logic                first_last;
   logic [511:0]        first_mask;
   logic [383:0]        second_mask;
 
@@ -70,18 +68,15 @@ module kl_hdr_rx
 
   // Beat qualification and pairing
   assign take = cap_valid & ready_seen;
-  assign take_first = take & ~expect_second;
+  assign take_first = take & ~expect_second & ~cap_last;
   assign take_second = take & expect_second;
-  assign expect_second_next = expect_second ^ take;
+  assign expect_second_next = (expect_second & ~take) | take_first;
 
-  // ready_copy follows hdr_ready so that the port register drives only its pin.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ready_copy <= 1'b0;
       ready_seen <= 1'b0;
       expect_second <= 1'b0;
     end else begin
-      ready_copy <= ready_next;
       ready_seen <= ready_copy;
       expect_second <= expect_second_next;
     end
@@ -91,7 +86,8 @@ module kl_hdr_rx
   // The beat on the pins in this cycle is not known until the next one, so hdr_ready for the
   // next cycle asks for one credit beyond the takes already counted. Of two neighbouring beats
   // at most one is a first beat, so one credit covers both. A second beat needs no credit and
-  // is let in when no beat can have been taken in this cycle.
+  // is let in when no beat can have been taken in this cycle. A dropped beat takes no credit,
+  // and it is not a first beat, so the bound of one first beat in two still holds.
   assign credit_add = credit_return & (credits != 5'(CREDIT_POOL));
   assign credits_next = credits + {4'd0, credit_add} - {4'd0, take_first};
   assign ready_next = ~clearing & ((credits_next != 5'd0) | (expect_second_next & ~ready_copy));
@@ -105,13 +101,14 @@ module kl_hdr_rx
   end
 
   // Port handshake register
-  assign clear_n = core_rst_n | scan_en;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  // ready_copy follows hdr_ready, reset included, so that the port register drives only its pin.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       hdr_ready <= 1'b0;
+      ready_copy <= 1'b0;
     end else begin
       hdr_ready <= ready_next;
+      ready_copy <= ready_next;
     end
   end
 
@@ -131,7 +128,6 @@ module kl_hdr_rx
       win_wlan_id <= cap_wlan_id;
       win_sta_idx <= cap_sta_idx;
       win_len <= cap_len;
-      first_last <= cap_last;
     end
   end
 
@@ -145,6 +141,6 @@ module kl_hdr_rx
   end
 
   assign win_valid = take_second;
-  assign win_bad_last = first_last | ~cap_last;
+  assign win_bad_last = ~cap_last;
 
 endmodule

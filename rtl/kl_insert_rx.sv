@@ -11,6 +11,7 @@ module kl_insert_rx
   parameter int WAYS = 6
 ) (
   input  logic                   clk,
+  input  logic                   port_rst_n,
   input  logic                   core_rst_n,
   input  logic                   scan_en,
   input  logic                   clearing,
@@ -42,6 +43,7 @@ module kl_insert_rx
   input  logic                   rd_grant,
   input  logic                   wr_grant,
   output logic                   wr_keep,
+  output logic                   handover_open,
   input  logic [WAYS-1:0]        handover_form,
   input  logic [WAYS-1:0]        handover_buffer,
   input  logic [ENTRY_W-1:0]     form_word,
@@ -76,7 +78,6 @@ module kl_insert_rx
 
   state_t                  state_q;
 
-  logic                    ready_clear_n;
   logic                    take;
   logic                    port_valid_q;
   logic                    port_ready_q;
@@ -114,6 +115,7 @@ module kl_insert_rx
 
   logic [ENTRY_W-1:0]      new_word;
   logic [ENTRY_W-1:0]      inject_flip;
+  logic [ENTRY_W-1:0]      inject_flip_q;
   logic                    bad_command;
   logic                    is_delete;
   logic                    decide;
@@ -152,11 +154,10 @@ module kl_insert_rx
   // east port registers
   // The capture registers load every cycle and the command is qualified a cycle later by the
   // copy of ins_ready, so that no logic stands between the 518 ps input delay and a register.
-  assign ready_clear_n = core_rst_n | scan_en;
   assign take = port_valid_q & port_ready_q;
 
-  always_ff @(posedge clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       ins_ready <= 1'b0;
     end else begin
       ins_ready <= ready_d;
@@ -224,6 +225,13 @@ module kl_insert_rx
     inject_flip = '0;
     inject_flip[cmd_inject[INJECT_A_LSB +: 8]] = cmd_inject[INJECT_A_EN_BIT];
     inject_flip[cmd_inject[INJECT_A_EN_BIT+1 +: 8]] = inject_flip[cmd_inject[INJECT_A_EN_BIT+1 +: 8]] ^ cmd_inject[INJECT_W-1];
+  end
+
+  // The 256-way decode of the flip positions is registered, so that only an XOR stands between it
+  // and the write word at the decision. A register write takes several core cycles to cross, so
+  // the one-cycle lag never splits ECC_INJECT from the command that it belongs to.
+  always_ff @(posedge clk) begin
+    inject_flip_q <= inject_flip;
   end
 
   assign bad_command = work_op_q[1];
@@ -436,15 +444,15 @@ module kl_insert_rx
     assign key_set[i] = ^(key & MASK);
   end
 
-  // ECC_INJECT is sampled in the decision cycle, for queued and register commands
-  // alike, and the register port clears its enables on that same decision
+  // ECC_INJECT is sampled in the cycle before the decision, for queued and register
+  // commands alike, and the register port clears its enables on the decision
   // (ev_insert, ev_update, ev_delete). A command that writes nothing leaves it set.
   always_ff @(posedge clk) begin
     if (state_q == PREP) begin
       set <= key_set;
       wdata <= is_delete ? '0 : new_word;
     end else if (decide && found) begin
-      wdata <= wdata ^ inject_flip;
+      wdata <= wdata ^ inject_flip_q;
     end else if (keep_load) begin
       wdata <= keep_next_word;
     end
@@ -487,7 +495,7 @@ module kl_insert_rx
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n && decide) begin
+    if (core_rst_n && !collect) begin
       assert ((handover_form | handover_buffer) == '0);
     end
     if (core_rst_n && collect && new_form != '0) begin
@@ -498,6 +506,7 @@ module kl_insert_rx
   assign rd_req = rd_req_q;
   assign wr_req = wr_req_q;
   assign wr_keep = wr_keep_q;
+  assign handover_open = collect;
   assign lock = lock_q;
   assign way = way_q;
   assign cmd_done = done_q;

@@ -10,8 +10,8 @@ module kl_miss_tx
   import kl_pkg::*;
 (
   input  logic                clk,
+  input  logic                port_rst_n,
   input  logic                core_rst_n,
-  input  logic                scan_en,
 
   input  logic                rsp_valid,
   input  logic                rsp_lookup,
@@ -28,8 +28,6 @@ module kl_miss_tx
 );
 
   localparam int DESC_W = 238;
-
-  logic                clear_n;
 
   logic                in_valid;
   logic [KEY_W-1:0]    in_key;
@@ -133,28 +131,20 @@ module kl_miss_tx
     end
   end
 
-  assign clear_n = core_rst_n | scan_en;
-
   // miss_ready arrives 518 ps into the cycle and must be used in it to know whether the
   // descriptor went. Keep its logic to this gate and the next state of the two valid flops.
   assign sent = miss_valid & miss_ready;
 
   assign port_full_next = port_full ? ~sent : (~ring_empty | accept);
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      miss_valid <= 1'b0;
-    end else begin
-      miss_valid <= port_full_next;
-    end
-  end
-
-  // The queue logic reads this copy of miss_valid, which keeps the port register's load down
-  // to the pin and the one gate above.
+  // The queue logic reads port_full, a copy of miss_valid with the same reset, which keeps the
+  // port register's load down to the pin and the one gate above.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
+      miss_valid <= 1'b0;
       port_full <= 1'b0;
     end else begin
+      miss_valid <= port_full_next;
       port_full <= port_full_next;
     end
   end

@@ -199,6 +199,19 @@ package kl_pkg;
     return mask;
   endfunction
 
+  // Data bits whose code position has an even number of ones. The overall parity is
+  // the XOR of all data and check bits, and a data bit enters it once directly and once
+  // through each check bit that covers it, so only these bits remain.
+  function automatic logic [ENTRY_DATA_W-1:0] ecc_parity_mask();
+    logic [ENTRY_DATA_W-1:0] mask;
+    logic [7:0] position;
+    for (int j = 0; j < ENTRY_DATA_W; j++) begin
+      position = ecc_position(j);
+      mask[j] = ~(^position);
+    end
+    return mask;
+  endfunction
+
   // set index of a key, CRC-9 from bit 184 down to bit 0
   function automatic logic [SET_W-1:0] set_hash(input logic [KEY_W-1:0] key);
     logic [SET_W-1:0] crc;

@@ -15,8 +15,8 @@ module kl_regport
   parameter int WAYS = 6
 ) (
   input  logic                  reg_clk,
+  input  logic                  regp_port_rst_n,
   input  logic                  regp_rst_n,
-  input  logic                  scan_en,
 
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -89,12 +89,10 @@ module kl_regport
                  | ((addr >= REG_APP_CLASS_FIRST) & (addr <= REG_MARKING_LAST));
   endfunction
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_LAUNCH,
     PORT_CORE,
-    PORT_DOWN,
-    PORT_ANSWER,
     PORT_DONE
   } port_state_t;
 
@@ -107,7 +105,6 @@ module kl_regport
   } core_state_t;
 
   // Register-port domain
-  logic                  regp_clear_n;
   logic                  req_in;
   logic                  write_in;
   logic [REG_ADDR_W-1:0] addr_in;
@@ -115,13 +112,9 @@ module kl_regport
   port_state_t           port_state;
   logic                  to_core;
   logic                  port_access;
+  logic                  core_access;
   logic                  launch;
   logic                  answered;
-  logic                  core_clear_n;
-  logic                  core_alive;
-  logic                  fresh_clear_n;
-  logic                  ack_fresh;
-  logic                  ack_held;
   logic [31:0]           port_rdata;
   logic                  core_was_reset;
   logic [31:0]           scratch;
@@ -200,29 +193,14 @@ module kl_regport
   );
 
   // Access decode
+  // An acknowledge seen together with core_up belongs to an access that the core finished
+  // before any reset that followed. It completes the access, and the reset then clears its
+  // effect like the rest of the core state.
   assign to_core = core_address(addr_in);
   assign port_access = (port_state == PORT_IDLE) & req_in & ~to_core;
-  assign launch = ((port_state == PORT_LAUNCH) | ((port_state == PORT_IDLE) & req_in & to_core))
-                & core_up_regp & armed_regp & ~ack_regp;
-  assign answered = (port_state == PORT_CORE) & core_alive & core_up_regp & ack_regp;
-
-  // Core reset seen at once
-  // The synchronized acknowledge can still show an access that the core finished just before
-  // its reset, which the reset has undone. This flag is cleared by the core reset itself, so
-  // such an access is launched again instead of acknowledged. Its clear releases with clk,
-  // and a launch in that same cycle can leave it either way: at 1 the core is seen down a few
-  // cycles later, at 0 the access goes round at once, so both relaunch it.
-  assign core_clear_n = core_rst_n | scan_en;
-
-  always_ff @(posedge reg_clk or negedge core_clear_n) begin
-    if (!core_clear_n) begin
-      core_alive <= 1'b0;
-    end else if (!regp_rst_n) begin
-      core_alive <= 1'b0;
-    end else if (launch) begin
-      core_alive <= 1'b1;
-    end
-  end
+  assign core_access = ((port_state == PORT_IDLE) | (port_state == PORT_LAUNCH)) & req_in & to_core;
+  assign launch = core_access & core_up_regp & armed_regp & ~ack_regp;
+  assign answered = (port_state == PORT_CORE) & core_up_regp & ack_regp;
 
   always_comb begin
     port_rdata = 32'd0;
@@ -256,28 +234,18 @@ module kl_regport
             port_state <= PORT_CORE;
           end else if (port_access) begin
             port_state <= PORT_DONE;
-          end else if (req_in & to_core) begin
+          end else if (core_access) begin
             port_state <= PORT_LAUNCH;
+          end else begin
+            port_state <= PORT_IDLE;
           end
         end
         PORT_CORE: begin
           if (answered) begin
             xreq <= 1'b0;
-            port_state <= PORT_ANSWER;
-          end else if (!core_alive | !core_up_regp) begin
-            xreq <= 1'b0;
-            port_state <= PORT_DOWN;
-          end
-        end
-        PORT_ANSWER: begin
-          if (ack_fresh | core_alive) begin
             port_state <= PORT_DONE;
-          end else begin
-            port_state <= PORT_DOWN;
-          end
-        end
-        PORT_DOWN: begin
-          if (!core_up_regp) begin
+          end else if (!core_up_regp) begin
+            xreq <= 1'b0;
             port_state <= PORT_LAUNCH;
           end
         end
@@ -293,32 +261,13 @@ module kl_regport
   // South port acknowledge
   // reg_req is taken straight from the pin here, because req_in is a cycle late and a requester
   // may withdraw its request as its own reset begins. reg_ack then never rises after it fell.
-  // A core access is acknowledged by ack_fresh alone in its first cycle, and a core reset clears
-  // it. The requester samples reg_ack only at the next edge, and a core reset before then has
-  // undone the access, which goes round again instead. ack_held takes over with a cycle of
-  // overlap, so reg_ack does not glitch.
-  assign regp_clear_n = regp_rst_n | scan_en;
-  assign fresh_clear_n = regp_clear_n & core_clear_n;
-
-  always_ff @(posedge reg_clk or negedge fresh_clear_n) begin
-    if (!fresh_clear_n) begin
-      ack_fresh <= 1'b0;
+  always_ff @(posedge reg_clk) begin
+    if (!regp_port_rst_n) begin
+      reg_ack <= 1'b0;
     end else begin
-      ack_fresh <= (answered & reg_req) | ((port_state == PORT_ANSWER) & ack_fresh);
+      reg_ack <= reg_req & (port_access | answered | ((port_state == PORT_DONE) & reg_ack));
     end
   end
-
-  always_ff @(posedge reg_clk or negedge regp_clear_n) begin
-    if (!regp_clear_n) begin
-      ack_held <= 1'b0;
-    end else begin
-      ack_held <= (port_access & reg_req)
-                | ((port_state == PORT_ANSWER) & ack_fresh)
-                | ((port_state == PORT_DONE) & req_in & ack_held);
-    end
-  end
-
-  assign reg_ack = ack_fresh | ack_held;
 
   // Read data from the core are held while the acknowledge is high, which the register side
   // sees two cycles late through its synchronizer.
@@ -376,18 +325,20 @@ module kl_regport
   // clk side
 
   // Register-port state seen on clk
+  // The register side's port reset crosses rather than its logic reset, because it is a single
+  // flop and falls a reg_clk cycle before that side can launch for the last time.
   kl_sync #(
     .WIDTH (2)
   ) u_req_sync (
     .clk (clk),
-    .D   ({regp_rst_n, xreq}),
+    .D   ({regp_port_rst_n, xreq}),
     .Q   ({regp_up_core, req_core})
   );
 
   // The core arms again only once it is idle, so that the register side, which waits for armed,
   // cannot take the acknowledge of an access begun before its reset for a new one. armed falls
-  // about 4 ns into a register-port reset and is seen on reg_clk two edges later, well before
-  // the shortest reset ends.
+  // less than 4 ns after regp_port_rst_n, so in the shortest reset the register side sees it
+  // low from the fifth reg_clk edge, and its logic runs again only at the seventh.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_up <= 1'b0;

@@ -1,30 +1,25 @@
-// Reset synchronizer: asserts at once, releases on the second rising edge
+// Reset synchronizer: port registers clear one cycle ahead of the logic behind them
 
 module kl_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  output logic port_rst_n,
   output logic rst_out_n
 );
 
-  logic stage1_qn;
+  logic stage1;
+  logic stage2;
+  logic stage3;
 
-  // The first cell is cleared and the second is set by the raw reset. Both
-  // flops drive QN only, so the set on the second cell gives a low output
-  // without an inverter between the stages.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_in_n),
-    .SETN   (1'b1),
-    .QN     (stage1_qn)
-  );
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
 
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
-    .CLK    (clk),
-    .D      (stage1_qn),
-    .RESETN (1'b1),
-    .SETN   (rst_in_n),
-    .QN     (rst_out_n)
-  );
+  // The logic is held until both stages are low, so it enters reset one cycle after the port
+  // registers and leaves it at the same edge.
+  assign port_rst_n = stage2;
+  assign rst_out_n = stage2 | stage3;
 
 endmodule

@@ -4,8 +4,8 @@ module kl_result_tx
   import kl_pkg::*;
 (
   input  logic                clk,
+  input  logic                port_rst_n,
   input  logic                core_rst_n,
-  input  logic                scan_en,
 
   input  logic                rsp_valid,
   input  logic [TAG_W-1:0]    rsp_tag,
@@ -44,8 +44,6 @@ module kl_result_tx
   input  logic                res_credit,
   output logic                credit_return
 );
-
-  logic                clear_n;
 
   logic                stage1_valid;
   logic [2:0]          stage1_tag;
@@ -161,10 +159,8 @@ module kl_result_tx
   end
 
   // North port registers
-  assign clear_n = core_rst_n | scan_en;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= stage2_valid;

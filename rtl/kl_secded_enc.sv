@@ -7,6 +7,8 @@ module kl_secded_enc
   output logic [ENTRY_W-1:0]      word
 );
 
+  localparam logic [ENTRY_DATA_W-1:0] PARITY_MASK = ecc_parity_mask();
+
   logic [ENTRY_CHECK_W-1:0] check;
   logic                     parity;
 
@@ -15,7 +17,9 @@ module kl_secded_enc
     assign check[i] = ^(data & MASK);
   end
 
-  assign parity = (^data) ^ (^check);
+  // Taken straight from the data rather than after the check bits, to keep the
+  // re-encoded write-back word within its cycle.
+  assign parity = ^(data & PARITY_MASK);
   assign word = {parity, check, data};
 
 endmodule

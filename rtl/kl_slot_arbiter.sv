@@ -2,9 +2,10 @@
 // and slot B, which goes to one of insert engine, aging, raw read and write-back, in
 // that order. The slot B owner, set, enables and write select are chosen in the slot A
 // cycle before and registered, so the macro pins see only a final mux. Every read is
-// followed down the pipeline with its set, so that an engine write cancels the
-// write-backs of lookups that read the set before it, and a write-back whose set is
-// locked is handed to the lock holder. After reset all macros are cleared in 256 cycles.
+// followed down the pipeline with its set and the ways that engine writes have since
+// taken in it, so a write-back is formed only for a way not written after its read.
+// Hits on a locked set are handed to the lock holder or wait in the buffer until the
+// lock is released. After reset all macros are cleared in 256 cycles.
 
 module kl_slot_arbiter
   import kl_pkg::*;
@@ -41,6 +42,7 @@ module kl_slot_arbiter
   output logic                    ins_rd_grant,
   output logic                    ins_wr_grant,
   input  logic                    ins_wr_keep,
+  input  logic                    ins_handover_open,
   output logic [WAYS-1:0]         ins_handover_form,
   output logic [WAYS-1:0]         ins_handover_buffer,
   output logic [ENTRY_W-1:0]      wb_word,
@@ -127,7 +129,7 @@ module kl_slot_arbiter
   logic                    stage_ins_q    [1:STAGES];
   logic                    stage_age_q    [1:STAGES];
   logic                    stage_raw_q    [1:STAGES];
-  logic                    stage_cancel_q [2:STAGES];
+  logic [WAYS-1:0]         stage_written_q [2:STAGES];
   logic [SET_W-1:0]        stage_set_q    [1:STAGES-1];
   logic                    stage_ptr_q    [1:STAGES-1];
   logic [WAYS-1:0]         stage_way_q    [1:STAGES-1];
@@ -142,6 +144,7 @@ module kl_slot_arbiter
   logic                    age_rd_ok;
   logic                    ins_any;
   logic                    age_any;
+  logic                    age_wr_handed;
   logic                    choose_ins_rd;
   logic                    choose_ins_wr;
   logic                    choose_age_rd;
@@ -164,8 +167,11 @@ module kl_slot_arbiter
   logic                    form;
   logic                    form_ins;
   logic                    form_age;
+  logic                    form_locked;
   logic                    buffer_ins;
   logic                    buffer_age;
+  logic                    buffer_locked;
+  logic                    wb_free_d;
   logic                    wb_cancel;
   logic                    wb_load;
   logic                    wb_leave;
@@ -246,20 +252,23 @@ module kl_slot_arbiter
   end
 
   // Slot B owner, chosen in the slot A cycle before from registered requests. Locks
-  // are taken only in slot B, so the lock check here sees every lock held in the
-  // slot it chooses for. A read blocked by the other engine's lock does not take
-  // the slot.
+  // are taken and released only in slot B, so the lock checks here see every lock
+  // held in the slot they choose for. A read blocked by the other engine's lock does
+  // not take the slot. An aging write whose way is handed over in this very cycle is
+  // not granted and the slot stays empty, because aging has not yet seen the hand-over.
+  // The write-back buffer is never granted a write to a locked set.
   assign choose = slot_a_q & ~clearing_d;
   assign ins_rd_ok = ins_rd_req & ~(age_lock & (age_set == ins_set));
   assign age_rd_ok = age_rd_req & ~(ins_lock & (ins_set == age_set));
   assign ins_any = ins_rd_ok | ins_wr_req;
   assign age_any = age_rd_ok | age_wr_req;
+  assign age_wr_handed = |(age_handover & age_way);
   assign choose_ins_rd = choose & ins_rd_ok;
   assign choose_ins_wr = choose & ins_wr_req;
   assign choose_age_rd = choose & ~ins_any & age_rd_ok;
-  assign choose_age_wr = choose & ~ins_any & age_wr_req;
+  assign choose_age_wr = choose & ~ins_any & age_wr_req & ~age_wr_handed;
   assign choose_raw = choose & ~ins_any & ~age_any & raw_req_q;
-  assign choose_wb = choose & ~ins_any & ~age_any & ~raw_req_q & wb_valid_d;
+  assign choose_wb = choose & ~ins_any & ~age_any & ~raw_req_q & wb_valid_d & wb_free_d;
 
   assign choose_set = ({SET_W{choose_ins_rd | choose_ins_wr}} & ins_set)
                     | ({SET_W{choose_age_rd | choose_age_wr}} & age_set)
@@ -339,7 +348,7 @@ module kl_slot_arbiter
         stage_raw_q[s] <= 1'b0;
       end
       for (int s = 2; s <= STAGES; s++) begin
-        stage_cancel_q[s] <= 1'b0;
+        stage_written_q[s] <= '0;
       end
     end else begin
       stage_look_q[1] <= lookup_go;
@@ -347,7 +356,7 @@ module kl_slot_arbiter
       stage_ins_q[1] <= grant_ins_rd;
       stage_age_q[1] <= grant_age_rd;
       stage_raw_q[1] <= grant_raw;
-      stage_cancel_q[2] <= engine_write & (stage_set_q[1] == slot_b_set_q);
+      stage_written_q[2] <= {WAYS{engine_write & (stage_set_q[1] == slot_b_set_q)}} & slot_b_we_q;
       for (int s = 2; s <= STAGES; s++) begin
         stage_look_q[s] <= stage_look_q[s-1];
         stage_read_q[s] <= stage_read_q[s-1];
@@ -356,7 +365,7 @@ module kl_slot_arbiter
         stage_raw_q[s] <= stage_raw_q[s-1];
       end
       for (int s = 3; s <= STAGES; s++) begin
-        stage_cancel_q[s] <= stage_cancel_q[s-1] | (engine_write & (stage_set_q[s-1] == slot_b_set_q));
+        stage_written_q[s] <= stage_written_q[s-1] | ({WAYS{engine_write & (stage_set_q[s-1] == slot_b_set_q)}} & slot_b_we_q);
       end
     end
   end
@@ -412,25 +421,36 @@ module kl_slot_arbiter
     end
   end
 
-  assign form = stage_read_q[STAGES] & hs_hit & ~hs_entry[ENT_ACTIVE_BIT] & ~stage_cancel_q[STAGES];
+  assign form = stage_read_q[STAGES] & hs_hit & ~hs_entry[ENT_ACTIVE_BIT] & ~(|(stage_written_q[STAGES] & form_way));
   assign form_ins = ins_lock & (ins_set == rsp_set);
   assign form_age = age_lock & (age_set == rsp_set);
-  assign buffer_ins = wb_valid_q & ins_lock & (ins_set == wb_set_q);
-  assign buffer_age = wb_valid_q & age_lock & (age_set == wb_set_q);
+  assign form_locked = form_ins | form_age;
+  assign buffer_ins = ins_lock & (ins_set == wb_set_q);
+  assign buffer_age = age_lock & (age_set == wb_set_q);
+  assign buffer_locked = buffer_ins | buffer_age;
 
-  assign ins_handover_form = {WAYS{form & form_ins}} & form_way;
-  assign ins_handover_buffer = {WAYS{buffer_ins}} & wb_way_q;
-  assign age_handover = ({WAYS{form & form_age}} & form_way) | ({WAYS{buffer_age}} & wb_way_q);
+  // The insert engine takes a hand-over, with its word, only until it decides. Aging
+  // is told the way alone, and the write-back stays in the buffer until the lock is
+  // released. Aging itself ignores a way that it has already written. A buffered
+  // write-back under aging's lock is first seen in a slot A cycle, when it forms or
+  // when the lock is taken, so aging is told in slot A only and decides in slot B
+  // with no hand-over in flight.
+  assign ins_handover_form = {WAYS{form & form_ins & ins_handover_open}} & form_way;
+  assign ins_handover_buffer = {WAYS{wb_valid_q & buffer_ins & ins_handover_open}} & wb_way_q;
+  assign age_handover = ({WAYS{form & form_age}} & form_way)
+                      | ({WAYS{slot_a_q & wb_valid_q & buffer_age}} & wb_way_q);
   assign wb_word = wb_data_q;
 
-  // Only engine writes cancel a waiting write-back. A write-back sets only the
-  // activity bit of its own way, so it never makes another one stale.
-  assign wb_cancel = wb_valid_q & engine_write & (wb_set_q == slot_b_set_q);
-  assign wb_load = form & ~form_ins & ~form_age;
-  assign wb_leave = grant_wb | buffer_ins | buffer_age | wb_cancel;
+  // Only an engine write to the same set and way cancels a waiting write-back. A
+  // write-back sets only the activity bit of its own way, so it never makes another
+  // one stale.
+  assign wb_cancel = wb_valid_q & engine_write & (wb_set_q == slot_b_set_q) & (|(wb_way_q & slot_b_we_q));
+  assign wb_load = form & ~(form_ins & ins_handover_open);
+  assign wb_leave = grant_wb | (|ins_handover_buffer) | wb_cancel;
   assign wb_valid_d = wb_load | (wb_valid_q & ~wb_leave);
   assign wb_set_d = wb_load ? rsp_set : wb_set_q;
   assign wb_way_d = wb_load ? form_way : wb_way_q;
+  assign wb_free_d = wb_load ? ~form_locked : ~buffer_locked;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -450,5 +470,15 @@ module kl_slot_arbiter
 
   assign ev_wb_written = grant_wb | (grant_ins_wr & ins_wr_keep);
   assign ev_wb_dropped = wb_load & wb_valid_q & ~wb_leave;
+
+  // buffer and hand-over invariants
+  always_ff @(posedge clk) begin
+    if (core_rst_n && grant_wb) begin
+      assert (!(ins_lock && ins_set == slot_b_set_q) && !(age_lock && age_set == slot_b_set_q));
+    end
+    if (core_rst_n && !slot_a_q) begin
+      assert (!form && (age_handover | ins_handover_form | ins_handover_buffer) == '0);
+    end
+  end
 
 endmodule

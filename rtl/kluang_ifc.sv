@@ -42,7 +42,9 @@ module kluang_ifc
 );
 
   // Resets
+  logic                  core_port_rst_n;
   logic                  core_rst_n;
+  logic                  regp_port_rst_n;
   logic                  regp_rst_n;
 
   // Front end
@@ -194,12 +196,14 @@ module kluang_ifc
   kl_reset_sync u_core_reset (
     .clk        (clk),
     .rst_in_n   (rst_n),
+    .port_rst_n (core_port_rst_n),
     .rst_out_n  (core_rst_n)
   );
 
   kl_reset_sync u_regp_reset (
     .clk        (reg_clk),
     .rst_in_n   (reg_rst_n),
+    .port_rst_n (regp_port_rst_n),
     .rst_out_n  (regp_rst_n)
   );
 
@@ -207,8 +211,8 @@ module kluang_ifc
 
   kl_hdr_rx u_hdr_rx (
     .clk           (clk),
+    .port_rst_n    (core_port_rst_n),
     .core_rst_n    (core_rst_n),
-    .scan_en       (scan_en),
     .clearing      (clearing),
     .credit_return (credit_return),
     .hdr_valid     (hdr_valid),
@@ -324,6 +328,7 @@ module kluang_ifc
     .WAYS (WAYS)
   ) u_flow_table (
     .clk            (clk),
+    .port_rst_n     (core_port_rst_n),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .lk_valid       (lk_valid),
@@ -449,8 +454,8 @@ module kluang_ifc
 
   kl_result_tx u_result (
     .clk             (clk),
+    .port_rst_n      (core_port_rst_n),
     .core_rst_n      (core_rst_n),
-    .scan_en         (scan_en),
     .rsp_valid       (rsp_valid),
     .rsp_tag         (rsp_tag),
     .rsp_hit         (rsp_hit),
@@ -488,8 +493,8 @@ module kluang_ifc
 
   kl_miss_tx u_miss (
     .clk          (clk),
+    .port_rst_n   (core_port_rst_n),
     .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
     .rsp_valid    (rsp_valid),
     .rsp_lookup   (rsp_lookup),
     .rsp_hit      (rsp_hit),
@@ -505,57 +510,57 @@ module kluang_ifc
   kl_regport #(
     .WAYS (WAYS)
   ) u_regport (
-    .reg_clk        (reg_clk),
-    .regp_rst_n     (regp_rst_n),
-    .scan_en        (scan_en),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .clearing       (clearing),
-    .cmd_valid      (cmd_valid),
-    .cmd_op         (cmd_op),
-    .cmd_key        (cmd_key),
-    .cmd_app        (cmd_app),
-    .cmd_inject     (cmd_inject),
-    .cmd_done       (cmd_done),
-    .cmd_status     (cmd_status),
-    .cmd_way        (cmd_way),
-    .raw_valid      (raw_valid),
-    .raw_set        (raw_set),
-    .raw_way        (raw_way),
-    .raw_done       (raw_done),
-    .raw_data       (raw_data),
-    .age_enable     (age_enable),
-    .age_interval   (age_interval),
-    .ins_level      (ins_level),
-    .tbl_valid      (tbl_valid),
-    .tbl_write      (tbl_write),
-    .tbl_addr       (tbl_addr),
-    .tbl_wdata      (tbl_wdata),
-    .tbl_done       (tbl_done),
-    .tbl_rdata      (tbl_rdata),
-    .ev_header      (win_valid),
-    .ev_unsupported (parse_valid & parse_unsupported),
-    .ev_malformed   (parse_valid & parse_malformed),
-    .ev_miss_drop   (ev_miss_drop),
-    .ev_hit         (ev_hit),
-    .ev_miss        (ev_miss),
-    .ev_wb_written  (ev_wb_written),
-    .ev_wb_dropped  (ev_wb_dropped),
-    .ev_insert      (ev_insert),
-    .ev_update      (ev_update),
-    .ev_insert_fail (ev_insert_fail),
-    .ev_delete      (ev_delete),
-    .ev_delete_miss (ev_delete_miss),
-    .ev_ecc_corr    (ev_ecc_corr),
-    .ev_ecc_uncorr  (ev_ecc_uncorr),
-    .ev_aged_out    (ev_aged_out),
-    .ev_bad_cmd     (ev_bad_cmd)
+    .reg_clk         (reg_clk),
+    .regp_port_rst_n (regp_port_rst_n),
+    .regp_rst_n      (regp_rst_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .clearing        (clearing),
+    .cmd_valid       (cmd_valid),
+    .cmd_op          (cmd_op),
+    .cmd_key         (cmd_key),
+    .cmd_app         (cmd_app),
+    .cmd_inject      (cmd_inject),
+    .cmd_done        (cmd_done),
+    .cmd_status      (cmd_status),
+    .cmd_way         (cmd_way),
+    .raw_valid       (raw_valid),
+    .raw_set         (raw_set),
+    .raw_way         (raw_way),
+    .raw_done        (raw_done),
+    .raw_data        (raw_data),
+    .age_enable      (age_enable),
+    .age_interval    (age_interval),
+    .ins_level       (ins_level),
+    .tbl_valid       (tbl_valid),
+    .tbl_write       (tbl_write),
+    .tbl_addr        (tbl_addr),
+    .tbl_wdata       (tbl_wdata),
+    .tbl_done        (tbl_done),
+    .tbl_rdata       (tbl_rdata),
+    .ev_header       (win_valid),
+    .ev_unsupported  (parse_valid & parse_unsupported),
+    .ev_malformed    (parse_valid & parse_malformed),
+    .ev_miss_drop    (ev_miss_drop),
+    .ev_hit          (ev_hit),
+    .ev_miss         (ev_miss),
+    .ev_wb_written   (ev_wb_written),
+    .ev_wb_dropped   (ev_wb_dropped),
+    .ev_insert       (ev_insert),
+    .ev_update       (ev_update),
+    .ev_insert_fail  (ev_insert_fail),
+    .ev_delete       (ev_delete),
+    .ev_delete_miss  (ev_delete_miss),
+    .ev_ecc_corr     (ev_ecc_corr),
+    .ev_ecc_uncorr   (ev_ecc_uncorr),
+    .ev_aged_out     (ev_aged_out),
+    .ev_bad_cmd      (ev_bad_cmd)
   );
 
 endmodule

@@ -2,10 +2,14 @@ include = "signoff/kluang_ifc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout under judgement; a trial layout is named with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/kluang_ifc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # Modes
 [[mode]]
@@ -45,23 +49,17 @@ reason = "scan flops, their multiplexers and the chains are added after synthesi
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous inputs and reach only their reset synchronizers"
+reason = "both resets are asynchronous inputs and reach only the first flop of their three-flop reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.xreq", "u_regp_reset.u_stage2", "u_regport.xack", "u_regport.core_up", "u_regport.armed"]
-reason = "request, acknowledge, the two sides' ready levels and the core's armed level of the four-phase register-port handshake"
+from = ["u_regport.xreq", "u_regp_reset.stage2", "u_regport.xack", "u_regport.core_up", "u_regport.armed"]
+reason = "request, acknowledge, the register side's port reset, and the core's ready and armed levels of the four-phase register-port handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.write_held", "u_regport.addr_held", "u_regport.wdata_held", "u_regport.key_held", "u_regport.app_held", "u_regport.rdata_core"]
 reason = "access copy and read data are held stable while the synchronized request or acknowledge is high"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core_reset.u_stage2"]
-to = ["u_regport.core_alive", "u_regport.ack_fresh"]
-reason = "the core reset clears core_alive and the first cycle of a core access's acknowledge at once so that an access finished just before the reset is launched again; either outcome of its release relaunches the access"
 
 # Reserved fields of the port words
 [[allow]]

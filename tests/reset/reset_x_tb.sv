@@ -77,9 +77,11 @@ module reset_x_tb;
   end
 
   // Checks
-  // An output must be low while its reset is low, from the first falling edge of its clock,
-  // and known on every falling edge after the release.
+  // A port register clears on the third rising edge of its clock after the reset input falls,
+  // so an output must be low on every falling edge from the third one while the reset input
+  // is low, and known on every falling edge after the release.
   localparam int OUTPUTS = 5;
+  localparam int CLEAR_EDGES = 3;
   localparam string NAMES [OUTPUTS] = '{"hdr_ready", "res_valid", "miss_valid", "ins_ready", "reg_ack"};
 
   int high_in_reset [OUTPUTS];
@@ -98,10 +100,15 @@ module reset_x_tb;
     endcase
   endfunction
 
-  task automatic sample(int index, logic in_reset, int cycle);
+  int checked_in_reset [OUTPUTS];
+
+  task automatic sample(int index, logic in_reset, int edges_in_reset, int cycle);
     logic value = output_value(index);
     if (in_reset) begin
-      if (value !== 1'b0) high_in_reset[index]++;
+      if (edges_in_reset >= CLEAR_EDGES) begin
+        checked_in_reset[index]++;
+        if (value !== 1'b0) high_in_reset[index]++;
+      end
     end else begin
       checked[index]++;
       if ($isunknown(value)) begin
@@ -120,13 +127,13 @@ module reset_x_tb;
   always @(negedge clk) begin
     core_cycle++;
     if (rst_n && core_released < 0) core_released = core_cycle;
-    for (int index = 0; index < 4; index++) sample(index, !rst_n, core_cycle - core_released);
+    for (int index = 0; index < 4; index++) sample(index, !rst_n, core_cycle, core_cycle - core_released);
   end
 
   always @(negedge reg_clk) begin
     regp_cycle++;
     if (reg_rst_n && regp_released < 0) regp_released = regp_cycle;
-    sample(4, !reg_rst_n, regp_cycle - regp_released);
+    sample(4, !reg_rst_n, regp_cycle, regp_cycle - regp_released);
   end
 
   function automatic int unknown_bits(logic [511:0] value, int width);
@@ -142,14 +149,14 @@ module reset_x_tb;
     automatic int failed = 0;
     #(CLK_NS * (RESET_CYCLES + 2 + CHECKED_CYCLES));
     for (int index = 0; index < OUTPUTS; index++) begin
-      if (high_in_reset[index] > 0 || unknown_after[index] > 0 || checked[index] == 0) begin
-        $display("FAIL %s  %0d samples not low in reset, %0d of %0d unknown after release%s",
-                 NAMES[index], high_in_reset[index], unknown_after[index], checked[index],
+      if (high_in_reset[index] > 0 || unknown_after[index] > 0 || checked[index] == 0 || checked_in_reset[index] == 0) begin
+        $display("FAIL %s  %0d of %0d samples not low in reset, %0d of %0d unknown after release%s",
+                 NAMES[index], high_in_reset[index], checked_in_reset[index], unknown_after[index], checked[index],
                  unknown_after[index] > 0 ? $sformatf(", first at cycle %0d after it", first_unknown[index]) : "");
         failed++;
       end else begin
-        $display("PASS %s  low through reset, known on %0d cycles after release, %b at the end",
-                 NAMES[index], checked[index], last_value[index]);
+        $display("PASS %s  low on %0d cycles in reset, known on %0d cycles after release, %b at the end",
+                 NAMES[index], checked_in_reset[index], checked[index], last_value[index]);
       end
     end
     $display("NOTE res_data  data, unknown allowed: %0d of 512 bits unknown", unknown_bits(res_data, 512));
