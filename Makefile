@@ -10,12 +10,12 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/kluang_ifc.toml
 comma := ,
 RTL := rtl/kl_pkg.sv $(filter-out rtl/kl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/layout.sdc
 
 export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/kluang_ifc.v
 
-.PHONY: synth floorplan place picture ci-flow equiv check-floorplan test-floorplan-check ci clean-flow FORCE
+.PHONY: synth floorplan place picture ci-flow equiv check-floorplan check-floorplan-routed test-floorplan-check ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/kluang_ifc.v
@@ -74,6 +74,12 @@ check-floorplan: $(FLOW_DIR)/global_place.odb
 	@mkdir -p $(CI_DIR)
 	@FLOORPLAN_DEF=$(FLOW_DIR)/global_place.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan.log 2>&1; \
 	status=$$?; sed -n '/^floorplan check of/,$$p' $(CI_DIR)/check_floorplan.log; exit $$status
+
+# The routed design against the utilization target itself
+check-floorplan-routed: $(FLOW_DIR)/final.odb
+	@mkdir -p $(OWN_DIR)
+	@FLOORPLAN_STAGE=routed FLOORPLAN_DEF=$(FLOW_DIR)/final.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan_routed.log 2>&1; \
+	status=$$?; sed -n '/^floorplan check of/,$$p' $(OWN_DIR)/check_floorplan_routed.log; exit $$status
 
 test-floorplan-check: $(FLOW_DIR)/global_place.odb
 	$(PIN) tclsh tests/check_floorplan_bad.tcl $(FLOW_DIR)/global_place.def $(CI_DIR)/floorplan_bad
@@ -187,7 +193,7 @@ reset-x:
 	$(MAKE) --no-print-directory reset-x-gates; gates=$$?; \
 	test $$rtl -eq 0 -a $$gates -eq 0
 
-# The RTL with the asynchronous clear of res_valid taken out must fail on res_valid alone.
+# The RTL with the reset of res_valid taken out must fail on res_valid alone.
 test-reset-x:
 	@rm -rf $(OWN_DIR)/reset_bad && mkdir -p $(OWN_DIR)/reset_bad
 	@cp -r rtl $(OWN_DIR)/reset_bad/
@@ -227,6 +233,7 @@ endef
 own-checks:
 	@mkdir -p $(OWN_DIR) && rm -f $(OWN_DIR)/steps.txt
 	$(call own_step,check-floorplan)
+	$(call own_step,check-floorplan-routed)
 	$(call own_step,test-floorplan-check)
 	$(call own_step,scan-sim)
 	$(call own_step,test-scan-sim)

@@ -126,12 +126,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # Electrical limits
-# The scan enable is held by case analysis in this mode, which hides its slews from repair, so it
-# is let go while repair_design runs.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-read_sdc $sdc_file
+repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
 
 # Macro hold

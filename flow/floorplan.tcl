@@ -16,8 +16,7 @@ set dbu [$block getDefUnits]
 proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 
 # Cell area, measured
-# Each plain flop becomes its scan twin and each flop with a clear gets a scan multiplexer, so
-# their area is counted now.
+# Each plain flop becomes its scan twin, so its area is counted now.
 source flow/scan.tcl
 proc master_area {name} {
     set master [[ord::get_db] findMaster $name]
@@ -41,8 +40,6 @@ foreach inst [$block getInsts] {
     if {[regexp {^(DFFHQNx[123])_ASAP7_75t_(.)$} [$master getName] -> kind vt]} {
         set twin [dict get $scan_twin $kind]_ASAP7_75t_$vt
         set scan_area [expr {$scan_area + [master_area $twin] - $area}]
-    } elseif {[string match DFFASRHQNx1_* [$master getName]]} {
-        set scan_area [expr {$scan_area + [master_area AO22x1_ASAP7_75t_L]}]
     }
 }
 set cell_area [expr {($netlist_area + $scan_area) * $area_growth}]
@@ -135,6 +132,14 @@ set site_width 0.054
 set row_height 0.270
 set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($height / $row_height) * $row_height}]
+
+# The east edge must not cut through an M5 strap pair, whose via stacks would then stand under the
+# east pins along the whole edge: such an edge moves east past the pair.
+set pair_east [expr {$m5_offset + 2 * $m5_width + $m5_spacing + $strap_clearance}]
+set phase [expr {fmod($core_width, $supply_pitch / 2)}]
+if {$phase > $m5_offset - $strap_clearance && $phase < $pair_east} {
+    set core_width [expr {ceil(($core_width + $pair_east - $phase) / $site_width) * $site_width}]
+}
 set core_lx $die_margin
 set core_ly $die_margin
 initialize_floorplan -site $site \

@@ -26,11 +26,7 @@ global_route -verbose -congestion_report_file $reports/global_route_congestion.r
 # Repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-# The scan enable is let go for repair_design, as in the clock tree stage.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_design
-read_sdc $sdc_file
+repair_design -slew_margin $slew_margin
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

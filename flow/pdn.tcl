@@ -11,7 +11,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M7 M8}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$supply_pitch / 2}] -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {$supply_pitch / 2}] -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$supply_pitch / 2}] -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch [expr {$supply_pitch * 2}] -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {$supply_pitch * 2}] -offset 2.0

@@ -26,4 +26,16 @@ set_io_pin_constraint -pin_names [port_names {ins_valid ins_ready ins_data[*] mi
 # Register port, scan, clocks and resets
 set_io_pin_constraint -pin_names [port_names {reg_* scan_* clk rst_n}] -region [format "bottom:%.3f-%.3f" $kept_west $kept_east]
 
-place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 2
+# Each M5 strap pair has via stacks down to the M2 rails of the edge rows, so M3 pins on the north
+# and south edges keep clear of the pairs.
+set exclusions {}
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+for {set x [expr {$core_lx + $m5_offset}]} {$x < $core_lx + $core_width} {set x [expr {$x + $supply_pitch / 2}]} {
+    set from [expr {$x - $strap_clearance}]
+    set to [expr {$x + $pair_width + $strap_clearance}]
+    foreach edge {top bottom} {
+        lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+    }
+}
+
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 2 {*}$exclusions

@@ -20,7 +20,7 @@ buffer_ports
 
 # Repair at the slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

@@ -13,7 +13,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $libs $macro_libs] { read_liberty $lib }
 read_db $flow_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $signoff_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -20,10 +20,23 @@ file mkdir $reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set drc [open $reports/route_drc.rpt]
-puts "route: [regexp -all {violation type} [read $drc]] violations left"
-close $drc
+proc route_violations {file} {
+    set drc [open $file]
+    set count [regexp -all {violation type} [read $drc]]
+    close $drc
+    return $count
+}
+
+# The router stops a call once its count no longer falls; a further call goes on from the same
+# wires. Run 8 went from 238 violations to none in its second call.
+set calls 0
+set left -1
+while {$calls < $route_calls && $left != 0} {
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    incr calls
+    set left [route_violations $reports/route_drc.rpt]
+    puts "route: call $calls, $left violations left"
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $flow_dir/route.odb

@@ -16,19 +16,14 @@ proc scan_port_net {name} {
     return [$bterm getNet]
 }
 
-# Plain flops become their scan twins, under the same name, since the pins differ; flops with a clear get an AO22 in front of D, which picks
-# D while scan_en is low and the scan input while it is high. Both inputs stay open until stitching.
+# Plain flops become their scan twins, under the same name, since the pins differ. The scan input
+# stays open until stitching.
 proc scan_replace {} {
     global scan_twin
     set db [ord::get_db]
     set block [ord::get_db_block]
     set scan_en [scan_port_net scan_en]
-    set scan_en_n [scan_net scan_en_n]
-    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] scan_en_inverter]
-    [$inverter findITerm A] connect $scan_en
-    [$inverter findITerm Y] connect $scan_en_n
     set swapped 0
-    set muxed 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {[regexp {^(DFFHQNx[123])_ASAP7_75t_(.)$} $name -> kind vt]} {
@@ -44,21 +39,9 @@ proc scan_replace {} {
             }
             [$twin findITerm SE] connect $scan_en
             incr swapped
-        } elseif {[string match DFFASRHQNx1_* $name]} {
-            set data [$inst findITerm D]
-            set data_net [$data getNet]
-            set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_L] "[$inst getName]_scan_mux"]
-            set mux_out [odb::dbNet_create $block "[$inst getName]_scan_d"]
-            $data disconnect
-            $data connect $mux_out
-            [$mux findITerm Y] connect $mux_out
-            [$mux findITerm A1] connect $data_net
-            [$mux findITerm A2] connect $scan_en_n
-            [$mux findITerm B2] connect $scan_en
-            incr muxed
         }
     }
-    puts "scan: $swapped flops swapped, $muxed flops with a clear given a multiplexer"
+    puts "scan: $swapped flops swapped"
 }
 
 # Clock port that reaches a clock pin, through buffers, inverters and clock gates
@@ -111,15 +94,8 @@ proc scan_stitch {} {
     set domain {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            set scan_in [$inst findITerm SI]
-        } elseif {[string match DFFASRHQNx1_* $master]} {
-            set mux [$block findInst "[$inst getName]_scan_mux"]
-            if {$mux eq "NULL"} { error "[$inst getName] has no scan multiplexer" }
-            set scan_in [$mux findITerm B1]
-        } else {
-            continue
-        }
+        if {![string match SDFH* $master]} continue
+        set scan_in [$inst findITerm SI]
         set root [scan_clock_root [$inst findITerm CLK]]
         if {$root ni {clk reg_clk}} { error "[$inst getName] is clocked from '$root'" }
         dict set domain $inst $root
@@ -127,17 +103,15 @@ proc scan_stitch {} {
         lappend cells [list $inst $scan_in $x $y]
     }
 
-    # First stages of synchronizers: loaded from the other clock domain, or from a tie cell
+    # First stages of synchronizers: loaded from the other clock domain, from a reset input or from
+    # a tie cell
     set first_stages {}
     foreach entry $cells {
         set inst [lindex $entry 0]
-        set data [$inst findITerm D]
-        if {[string match DFFASRHQNx1_* [[$inst getMaster] getName]]} {
-            set data [[$block findInst "[$inst getName]_scan_mux"] findITerm A1]
-        }
-        set source [scan_data_source $data]
-        if {$source eq "tie" || ($source ne "" && [dict exists $domain $source]
-            && [dict get $domain $source] ne [dict get $domain $inst])} {
+        set source [scan_data_source [$inst findITerm D]]
+        if {$source eq "tie"
+            || ([string match *dbBTerm* $source] && [$source getName] in {rst_n reg_rst_n})
+            || ($source ne "" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst])} {
             lappend first_stages $inst
         }
     }

@@ -5,7 +5,8 @@ set design kluang_ifc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/kluang_ifc.v"}]
-set sdc_file constraints/func.sdc
+set sdc_file constraints/layout.sdc
+set signoff_sdc constraints/func.sdc
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -34,7 +35,7 @@ set fast_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib]
 
 # Cells that repair and placement may not add; the RVT library serves only the instantiated
-# clock gates and reset synchronizers.
+# clock gates.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*_ASAP7_75t_L *_ASAP7_75t_R}
 
 # Floorplan
@@ -42,8 +43,11 @@ set site asap7sc7p5t
 set utilization 0.46
 set narrow_utilization 0.55
 
-# Scan, clock tree and repair add to the netlist's cell area before the layout is finished.
-set area_growth 1.10
+# Clock tree, repair and taps add to the scan netlist's cell area before the layout is finished. Run 7
+# routed 11,984 um2 of cells and taps from 10,141 um2 of scan netlist, and 11,169 um2 stood after
+# global placement.
+set area_growth 1.18
+set route_growth 1.073
 
 set halo 1.0
 set channel_width 10.0
@@ -72,9 +76,19 @@ set ver_pin_layers {M3}
 
 # Power grid
 set supply_pitch 10.8
+set m5_offset 0.3
+set m5_width 0.12
+set m5_spacing 0.072
+
+# Pins keep this far from the via stacks under the M5 straps.
+set strap_clearance 0.15
 
 # Placement
 set place_density 0.60
+
+# Slew kept in hand by repair, in percent of the limit; the routed wires at the slow corner took
+# two pins 3% over the 320 ps limit in run 7.
+set slew_margin 10
 set threads 8
 
 # Clock tree
@@ -97,14 +111,16 @@ set macro_hold_cell BUFx2_ASAP7_75t_L
 set hold_margin 5
 
 # Routing
-# M1 takes signals too: without its tracks the south band at the mouth of the east channel overflows.
-set signal_layers M1-M7
+# Signals start at M2. Router wires on M1 joined cell pins beside their V0 cuts, which breaks the
+# rule that a V0 is exactly as wide as its M1.
+set signal_layers M2-M7
 set clock_layers M2-M7
+set route_calls 3
 
 # Setup slack kept in hand on the global routes, in ps; detailed routing took about 25 ps of it
 # from the SEC-DED paths at the slow corner.
 set route_setup_margin 25
 
 # Finishing
-# Both threshold flavours, since a gap beside the RVT clock gates and synchronizers needs RVT fill.
+# Both threshold flavours, since a gap beside the RVT clock gates needs RVT fill.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

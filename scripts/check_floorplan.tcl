@@ -56,19 +56,23 @@ foreach inst [$block getInsts] {
         if {[$master getName] eq "fakeram7_256x256"} { lappend flow_macros $inst } else { lappend small_macros $inst }
         continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set macros [concat $flow_macros $small_macros]
 
 # Utilization
-# Taken over the core less every macro with its halo. One point of tolerance is about 2% of the
-# cell area (240 um2 here), the spread between the area that the floorplan is sized from and what
-# placement measures: the core is snapped to the site and row grid, and tap cells and placement
-# buffers are not in the estimate. A larger miss means the outline has to be sized again.
+# Taken over the core less every macro with its halo, fill aside. The target holds for the routed
+# design (FLOORPLAN_STAGE=routed). A globally placed design has not yet grown by the clock tree and
+# repair, so it is held to the target over the growth that the settings record. One point of
+# tolerance is about 2% of the cell area (240 um2 here). A larger miss means the outline has to be
+# sized again.
 set target_utilization 0.46
 set target_narrow_utilization 0.55
 set utilization_tolerance 0.01
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
 rule utilization {
+    set expected [expr {$stage eq "routed" ? $target_utilization : $target_utilization / $route_growth}]
     set blocked 0.0
     foreach inst $macros {
         lassign [box_um [$inst getBBox]] lx ly ux uy
@@ -80,9 +84,9 @@ rule utilization {
     }
     set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $blocked}]
     set placed [expr {$cell_area / $free_area}]
-    set summary [format "%.1f%%, %.0f um2 of cells on %.0f um2 free (target %.0f%% +- %.0f)" \
-        [expr {100 * $placed}] $cell_area $free_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-    if {abs($placed - $target_utilization) > $utilization_tolerance} {
+    set summary [format "%.1f%%, %.0f um2 of cells on %.0f um2 free (%s: %.1f%% +- %.0f)" \
+        [expr {100 * $placed}] $cell_area $free_area $stage [expr {100 * $expected}] [expr {100 * $utilization_tolerance}]]
+    if {abs($placed - $expected) > $utilization_tolerance} {
         lappend faults [format "%.1f%% is off the target" [expr {100 * $placed}]]
     }
     if {$utilization != $target_utilization || $narrow_utilization != $target_narrow_utilization} {
@@ -306,13 +310,10 @@ rule scan-chains {
     # First stages: loaded from another clock domain or a constant, or named so in the RTL
     set first_stages {}
     foreach inst $registers {
-        set data [$inst findITerm D]
-        set mux [$block findInst "[$inst getName]_scan_mux"]
-        if {$mux ne "NULL"} { set data [$mux findITerm A1] }
-        set source [data_source $data]
+        set source [data_source [$inst findITerm D]]
         if {$source eq "tie"
             || ([dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst])
-            || [string match *_sync.stage1* [$inst getName]] || [string match *.u_stage1 [$inst getName]]} {
+            || [string match *_sync.stage1* [$inst getName]] || [string match *_reset.stage1* [$inst getName]]} {
             lappend first_stages $inst
         }
     }
