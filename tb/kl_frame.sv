@@ -335,11 +335,8 @@ package kl_frame;
         default: f.proto = 8'd47;
       endcase
       h = build(f);
-      if (kind == 14) begin
-        h.last_first = $urandom_range(0, 1);
-        h.last_second = ~h.last_first;
-        if (h.last_first == 1'b0) h.last_second = 1'b0;
-      end
+      // a first beat with hdr_last high is dropped, so only the second beat carries the fault
+      if (kind == 14) h.last_second = 1'b0;
       return h;
     endfunction
 

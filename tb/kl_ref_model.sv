@@ -760,10 +760,12 @@ package kl_ref;
       return n;
     endfunction
 
-    // one aging visit, for tests that know when it happened
-    function void age_visit(int s);
+    // One aging visit, for tests that know when it happened. Ways handed over to aging before
+    // its write to them was granted are left alone.
+    function void age_visit(int s, logic [MAX_WAYS-1:0] handed = '0);
       for (int w = 0; w < ways; w++) begin
         decoded_t d = decode(table_[s][w]);
+        if (handed[w]) continue;
         if (d.uncorrectable || (d.data[0] && !d.data[1])) begin
           table_[s][w] = '0;
           active_unknown[s][w] = 1'b0;

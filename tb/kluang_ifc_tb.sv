@@ -21,32 +21,69 @@ module kluang_ifc_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  logic hdr_valid = 1'b0;
+  wire hdr_valid;
   logic hdr_ready;
-  logic [511:0] hdr_data = '0;
-  logic hdr_last = 1'b0;
-  logic [3:0] hdr_wlan_id = '0;
-  logic [11:0] hdr_sta_idx = '0;
-  logic [13:0] hdr_len = '0;
+  wire [511:0] hdr_data;
+  wire hdr_last;
+  wire [3:0] hdr_wlan_id;
+  wire [11:0] hdr_sta_idx;
+  wire [13:0] hdr_len;
 
   logic res_valid;
   logic [511:0] res_data;
-  logic res_credit = 1'b0;
+  wire res_credit;
 
   logic miss_valid;
   logic [255:0] miss_data;
-  logic miss_ready = 1'b1;
+  wire miss_ready;
 
-  logic ins_valid = 1'b0;
-  logic [255:0] ins_data = '0;
+  wire ins_valid;
+  wire [255:0] ins_data;
   logic ins_ready;
 
-  logic reg_req = 1'b0;
-  logic reg_write = 1'b0;
-  logic [11:0] reg_addr = '0;
-  logic [31:0] reg_wdata = '0;
+  wire reg_req;
+  wire reg_write;
+  wire [11:0] reg_addr;
+  wire [31:0] reg_wdata;
   logic reg_ack;
   logic [31:0] reg_rdata;
+
+  // input drivers
+  logic hdr_valid_drive = 1'b0;
+  logic [511:0] hdr_data_drive = '0;
+  logic hdr_last_drive = 1'b0;
+  logic [3:0] hdr_wlan_id_drive = '0;
+  logic [11:0] hdr_sta_idx_drive = '0;
+  logic [13:0] hdr_len_drive = '0;
+  logic res_credit_drive = 1'b0;
+  logic miss_ready_drive = 1'b1;
+  logic ins_valid_drive = 1'b0;
+  logic [255:0] ins_data_drive = '0;
+  logic reg_req_drive = 1'b0;
+  logic reg_write_drive = 1'b0;
+  logic [11:0] reg_addr_drive = '0;
+  logic [31:0] reg_wdata_drive = '0;
+
+  // The bench drives every input at a rising edge of its clock, and the pins change this long
+  // after it. Driven at the edge itself, an input can reach the RTL before that edge and a
+  // netlist with a clock tree after it, so the two would take it in different cycles.
+  localparam real CORE_INPUT_DELAY_NS = 0.2;
+  localparam real REG_INPUT_DELAY_NS = 1.0;
+
+  assign #(CORE_INPUT_DELAY_NS) hdr_valid = hdr_valid_drive;
+  assign #(CORE_INPUT_DELAY_NS) hdr_data = hdr_data_drive;
+  assign #(CORE_INPUT_DELAY_NS) hdr_last = hdr_last_drive;
+  assign #(CORE_INPUT_DELAY_NS) hdr_wlan_id = hdr_wlan_id_drive;
+  assign #(CORE_INPUT_DELAY_NS) hdr_sta_idx = hdr_sta_idx_drive;
+  assign #(CORE_INPUT_DELAY_NS) hdr_len = hdr_len_drive;
+  assign #(CORE_INPUT_DELAY_NS) res_credit = res_credit_drive;
+  assign #(CORE_INPUT_DELAY_NS) miss_ready = miss_ready_drive;
+  assign #(CORE_INPUT_DELAY_NS) ins_valid = ins_valid_drive;
+  assign #(CORE_INPUT_DELAY_NS) ins_data = ins_data_drive;
+  assign #(REG_INPUT_DELAY_NS) reg_req = reg_req_drive;
+  assign #(REG_INPUT_DELAY_NS) reg_write = reg_write_drive;
+  assign #(REG_INPUT_DELAY_NS) reg_addr = reg_addr_drive;
+  assign #(REG_INPUT_DELAY_NS) reg_wdata = reg_wdata_drive;
 
   kluang_ifc dut (
     .clk(clk),
@@ -161,27 +198,63 @@ module kluang_ifc_tb;
     end
   end
 
-  // no handshake while a reset input is low
-  always @(negedge rst_n) begin
-    #0.001;
-    if (hdr_ready !== 1'b0 || ins_ready !== 1'b0 || res_valid !== 1'b0 || miss_valid !== 1'b0)
-      fail($sformatf("core handshake outputs not cleared at once by rst_n: hdr_ready=%b ins_ready=%b res_valid=%b miss_valid=%b",
-                     hdr_ready, ins_ready, res_valid, miss_valid));
-  end
-
-  always @(negedge reg_rst_n) begin
-    #0.001;
-    if (reg_ack !== 1'b0) fail("reg_ack not cleared at once by reg_rst_n");
-  end
-
+  // handshake outputs change only at a rising edge of their own clock
   logic started = 1'b0;
+  realtime clk_edge_time = 0.0;
+  realtime reg_clk_edge_time = 0.0;
+  int edge_faults = 0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge reg_clk) reg_clk_edge_time = $realtime;
+
+  function automatic void edge_fault(string name, realtime edge_time);
+    edge_faults++;
+    if (edge_faults <= 20)
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of its clock", name, $realtime, $realtime - edge_time));
+  endfunction
+
+  always @(hdr_ready) if (started && $realtime != clk_edge_time) edge_fault("hdr_ready", clk_edge_time);
+  always @(ins_ready) if (started && $realtime != clk_edge_time) edge_fault("ins_ready", clk_edge_time);
+  always @(res_valid) if (started && $realtime != clk_edge_time) edge_fault("res_valid", clk_edge_time);
+  always @(miss_valid) if (started && $realtime != clk_edge_time) edge_fault("miss_valid", clk_edge_time);
+  always @(reg_ack) if (started && $realtime != reg_clk_edge_time) edge_fault("reg_ack", reg_clk_edge_time);
+
+  // The port registers clear at the PORT_CLEAR_EDGE-th rising edge after a reset input falls, so a
+  // transfer can still complete at the edges before it. From that edge on they stay low until the
+  // reset and the sweep are over.
+  localparam int PORT_CLEAR_EDGE = 3;
+  int core_fall_edges = 0;
+  int reg_fall_edges = 0;
+  logic core_down = 1'b0;
+  logic core_quiet = 1'b0;
+  realtime core_fall_time = -1.0;
+  realtime core_ready_time = -1.0;
+  longint core_fall_cycle = -1;
+
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_down = 1'b1;
+    core_fall_time = $realtime;
+    core_fall_cycle = cycle;
+  end
+
+  always @(negedge reg_rst_n) reg_fall_edges = 0;
 
   always @(posedge clk) begin
-    if (started && !rst_n) begin
-      if (hdr_ready !== 1'b0) fail("hdr_ready high while rst_n is low");
-      if (ins_ready !== 1'b0) fail("ins_ready high while rst_n is low");
-      if (res_valid !== 1'b0) fail("res_valid high while rst_n is low");
-      if (miss_valid !== 1'b0) fail("miss_valid high while rst_n is low");
+    if (started && core_down) begin
+      if (core_fall_edges < PORT_CLEAR_EDGE + 1) core_fall_edges++;
+      if (core_fall_edges > PORT_CLEAR_EDGE) core_quiet = 1'b1;
+    end
+    if (started && core_quiet) begin
+      if (res_valid !== 1'b0) fail($sformatf("res_valid high %s", rst_n ? "during the sweep" : "while rst_n is low"));
+      if (miss_valid !== 1'b0) fail($sformatf("miss_valid high %s", rst_n ? "during the sweep" : "while rst_n is low"));
+      if (!rst_n && hdr_ready !== 1'b0) fail("hdr_ready high while rst_n is low");
+      if (!rst_n && ins_ready !== 1'b0) fail("ins_ready high while rst_n is low");
+      if (rst_n && hdr_ready === 1'b1) begin
+        core_quiet = 1'b0;
+        core_down = 1'b0;
+        core_ready_time = $realtime;
+      end
     end
     if (started && rst_n && edges_since_release > 4) begin
       if ($isunknown({hdr_ready, ins_ready, res_valid, miss_valid})) fail("core handshake output unknown after reset");
@@ -189,7 +262,10 @@ module kluang_ifc_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (started && !reg_rst_n && reg_ack !== 1'b0) fail("reg_ack high while reg_rst_n is low");
+    if (started && !reg_rst_n) begin
+      if (reg_fall_edges < PORT_CLEAR_EDGE + 1) reg_fall_edges++;
+      if (reg_fall_edges > PORT_CLEAR_EDGE && reg_ack !== 1'b0) fail("reg_ack high while reg_rst_n is low");
+    end
   end
 
   // header driver
@@ -201,6 +277,9 @@ module kluang_ifc_tb;
   int windows_since_reset = 0;
   logic hdr_hold = 1'b0;
   logic hdr_valid_in_reset = 1'b1;
+  logic hdr_restart_on_reset = 1'b1;
+  logic hdr_window_lost = 1'b0;
+  int orphans_taken = 0;
 
   typedef struct {
     header_t h;
@@ -222,19 +301,19 @@ module kluang_ifc_tb;
 
   task automatic present_beat();
     header_t h = hdr_queue[0];
-    hdr_valid <= 1'b1;
+    hdr_valid_drive <= 1'b1;
     if (hdr_beat == 0) begin
-      hdr_data <= h.window[511:0];
-      hdr_last <= h.last_first;
-      hdr_wlan_id <= h.wlan;
-      hdr_sta_idx <= h.sta;
-      hdr_len <= 14'(h.len);
+      hdr_data_drive <= h.window[511:0];
+      hdr_last_drive <= h.last_first;
+      hdr_wlan_id_drive <= h.wlan;
+      hdr_sta_idx_drive <= h.sta;
+      hdr_len_drive <= 14'(h.len);
     end else begin
-      hdr_data <= h.window[1023:512];
-      hdr_last <= h.last_second;
-      hdr_wlan_id <= 4'($urandom);
-      hdr_sta_idx <= 12'($urandom);
-      hdr_len <= 14'($urandom);
+      hdr_data_drive <= h.window[1023:512];
+      hdr_last_drive <= h.last_second;
+      hdr_wlan_id_drive <= 4'($urandom);
+      hdr_sta_idx_drive <= 12'($urandom);
+      hdr_len_drive <= 14'($urandom);
     end
   endtask
 
@@ -244,54 +323,72 @@ module kluang_ifc_tb;
     logic bad_last;
     int i;
     taken = hdr_valid && hdr_ready;
-    if (!rst_n) begin
+    if (!rst_n && hdr_restart_on_reset) begin
       if (hdr_beat == 1 && hdr_queue.size() > 0) void'(hdr_queue.pop_front());
       hdr_beat = 0;
+      hdr_window_lost = 1'b0;
       windows_since_reset = 0;
       if (hdr_queue.size() > 0 && hdr_valid_in_reset) present_beat();
-      else hdr_valid <= 1'b0;
+      else hdr_valid_drive <= 1'b0;
     end else begin
+      // Without a restart the sender goes on through the reset. A window whose first beat the
+      // reset caught is lost, and its second beat, if taken after the sweep, is an orphan.
+      if (!rst_n) begin
+        windows_since_reset = 0;
+        if (hdr_beat == 1) hdr_window_lost = 1'b1;
+      end
       if (taken) begin
         if (hdr_beat == 0) begin
-          inflight_t e;
-          if (credits < 1) fail("first beat taken with no credit left");
-          credits--;
-          e.h = hdr_queue[0];
-          e.t_first = cycle;
-          e.t_second = -1;
-          e.second_taken = 1'b0;
-          inflight.push_back(e);
-          first_beats++;
-          windows_since_reset++;
-          model.count(A_HEADERS);
+          if (!rst_n) begin
+            hdr_window_lost = 1'b1;
+          end else begin
+            inflight_t e;
+            if (credits < 1) fail("first beat taken with no credit left");
+            credits--;
+            e.h = hdr_queue[0];
+            e.t_first = cycle;
+            e.t_second = -1;
+            e.second_taken = 1'b0;
+            inflight.push_back(e);
+            first_beats++;
+            windows_since_reset++;
+            model.count(A_HEADERS);
+            hdr_window_lost = 1'b0;
+          end
           hdr_beat = 1;
           hdr_wait = hdr_queue[0].beat_gap;
         end else begin
           h = hdr_queue.pop_front();
-          bad_last = h.last_first !== 1'b0 || h.last_second !== 1'b1;
-          i = inflight.size() - 1;
-          inflight[i].t_second = cycle;
-          inflight[i].second_taken = 1'b1;
-          inflight[i].p = parse(h.window, h.len, h.wlan, h.sta, bad_last);
+          if (!hdr_window_lost) begin
+            bad_last = h.last_first !== 1'b0 || h.last_second !== 1'b1;
+            i = inflight.size() - 1;
+            inflight[i].t_second = cycle;
+            inflight[i].second_taken = 1'b1;
+            inflight[i].p = parse(h.window, h.len, h.wlan, h.sta, bad_last);
+          end else if (rst_n) begin
+            orphans_taken++;
+            note("second beat of a window cut by a core reset taken after the sweep");
+          end
+          hdr_window_lost = 1'b0;
           hdr_beat = 0;
           hdr_wait = 0;
         end
       end
       if (hdr_wait > 0) begin
         hdr_wait--;
-        hdr_valid <= 1'b0;
-        hdr_data <= {16{32'($urandom)}};
+        hdr_valid_drive <= 1'b0;
+        hdr_data_drive <= {16{32'($urandom)}};
       end else if (hdr_queue.size() > 0 && !(hdr_hold && hdr_beat == 0)) begin
         present_beat();
       end else begin
-        hdr_valid <= 1'b0;
+        hdr_valid_drive <= 1'b0;
       end
     end
   end
 
   // ingress side of the credit link
   always @(posedge clk) begin
-    res_credit <= 1'b0;
+    res_credit_drive <= 1'b0;
     if (!rst_n) begin
       credits = CREDIT_POOL;
       credit_due.delete();
@@ -302,10 +399,10 @@ module kluang_ifc_tb;
       end
       if (edges_since_release >= 2 && !credit_hold) begin
         if (extra_credits > 0) begin
-          res_credit <= 1'b1;
+          res_credit_drive <= 1'b1;
           extra_credits--;
         end else if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
-          res_credit <= 1'b1;
+          res_credit_drive <= 1'b1;
           void'(credit_due.pop_front());
         end
       end
@@ -317,11 +414,16 @@ module kluang_ifc_tb;
     miss_t value;
     longint t;
   } miss_seen_t;
-  miss_t miss_expected[$];
+  typedef struct {
+    miss_t value;
+    longint first_beat;
+  } miss_expected_t;
+  miss_expected_t miss_expected[$];
   miss_seen_t miss_seen[$];
   int miss_drops_seen = 0;
   int misses_delivered = 0;
-  logic miss_drops_allowed = 1'b0;
+  localparam int MISS_QUEUE_DEPTH = 4;
+  longint miss_taken_at[$];
   int miss_ready_percent = 100;
   logic miss_ready_hold = 1'b0;
   logic miss_waiting = 1'b0;
@@ -332,6 +434,7 @@ module kluang_ifc_tb;
       miss_waiting = 1'b0;
       miss_expected.delete();
       miss_seen.delete();
+      miss_taken_at.delete();
     end else begin
       if (miss_waiting && !(miss_valid && miss_data == miss_waiting_data))
         fail("miss_valid dropped or miss_data changed before the descriptor was taken");
@@ -342,16 +445,35 @@ module kluang_ifc_tb;
       miss_waiting = miss_valid && !miss_ready;
       miss_waiting_data = miss_data;
     end
-    if (miss_ready_hold) miss_ready <= 1'b0;
-    else miss_ready <= ($urandom_range(1, 100) <= miss_ready_percent);
+    if (miss_ready_hold) miss_ready_drive <= 1'b0;
+    else miss_ready_drive <= ($urandom_range(1, 100) <= miss_ready_percent);
   end
+
+  // A descriptor is dropped only when it finds the queue full. The queue keeps its order, so the
+  // fourth descriptor taken before the dropped one must still have been waiting when the dropped
+  // one's window was taken, which is the earliest the descriptor can have reached the queue.
+  function automatic void miss_dropped(miss_expected_t lost);
+    logic [15:0] seq = lost.value[223:208];
+    miss_drops_seen++;
+    if (miss_taken_at.size() < MISS_QUEUE_DEPTH)
+      fail($sformatf("miss descriptor %0d dropped with only %0d descriptors taken before it since reset",
+                     seq, miss_taken_at.size()));
+    else if (miss_taken_at[0] < lost.first_beat)
+      fail($sformatf("miss descriptor %0d dropped, but the queue was not full: the fourth descriptor ahead of it left in cycle %0d, before its first beat in cycle %0d",
+                     seq, miss_taken_at[0], lost.first_beat));
+  endfunction
+
+  // descriptors still missing once the misses have drained were dropped
+  function automatic void settle_misses();
+    while (miss_expected.size() > 0) miss_dropped(miss_expected.pop_front());
+  endfunction
 
   // descriptors are matched by sequence number once their result has been seen
   function automatic void match_misses();
     while (miss_seen.size() > 0 && miss_expected.size() > 0) begin
       miss_t got = miss_seen[0].value;
       logic [15:0] seq = got[223:208];
-      logic [15:0] head = miss_expected[0][223:208];
+      logic [15:0] head = miss_expected[0].value[223:208];
       logic [15:0] distance = seq - head;
       if (distance >= 16'h8000) begin
         fail($sformatf("miss descriptor with sequence %0d out of order, next expected %0d", seq, head));
@@ -359,17 +481,15 @@ module kluang_ifc_tb;
         continue;
       end
       if (distance >= miss_expected.size()) break;
-      for (int k = 0; k < distance; k++) begin
-        void'(miss_expected.pop_front());
-        miss_drops_seen++;
-        if (!miss_drops_allowed) fail($sformatf("miss descriptor %0d dropped", head + k));
-      end
+      for (int k = 0; k < distance; k++) miss_dropped(miss_expected.pop_front());
       checks++;
-      if (got !== miss_expected[0]) begin
-        miss_t want = miss_expected[0];
+      if (got !== miss_expected[0].value) begin
+        miss_t want = miss_expected[0].value;
         fail($sformatf("miss descriptor %0d: key %h/%h set %0d/%0d len %0d/%0d (seen/expected), raw %h expected %h",
                        seq, got[184:0], want[184:0], got[193:185], want[193:185], got[237:224], want[237:224], got, want));
       end
+      miss_taken_at.push_back(miss_seen[0].t);
+      if (miss_taken_at.size() > MISS_QUEUE_DEPTH) void'(miss_taken_at.pop_front());
       void'(miss_expected.pop_front());
       void'(miss_seen.pop_front());
     end
@@ -514,7 +634,7 @@ module kluang_ifc_tb;
       last_result_cycle[e.p.key] = cycle;
       if (lookup_logging) lookup_log.push_back('{key: e.p.key, hit: chosen.hit, first_beat: e.t_first, at: cycle});
       if (!chosen.hit) begin
-        miss_expected.push_back(model.expected_miss(e.p, model.miss_seq));
+        miss_expected.push_back('{value: model.expected_miss(e.p, model.miss_seq), first_beat: e.t_first});
         model.miss_seq++;
       end
     end else begin
@@ -560,9 +680,9 @@ module kluang_ifc_tb;
     if (!rst_n) begin
       ins_wait = 0;
       if (ins_queue.size() > 0) begin
-        ins_valid <= 1'b1;
-        ins_data <= ins_queue[0].data;
-      end else ins_valid <= 1'b0;
+        ins_valid_drive <= 1'b1;
+        ins_data_drive <= ins_queue[0].data;
+      end else ins_valid_drive <= 1'b0;
     end else begin
       if (ins_valid && ins_ready) begin
         c = ins_queue.pop_front();
@@ -574,13 +694,13 @@ module kluang_ifc_tb;
       if (ins_valid && !ins_ready) ins_ready_low_cycles++;
       if (ins_wait > 0) begin
         ins_wait--;
-        ins_valid <= 1'b0;
+        ins_valid_drive <= 1'b0;
       end else if (ins_queue.size() > 0) begin
-        ins_valid <= 1'b1;
-        ins_data <= ins_queue[0].data;
+        ins_valid_drive <= 1'b1;
+        ins_data_drive <= ins_queue[0].data;
       end else begin
-        ins_valid <= 1'b0;
-        ins_data <= {8{32'($urandom)}};
+        ins_valid_drive <= 1'b0;
+        ins_data_drive <= {8{32'($urandom)}};
       end
     end
   end
@@ -589,8 +709,10 @@ module kluang_ifc_tb;
   logic reg_req_seen = 1'b0;
   logic reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen;
+  int reg_ack_rises = 0;
 
   always @(posedge reg_clk) begin
+    if (reg_ack && !reg_ack_seen) reg_ack_rises++;
     if (reg_rst_n && started) begin
       if (reg_ack && !reg_ack_seen && !reg_req_seen)
         fail($sformatf("reg_ack rose with no request (address %h, %0d register-port resets so far)", reg_addr, port_resets));
@@ -606,33 +728,42 @@ module kluang_ifc_tb;
   logic reg_abort = 1'b0;
   longint reg_req_cycle;
   longint reg_ack_cycle;
+  realtime reg_req_time;
+  realtime reg_ack_time;
   logic reg_aborted;
   int reg_ack_resets;
+  int reg_ack_port_resets;
+  logic reg_ack_core_down;
   int reg_timeout = 4000;
+  // the register side sees a core reset through its synchronizer, so an acknowledge already on
+  // its way may still rise up to 5 reg_clk cycles after rst_n falls
+  localparam real CORE_ACK_GRACE_NS = 20.0;
 
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] rdata);
     int waited = 0;
     reg_aborted = 1'b0;
     @(posedge reg_clk);
     while (reg_ack) @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_req_drive <= 1'b1;
+    reg_write_drive <= write;
+    reg_addr_drive <= address;
+    reg_wdata_drive <= data;
     reg_req_cycle = cycle;
+    reg_req_time = $realtime;
     @(posedge reg_clk);
     while (!reg_ack) begin
-      if (reg_abort) begin
+      // a requester reset with the port withdraws its request only once the port is in reset
+      if (reg_abort && !reg_rst_n) begin
         reg_aborted = 1'b1;
-        reg_req <= 1'b0;
-        reg_write <= 1'($urandom);
-        reg_addr <= 12'($urandom);
+        reg_req_drive <= 1'b0;
+        reg_write_drive <= 1'($urandom);
+        reg_addr_drive <= 12'($urandom);
         return;
       end
       waited++;
       if (waited > reg_timeout) begin
         fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", address));
-        reg_req <= 1'b0;
+        reg_req_drive <= 1'b0;
         reg_aborted = 1'b1;
         return;
       end
@@ -640,11 +771,18 @@ module kluang_ifc_tb;
     end
     rdata = reg_rdata;
     reg_ack_cycle = cycle;
+    reg_ack_time = $realtime;
     reg_ack_resets = core_resets;
-    reg_req <= 1'b0;
-    reg_write <= 1'($urandom);
-    reg_addr <= 12'($urandom);
-    reg_wdata <= 32'($urandom);
+    // an acknowledge taken with reg_rst_n already low ends an access that the reset then undoes
+    reg_ack_port_resets = reg_rst_n ? port_resets : port_resets - 1;
+    reg_ack_core_down = core_down;
+    if (core_down && core_address(address) && reg_ack_time - 4.0 - core_fall_time > CORE_ACK_GRACE_NS)
+      fail($sformatf("reg_ack for core address %h rose %0.1f ns after rst_n fell, during the reset or sweep",
+                     address, reg_ack_time - 4.0 - core_fall_time));
+    reg_req_drive <= 1'b0;
+    reg_write_drive <= 1'($urandom);
+    reg_addr_drive <= 12'($urandom);
+    reg_wdata_drive <= 32'($urandom);
     waited = 0;
     @(posedge reg_clk);
     while (reg_ack) begin
@@ -699,6 +837,17 @@ module kluang_ifc_tb;
     last_hit.delete();
   endfunction
 
+  function automatic logic core_address(logic [11:0] address);
+    return (address >= A_KEY_CMD && address <= A_ECC_INJECT) || (address >= A_CONTROL && address <= A_STATUS) ||
+           address == A_RAW_SEL || (address >= A_RAW_DATA0 && address <= A_BAD_COMMANDS) || address >= A_APP_CLASS;
+  endfunction
+
+  // An acknowledge that the register side took before it saw the core go down ends an access
+  // that the reset then undid.
+  function automatic logic acked_before_core_reset();
+    return core_resets != reg_ack_resets || reg_ack_core_down;
+  endfunction
+
   function automatic key_t key_from_regs();
     return {key_regs[5][24:0], key_regs[4], key_regs[3], key_regs[2], key_regs[1], key_regs[0]};
   endfunction
@@ -707,7 +856,6 @@ module kluang_ifc_tb;
     logic [31:0] unused;
     int id = -1;
     int resets_before = core_resets;
-    int port_resets_before = port_resets;
     // a table word may be in use by lookups from the request on
     if (address >= A_APP_CLASS && address < A_APP_CLASS + 12'h200) model.write_app_class(address, data, cycle, NEVER);
     if (address >= A_MARKING && address < A_MARKING + 12'h100) model.write_marking(address, data, cycle, NEVER);
@@ -720,11 +868,16 @@ module kluang_ifc_tb;
       return;
     end
     // a core reset after the acknowledge clears what a core register access did
-    if (core_resets != reg_ack_resets && address >= A_KEY_CMD && !(address >= A_KEY0 && address < A_KEY0 + 6)) begin
+    if (core_address(address) && acked_before_core_reset()) begin
       if (address == A_KEY_CMD) model.drop_command(id);
       return;
     end
-    if (port_resets != port_resets_before && (address == A_SCRATCH || address == A_CMD_APP || (address >= A_KEY0 && address < A_KEY0 + 6))) return;
+    // held across a core reset, so performed once on the new state
+    if (reg_ack_resets != resets_before) begin
+      if (address >= A_APP_CLASS && address < A_APP_CLASS + 12'h200) model.write_app_class(address, data, reg_ack_cycle - 40, NEVER);
+      if (address >= A_MARKING && address < A_MARKING + 12'h100) model.write_marking(address, data, reg_ack_cycle - 40, NEVER);
+    end
+    if (reg_ack_port_resets != port_resets && (address == A_SCRATCH || address == A_CMD_APP || (address >= A_KEY0 && address < A_KEY0 + 6))) return;
     if (address >= A_KEY0 && address < A_KEY0 + 6) key_regs[address - A_KEY0] = data;
     else if (address == A_SCRATCH) scratch_value = data;
     else if (address == A_CMD_APP) cmd_app_value = data;
@@ -828,6 +981,7 @@ module kluang_ifc_tb;
     logic [31:0] care;
     reg_access(1'b0, address, '0, value);
     if (reg_aborted) return;
+    if (core_address(address) && acked_before_core_reset()) return;
     reg_expect(address, want, care);
     checks++;
     if (address >= A_RAW_DATA0 && address < A_RAW_DATA0 + 8 && raw_word_known && ((value ^ want) & care) != 0) begin
@@ -978,6 +1132,7 @@ module kluang_ifc_tb;
   // counters against the model
   task automatic check_counters(string when);
     logic [31:0] value;
+    settle_misses();
     for (int i = 0; i < COUNTERS; i++) begin
       logic [11:0] address = A_HEADERS + 12'(i);
       longint unsigned want = model.counter[i];
@@ -985,8 +1140,8 @@ module kluang_ifc_tb;
       checks++;
       case (address)
         A_MISS_DROPS: begin
-          if (value != miss_drops_seen + miss_expected.size())
-            fail($sformatf("%s: MISS_DROPS %0d, descriptors missing %0d", when, value, miss_drops_seen + miss_expected.size()));
+          if (value != miss_drops_seen)
+            fail($sformatf("%s: MISS_DROPS %0d, descriptors missing %0d", when, value, miss_drops_seen));
         end
         A_WRITEBACKS, A_WRITEBACK_DROPS: begin
           if (model.writeback_possible == 0 && value != 0)
@@ -1011,8 +1166,6 @@ module kluang_ifc_tb;
                          when, written, value, model.writeback_possible));
       end
     end
-    miss_drops_seen += miss_expected.size();
-    miss_expected.delete();
   endtask
 
   // marking set-up through the register port

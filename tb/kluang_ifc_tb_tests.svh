@@ -340,7 +340,6 @@
     // a full miss queue drops and counts descriptors
     drain();
     miss_ready_hold = 1'b1;
-    miss_drops_allowed = 1'b1;
     begin
       int delivered = misses_delivered;
       int drops = miss_drops_seen;
@@ -350,8 +349,7 @@
       cycles(30);
       miss_ready_hold = 1'b0;
       cycles(40);
-      miss_drops_seen += miss_expected.size();
-      miss_expected.delete();
+      settle_misses();
       delivered = misses_delivered - delivered;
       drops = miss_drops_seen - drops;
       note($sformatf("miss queue held: %0d descriptors delivered, %0d dropped", delivered, drops));
@@ -360,7 +358,6 @@
       read_register(A_MISS_DROPS, value);
       if (value != miss_drops_seen) fail($sformatf("MISS_DROPS %0d, %0d descriptors missing", value, miss_drops_seen));
     end
-    miss_drops_allowed = 1'b0;
     miss_ready_percent = 50;
     mixed_traffic(flows, 200, 30, 10, 20);
     drain();
@@ -847,29 +844,24 @@
     // a core reset in the middle of a register flow command
     for (int trial = 0; trial < 4; trial++) begin
       flow_t fl = kl_flows::random_flow(2);
-      longint fall = 0;
-      longint acked;
+      logic cleared;
       int delay = $urandom_range(0, 25) + 12 * trial;
       for (int r = 0; r < 6; r++) write_register(A_KEY0 + 12'(r), r == 5 ? {7'h0, fl.key[184:160]} : fl.key[32 * r +: 32]);
       write_register(A_CMD_APP, {24'h0, fl.app});
       fork
         begin
           write_register(A_KEY_CMD, {30'h0, CMD_INSERT});
-          acked = reg_ack_cycle;
+          cleared = acked_before_core_reset();
         end
         begin
           cycles(delay);
-          fall = cycle;
           core_reset($urandom_range(4, 8), 0.3);
         end
       join
       wait_core_up();
       checks++;
-      if (acked >= fall && acked < ready_cycle)
-        fail($sformatf("register flow command acknowledged at cycle %0d, during the core reset or sweep (%0d to %0d)",
-                       acked, fall, ready_cycle));
-      note($sformatf("core reset %0d cycles into a flow command; acknowledged %s", delay, acked < fall ? "before it" : "after the sweep"));
-      if (acked < fall) begin
+      note($sformatf("core reset %0d cycles into a flow command; acknowledged %s", delay, cleared ? "before it" : "after the sweep"));
+      if (cleared) begin
         model.pending.delete();
         reg_status_expected = ST_NONE;
       end
@@ -889,7 +881,7 @@
         begin
           cycles(3);
           write_register(address, data);
-          if (reg_ack_cycle < ready_cycle) fail("a marking write sent during a core reset was acknowledged before the sweep ended");
+          if (reg_ack_time < core_ready_time) fail("a marking write sent during a core reset was acknowledged before the sweep ended");
         end
       join
       wait_core_up();
@@ -973,8 +965,9 @@
                 reg_reset($urandom_range(4, 8));
                 begin
                   // a new request raised during the reset is taken in the first cycle after it
-                  @(posedge reg_clk);
-                  @(posedge reg_clk);
+                  wait (!reg_rst_n);
+                  @(negedge reg_clk);
+                  wait (!reg_req);
                   reg_abort = 1'b0;
                   write_register(A_KEY_CMD, {30'h0, CMD_INSERT});
                 end
@@ -1040,9 +1033,9 @@
   task automatic reset_during_ack(logic [11:0] address);
     int waited = 0;
     @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr <= address;
+    reg_req_drive <= 1'b1;
+    reg_write_drive <= 1'b0;
+    reg_addr_drive <= address;
     @(posedge reg_clk);
     while (!reg_ack && waited < 100) begin
       @(posedge reg_clk);
@@ -1055,7 +1048,7 @@
     end
     #1.7;
     reg_rst_n = 1'b0;
-    reg_req <= 1'b0;
+    reg_req_drive <= 1'b0;
     scratch_value = '0;
     foreach (key_regs[k]) key_regs[k] = '0;
     cmd_app_value = '0;
@@ -1439,6 +1432,622 @@
     check_counters("insert hand-over");
   endtask
 
+  // rst_n falls here, but never within 20 ps of a rising edge of clk
+  task automatic drop_core_reset();
+    real phase = $realtime - clk_edge_time;
+    if (phase < 0.02 || phase > period_ns - 0.02) #0.05;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset(int length_cycles);
+    cycles(length_cycles);
+    #0.37;
+    sweep_checked = 1'b0;
+    rst_n = 1'b1;
+  endtask
+
+  // A core register access against a core reset. For offset_ns >= 0, rst_n falls that long after
+  // reg_req rises. For a negative offset, reg_req rises that long after rst_n falls.
+  task automatic access_across_reset(int kind, real offset_ns, int length_cycles);
+    flow_t fl = kl_flows::random_flow(2);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] inserted;
+    logic [31:0] updated;
+    logic [31:0] status;
+    longint unsigned headers_before = model.counter[A_HEADERS - A_HEADERS];
+    int rises;
+    logic cleared;
+    logic hit;
+    int way;
+    string what;
+
+    case (kind)
+      0: begin
+        for (int r = 0; r < 6; r++) write_register(A_KEY0 + 12'(r), r == 5 ? {7'h0, fl.key[184:160]} : fl.key[32 * r +: 32]);
+        write_register(A_CMD_APP, {24'h0, fl.app});
+        address = A_KEY_CMD;
+        data = {30'h0, CMD_INSERT};
+        what = "flow command";
+      end
+      1: begin
+        address = A_MARKING + 12'($urandom_range(0, 31));
+        data = 32'($urandom_range(1, 32'h7FFF_FFFF));
+        what = "marking write";
+      end
+      default: begin
+        address = A_HEADERS;
+        data = '0;
+        what = "counter read";
+      end
+    endcase
+    cycles(4);
+
+    rises = reg_ack_rises;
+    fork
+      begin
+        if (offset_ns < 0) begin
+          wait (!rst_n);
+          #(-offset_ns);
+        end
+        reg_access(kind != 2, address, data, value);
+      end
+      begin
+        if (offset_ns >= 0) begin
+          @(posedge reg_req);
+          #(offset_ns);
+        end
+        drop_core_reset();
+        release_core_reset(length_cycles);
+      end
+    join
+    cleared = acked_before_core_reset();
+    wait_core_up();
+    cycles(4);
+
+    checks++;
+    if (reg_ack_rises - rises != 1)
+      fail($sformatf("%s with a core reset %0.2f ns from its request: reg_ack rose %0d times", what, offset_ns, reg_ack_rises - rises));
+    if (offset_ns < 0 && cleared) fail($sformatf("%s raised during a core reset was acknowledged before the sweep ended", what));
+    note($sformatf("%s, rst_n %0.2f ns %s reg_req: acknowledged %0.1f ns after rst_n fell, %s", what,
+                   offset_ns < 0 ? -offset_ns : offset_ns, offset_ns < 0 ? "before" : "after",
+                   reg_ack_time - core_fall_time, cleared ? "done before the reset" : "done after the sweep"));
+
+    case (kind)
+      0: begin
+        read_register(A_INSERTS, inserted);
+        read_register(A_UPDATES, updated);
+        read_register(A_KEY_STATUS, status);
+        checks++;
+        if (inserted != (cleared ? 0 : 1) || updated != 0)
+          fail($sformatf("flow command across a core reset (%s): INSERTS %0d UPDATES %0d after the sweep", cleared ? "acknowledged before it" : "held", inserted, updated));
+        if (status[2:0] != (cleared ? ST_NONE : ST_INSERTED))
+          fail($sformatf("flow command across a core reset (%s): KEY_STATUS %0d", cleared ? "acknowledged before it" : "held", status[2:0]));
+        if (!cleared) begin
+          void'(model.take_command(CMD_INSERT, fl.key, fl.app, reg_ack_cycle - 1, 1'b1, 0));
+          model.mark_all_done(cycle);
+          reg_status_expected = ST_INSERTED;
+          reg_way_expected = 0;
+        end
+        lookup_once(fl, hit, way);
+        checks++;
+        if (hit == cleared) fail($sformatf("flow command across a core reset: lookup %s", hit ? "hit a flow the reset should have cleared" : "missed the flow inserted after the sweep"));
+      end
+      1: begin
+        read_register(address, value);
+        checks++;
+        if (value != (cleared ? 32'h0 : data))
+          fail($sformatf("marking write across a core reset (%s): read %h", cleared ? "acknowledged before it" : "held", value));
+        if (!cleared) model.write_marking(address, data, cycle, cycle);
+      end
+      default: begin
+        checks++;
+        if (value != (cleared ? 32'(headers_before) : 32'h0))
+          fail($sformatf("HEADERS read across a core reset (%s) returned %0d, expected %0d", cleared ? "acknowledged before it" : "held",
+                         value, cleared ? headers_before : 0));
+      end
+    endcase
+    check_register(A_PORT_STATUS, " (after a core reset)");
+    check_register(A_PORT_STATUS);
+  endtask
+
+  // core reset against each kind of core register access, swept over the access
+  task automatic test_reset_core_access();
+    flow_t flows[$];
+    real negative[6] = '{-1.3, -4.7, -31.0, -180.0, -243.0, -250.3};
+    power_up();
+    for (int i = 0; i < 6; i++) flows.push_back(kl_flows::random_flow(2));
+    for (int kind = 0; kind < 3; kind++) begin
+      int steps = kind == 0 ? 18 : 14;
+      for (int i = 0; i < steps; i++) begin
+        // a few windows first, so that HEADERS differs across the reset
+        foreach (flows[j]) if (j < 3) send(kl_flows::packet(flows[j]));
+        wait_headers_done();
+        drain();
+        access_across_reset(kind, 0.53 + (kind == 0 ? 4.37 : 3.71) * i, $urandom_range(4, 8));
+      end
+    end
+    foreach (negative[i]) begin
+      access_across_reset(0, negative[i], 5);
+      access_across_reset(1, negative[i], 5);
+    end
+    install_all(flows);
+    lookup_each(flows);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // Flows installed before their first packet must outlive the first aging visit of their set,
+  // even one right after the insert, and must not be evicted by an insert before that visit.
+  task automatic test_flow_lifetime();
+    flow_t a[$];
+    flow_t b[$];
+    flow_t sentinel;
+    flow_t fresh_a;
+    flow_t fresh_b;
+    flow_t newcomer_a;
+    flow_t newcomer_b;
+    logic [255:0] word;
+    logic [31:0] value;
+    logic hit;
+    int way;
+    power_up();
+    program_marking(2, 16);
+
+    // two sets of idle entries
+    for (int w = 0; w < WAYS; w++) begin
+      a.push_back(kl_flows::flow_in_set(10, 2));
+      b.push_back(kl_flows::flow_in_set(11, 2));
+    end
+    sentinel = kl_flows::flow_in_set(12, 2);
+    begin
+      flow_t both[$];
+      foreach (a[i]) both.push_back(a[i]);
+      foreach (b[i]) both.push_back(b[i]);
+      install_idle(both, sentinel);
+    end
+    fresh_a = kl_flows::flow_in_set(10, 2);
+    fresh_b = kl_flows::flow_in_set(11, 2);
+    newcomer_a = kl_flows::flow_in_set(10, 2);
+    newcomer_b = kl_flows::flow_in_set(11, 2);
+
+    // set 10: the fresh flow takes the freed way 0, so the insert after it must take way 1
+    send_command(CMD_DELETE, a[0].key, 8'd0);
+    install(fresh_a);
+    install(newcomer_a);
+    quiesce_commands();
+    raw_read(10, 0, word);
+    checks++;
+    if (decode(word).data[194:10] != fresh_a.key || !decode(word).data[0])
+      fail("set 10 way 0: a flow installed before its first packet was evicted by the next insert into its set");
+    raw_check(10, 0);
+    raw_check(10, 1);
+
+    // set 11: ways 0 to 4 active again and the fresh flow in way 5, so the set is full
+    for (int w = 0; w < 5; w++) install(b[w]);
+    send_command(CMD_DELETE, b[5].key, 8'd0);
+    install(fresh_b);
+    quiesce_commands();
+    flow_command_by_register(CMD_INSERT, newcomer_b.key, newcomer_b.app);
+    check_register(A_KEY_STATUS, " (insert into a set with a flow installed before its first packet)");
+    raw_read(11, 5, word);
+    checks++;
+    if (decode(word).data[194:10] != fresh_b.key || !decode(word).data[0])
+      fail("set 11 way 5: a flow installed before its first packet was evicted by the next insert into its full set");
+    for (int w = 0; w < WAYS; w++) raw_check(11, w);
+    check_register(A_INSERT_FAILS, " (full set with a fresh flow)");
+    lookup_once(fresh_a, hit, way);
+    lookup_once(fresh_b, hit, way);
+    lookup_once(newcomer_a, hit, way);
+    drain();
+    check_counters("fresh flows against inserts");
+
+    // lifetime: inserts placed from well before to just after the first visit of their set
+    fresh_core();
+    begin
+      localparam int FLOWS = 32;
+      localparam int BASE = 64;
+      localparam int INTERVAL = 32;
+      flow_t lifetime[$];
+      longint taken[FLOWS];
+      logic visited[FLOWS];
+      longint enabled;
+      int earliest_kept = FLOWS;
+      int latest_visited = -1;
+      for (int k = 0; k < FLOWS; k++) lifetime.push_back(kl_flows::flow_in_set(BASE + k, 2));
+      write_register(A_AGE_INTERVAL, INTERVAL);
+      write_register(A_CONTROL, 32'd1);
+      enabled = reg_req_cycle;
+      for (int k = 0; k < FLOWS; k++) begin
+        int before_count = commands_taken;
+        longint due = enabled + (BASE + k) * INTERVAL - 40 + 6 * k;
+        while (cycle < due) @(posedge clk);
+        install(lifetime[k]);
+        while (commands_taken == before_count) @(posedge clk);
+        taken[k] = command_cycle;
+      end
+
+      // after the first pass over these sets every flow is still there
+      while (cycle < enabled + (BASE + FLOWS) * INTERVAL + 300) @(posedge clk);
+      for (int k = 0; k < FLOWS; k++) begin
+        write_register(A_RAW_SEL, {23'h0, 9'(BASE + k)});
+        read_register(A_RAW_DATA0, value);
+        checks++;
+        if (!value[0] || value[31:10] != lifetime[k].key[21:0])
+          fail($sformatf("set %0d: flow inserted %0d cycles after aging was enabled was gone after the first visit of its set",
+                         BASE + k, taken[k] - enabled));
+        visited[k] = !value[1];
+        if (visited[k]) latest_visited = k;
+        else if (earliest_kept == FLOWS) earliest_kept = k;
+      end
+      note($sformatf("first pass: flows 0 to %0d visited after their insert, %0d to %0d inserted after the visit of their set",
+                     latest_visited, earliest_kept, FLOWS - 1));
+      checks++;
+      if (latest_visited < 0 || earliest_kept == FLOWS) fail("the inserts did not straddle the first aging visit of their sets");
+      if (latest_visited >= earliest_kept) fail("inserts after an aging visit and before it are interleaved");
+
+      // the second visit removes the flows whose first visit came after their insert
+      while (cycle < enabled + (SETS + BASE + FLOWS) * INTERVAL + 300) @(posedge clk);
+      for (int k = 0; k < FLOWS; k++) begin
+        write_register(A_RAW_SEL, {23'h0, 9'(BASE + k)});
+        read_register(A_RAW_DATA0, value);
+        checks++;
+        if (visited[k] && value[0])
+          fail($sformatf("set %0d: idle flow still there after the second visit of its set", BASE + k));
+        if (!visited[k] && (!value[0] || value[1]))
+          fail($sformatf("set %0d: flow inserted just after a visit is %s after the next one", BASE + k, value[0] ? "still active" : "gone"));
+      end
+      write_register(A_CONTROL, 32'd0);
+      cycles(200);
+      for (int k = 0; k < FLOWS; k++) begin
+        int s = BASE + k;
+        if (visited[k]) begin
+          model.table_[s][0] = '0;
+          model.count(A_AGED_OUT);
+        end else begin
+          model.table_[s][0] = clear_active(model.table_[s][0]);
+        end
+        model.active_unknown[s][0] = 1'b0;
+        raw_check(s, 0);
+      end
+      model.forget_aging();
+      check_register(A_AGED_OUT, " (flows removed at their second visit)");
+      foreach (lifetime[k]) lookup_once(lifetime[k], hit, way);
+    end
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // A core reset between the two beats of a window, with the sender going on: the held second
+  // beat (hdr_last high) is taken after the sweep and dropped.
+  task automatic test_orphan_beat();
+    flow_t flows[$];
+    int orphans_expected = 0;
+    int earlier;
+    logic hit;
+    int way;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 10; i++) flows.push_back(kl_flows::random_flow(2));
+    install_all(flows);
+    credit_delay_max = 3;
+    hdr_restart_on_reset = 1'b0;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      header_t cut = kl_flows::packet(flows[trial % 10]);
+      int orphans_before = orphans_taken;
+      int taken_before = first_beats;
+      int delay = trial % 4;
+      int gap = trial < 6 ? 10 : 1 + trial % 3;
+      cut.beat_gap = gap;
+      mixed_traffic(flows, 4, 20, 0);
+      send(cut);
+      for (int i = 0; i < 6; i++) send(kl_flows::packet(flows[$urandom_range(0, 9)]));
+      while (hdr_queue.size() > 0 && !(hdr_beat == 1 && hdr_queue[0].window == cut.window)) @(posedge clk);
+      cycles(delay);
+      #(0.05 + 0.85 * $urandom_range(0, 100) / 100.0);
+      drop_core_reset();
+      release_core_reset($urandom_range(4, 8));
+      wait_core_up();
+      wait_headers_done();
+      checks++;
+      if (gap == 10) begin
+        orphans_expected++;
+        if (orphans_taken != orphans_before + 1)
+          fail($sformatf("the second beat of a window cut by a core reset %0d cycles after its first beat was not taken after the sweep", delay));
+      end
+      note($sformatf("core reset %0d cycles after a first beat with a gap of %0d: second beat %s", delay, gap,
+                     orphans_taken != orphans_before ? "taken after the sweep and dropped" : "taken before the port cleared"));
+      install_all(flows);
+      lookup_each(flows);
+    end
+    hdr_restart_on_reset = 1'b1;
+    note($sformatf("%0d orphan beats taken", orphans_taken));
+
+    // no credit was reserved for an orphan, so exactly the pool is taken with credits held back
+    drain();
+    cycles(40);
+    checks++;
+    if (credits != CREDIT_POOL) fail($sformatf("%0d credits back before the credit check, expected %0d", credits, CREDIT_POOL));
+    credit_hold = 1'b1;
+    earlier = first_beats;
+    for (int i = 0; i < 20; i++) send(kl_flows::packet(flows[i % 10]));
+    cycles(200);
+    if (first_beats - earlier != CREDIT_POOL)
+      fail($sformatf("%0d windows taken with credits withheld after orphan beats, the pool is 16", first_beats - earlier));
+    credit_hold = 1'b0;
+    drain();
+    foreach (flows[i]) lookup_once(flows[i], hit, way);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // Each reset dropped at several points within a cycle of its clock, with every port busy
+  task automatic test_reset_edges();
+    flow_t flows[$];
+    real core_phases[9] = '{0.03, 0.12, 0.25, 0.38, 0.5, 0.62, 0.75, 0.88, 0.97};
+    real reg_phases[6] = '{0.03, 0.2, 0.45, 0.55, 0.8, 0.97};
+    logic hit;
+    int way;
+    power_up();
+    program_marking(2, 16);
+    for (int i = 0; i < 12; i++) flows.push_back(kl_flows::random_flow(2));
+    install_all(flows);
+    credit_delay_max = 3;
+    miss_ready_percent = 60;
+
+    foreach (core_phases[p]) begin
+      fork
+        mixed_traffic(flows, 120, 25, 5);
+        for (int i = 0; i < 16; i++) install(kl_flows::random_flow(2), $urandom_range(0, 6));
+        begin
+          cycles($urandom_range(60, 160));
+          @(posedge clk);
+          #(core_phases[p] * period_ns);
+          drop_core_reset();
+          release_core_reset($urandom_range(4, 9));
+        end
+        begin
+          cycles($urandom_range(40, 120));
+          check_register(A_SCRATCH, " (core reset in traffic)");
+          check_register(A_CONTROL, " (core reset in traffic)");
+        end
+      join
+      wait_core_up();
+      note($sformatf("core reset at %0.2f of the cycle", core_phases[p]));
+      drain();
+      quiesce_commands();
+      check_counters($sformatf("after the core reset at %0.2f of the cycle", core_phases[p]));
+      install_all(flows);
+    end
+
+    background_on = 1'b1;
+    fork
+      background_traffic(flows);
+      begin
+        foreach (reg_phases[p]) begin
+        reg_abort = 1'b0;
+        fork
+          write_register(A_SCRATCH, 32'($urandom));
+          begin
+            repeat ($urandom_range(0, 8)) @(posedge reg_clk);
+            reg_abort = 1'b1;
+            @(posedge reg_clk);
+            #(reg_phases[p] * 4.0);
+            reg_rst_n = 1'b0;
+            scratch_value = '0;
+            foreach (key_regs[k]) key_regs[k] = '0;
+            cmd_app_value = '0;
+            port_status_known = 1'b0;
+            repeat ($urandom_range(4, 6)) @(posedge reg_clk);
+            #(0.5 + 2.5 * reg_phases[p]);
+            reg_rst_n = 1'b1;
+          end
+        join
+        reg_abort = 1'b0;
+        repeat (3) @(posedge reg_clk);
+        note($sformatf("register-port reset at %0.2f of the reg_clk cycle", reg_phases[p]));
+        check_register(A_SCRATCH, " (after a register-port reset)");
+        check_register(A_CONTROL, " (after a register-port reset)");
+        end
+        background_on = 1'b0;
+      end
+    join
+    drain();
+    quiesce_commands();
+    foreach (flows[i]) lookup_once(flows[i], hit, way);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // aging engine activity, seen inside the flow table
+  longint aging_read_at[int];
+  longint aging_write_at[int][int];
+  logic aging_probe_on = 1'b0;
+  int aging_last_set = -1;
+
+  always @(posedge clk) begin
+    if (aging_probe_on && rst_n) begin
+      // a clear reads the set again under the lock, so only a read without the lock starts a visit
+      if (dut.u_flow_table.u_aging.rd_grant && !dut.u_flow_table.u_aging.lock) begin
+        aging_read_at[int'(dut.u_flow_table.u_aging.set)] = cycle;
+        aging_last_set = int'(dut.u_flow_table.u_aging.set);
+      end
+      if (dut.u_flow_table.u_aging.wr_grant)
+        for (int w = 0; w < WAYS; w++)
+          if (dut.u_flow_table.u_aging.way[w]) aging_write_at[int'(dut.u_flow_table.u_aging.set)][w] = cycle;
+    end
+  end
+
+  // A hit on way 5, idle, of a set whose other ways aging clears, at offsets from before the aging
+  // read of the set to past its last write. One set per offset. A hit on way 5 is lost exactly when
+  // its lookup reads the set one or three cycles before aging's write to way 5 is granted.
+
+  function automatic string signed_offset(longint n);
+    return n < 0 ? $sformatf("%0d", n) : $sformatf("+%0d", n);
+  endfunction
+
+  task automatic test_aging_hit_window();
+    localparam int TRIALS = 38;
+    localparam int BASE = 8;
+    localparam int STRIDE = 3;
+    flow_t entries[$];
+    flow_t sentinel;
+    longint read_at[TRIALS];
+    longint lookup_at[TRIALS];
+    logic hit_seen[TRIALS];
+    int correction = 0;
+    int lost = 0;
+    logic [31:0] written_before;
+    logic [31:0] value;
+    logic hit;
+    int way;
+    power_up();
+    program_marking(2, 16);
+    for (int k = 0; k < TRIALS; k++)
+      for (int w = 0; w < WAYS; w++) entries.push_back(kl_flows::flow_in_set(BASE + STRIDE * k, 2));
+    sentinel = kl_flows::flow_in_set(BASE + STRIDE * TRIALS, 2);
+    install_idle(entries, sentinel);
+
+    // ways 0 to 4 active again through hits, way 5 left idle
+    for (int k = 0; k < TRIALS; k++)
+      for (int w = 0; w < 5; w++) begin
+        wait_queue_below(2);
+        send(kl_flows::packet(entries[WAYS * k + w], 0));
+        cycles(3);
+      end
+    wait_headers_done();
+    cycles(20);
+    for (int k = 0; k < TRIALS; k++) for (int w = 0; w < 5; w++) model.writeback_written(BASE + STRIDE * k, w);
+    check_writeback_counts("ways 0 to 4 hit before the aging pass");
+    read_register(A_WRITEBACKS, written_before);
+
+    // aging runs fast up to the sets used, then at 64 cycles a set
+    aging_read_at.delete();
+    aging_write_at.delete();
+    aging_probe_on = 1'b1;
+    lookup_log.delete();
+    lookup_logging = 1'b1;
+    write_register(A_AGE_INTERVAL, 32'd8);
+    write_register(A_CONTROL, 32'd1);
+    for (int k = 0; k < TRIALS; k++)
+      for (int w = 0; w < WAYS; w++) model.safe_until[BASE + STRIDE * k][w] = 0;
+    while (!(aging_last_set >= 480)) @(posedge clk);
+    write_register(A_AGE_INTERVAL, 32'd64);
+    aging_read_at.delete();
+
+    for (int k = 0; k < TRIALS; k++) begin
+      int s = BASE + STRIDE * k;
+      int offset = -13 + 2 * k;
+      longint period;
+      longint target;
+      while (!(aging_read_at.exists(s - 1) && aging_read_at.exists(s - 2))) @(posedge clk);
+      period = aging_read_at[s - 1] - aging_read_at[s - 2];
+      target = aging_read_at[s - 1] + period + offset;
+      // the first beat is taken two cycles after the window is queued and reads the table six or seven later
+      while (cycle < target - 9 - correction) @(negedge clk);
+      send(kl_flows::packet(entries[WAYS * k + 5], 0));
+      while (!aging_read_at.exists(s)) @(posedge clk);
+      read_at[k] = aging_read_at[s];
+      wait_headers_done();
+      lookup_at[k] = -1;
+      foreach (lookup_log[i]) if (lookup_log[i].key == entries[WAYS * k + 5].key) begin
+        lookup_at[k] = lookup_log[i].at - 7;
+        hit_seen[k] = lookup_log[i].hit;
+      end
+      if (lookup_at[k] >= 0) correction += int'(lookup_at[k] - target);
+      if (correction > 4 || correction < -4) correction = 0;
+    end
+    while (!aging_read_at.exists(BASE + STRIDE * TRIALS + 1)) @(posedge clk);
+    write_register(A_CONTROL, 32'd0);
+    aging_probe_on = 1'b0;
+    lookup_logging = 1'b0;
+    cycles(100);
+
+    // each outcome against the window
+    for (int k = 0; k < TRIALS; k++) begin
+      int s = BASE + STRIDE * k;
+      longint w5 = aging_write_at.exists(s) && aging_write_at[s].exists(5) ? aging_write_at[s][5] : -1;
+      longint last_write = read_at[k];
+      logic kept;
+      string outcome;
+      foreach (aging_write_at[s][w]) if (aging_write_at[s][w] > last_write) last_write = aging_write_at[s][w];
+      write_register(A_RAW_SEL, {19'h0, 4'd5, 9'(s)});
+      read_register(A_RAW_DATA0, value);
+      kept = value[0];
+      outcome = kept ? "kept" : "aged out";
+      note($sformatf("set %0d: lookup read in R%s, way 5 written %s, last write in R%s, %s, %s", s, signed_offset(lookup_at[k] - read_at[k]),
+                     w5 < 0 ? "never" : {"in R", signed_offset(w5 - read_at[k])}, signed_offset(last_write - read_at[k]),
+                     hit_seen[k] ? "hit" : "miss", outcome));
+      checks++;
+      if (lookup_at[k] < 0) begin
+        fail($sformatf("set %0d: no result for the lookup of way 5", s));
+        continue;
+      end
+      if (((lookup_at[k] - read_at[k]) & 1) == 0)
+        fail($sformatf("set %0d: lookup read and aging read in the same slot phase", s));
+      // ways 0 to 4 are cleared, each reading the set again six cycles before its write
+      foreach (aging_write_at[s][w])
+        if (w < 5 && aging_write_at[s][w] != read_at[k] + 12 + 8 * w)
+          fail($sformatf("set %0d: aging write to way %0d granted in R%s, expected R+%0d", s, w,
+                         signed_offset(aging_write_at[s][w] - read_at[k]), 12 + 8 * w));
+      if (w5 >= 0 && w5 != read_at[k] + (kept ? 52 : 46))
+        fail($sformatf("set %0d: aging %s way 5 in R%s, expected R+%0d", s, kept ? "cleared" : "invalidated",
+                       signed_offset(w5 - read_at[k]), kept ? 52 : 46));
+      if (w5 < 0 && !kept) fail($sformatf("set %0d: way 5 gone though aging never wrote it", s));
+      if (!kept && hit_seen[k] && w5 >= lookup_at[k] && w5 - lookup_at[k] != 1 && w5 - lookup_at[k] != 3)
+        fail($sformatf("set %0d: hit read %0d cycles before aging's write to its way was lost, outside the window", s,
+                       w5 - lookup_at[k]));
+      if (kept && hit_seen[k] && lookup_at[k] > read_at[k] && w5 >= 0 && (w5 - lookup_at[k] == 1 || w5 - lookup_at[k] == 3))
+        fail($sformatf("set %0d: hit read %0d cycles before aging's write to its way survived, inside the window", s,
+                       w5 - lookup_at[k]));
+      if (!kept && hit_seen[k] && w5 < lookup_at[k])
+        fail($sformatf("set %0d: lookup hit an entry that aging had invalidated before its read", s));
+      if (kept && !hit_seen[k]) fail($sformatf("set %0d: lookup missed an entry that stayed valid", s));
+      if (!kept && hit_seen[k]) lost++;
+
+      // the model takes what the slice did to way 5
+      model.age_visit(s, 7'b0100000);
+      if (!kept) begin
+        if (model.table_[s][5] != '0) begin
+          model.table_[s][5] = '0;
+          model.count(A_AGED_OUT);
+        end
+      end else begin
+        write_register(A_RAW_SEL, {19'h0, 4'd5, 9'(s)});
+        for (int j = 0; j < 8; j++) begin
+          read_register(A_RAW_DATA0 + 12'(j), value);
+          model.table_[s][5][32 * j +: 32] = value;
+        end
+      end
+      model.active_unknown[s][5] = 1'b0;
+    end
+    model.age_visit(set_index(sentinel.key));
+    model.forget_aging();
+    note($sformatf("%0d hits lost inside the window", lost));
+
+    // write-backs: at most one for each hit on way 5, none dropped
+    begin
+      logic [31:0] written;
+      logic [31:0] dropped;
+      int hits = 0;
+      foreach (hit_seen[k]) if (hit_seen[k]) hits++;
+      read_register(A_WRITEBACKS, written);
+      read_register(A_WRITEBACK_DROPS, dropped);
+      checks++;
+      if (written - written_before > hits || dropped != 0)
+        fail($sformatf("%0d write-backs and %0d drops from %0d hits on way 5", written - written_before, dropped, hits));
+      model.counter[A_WRITEBACKS - A_HEADERS] = written;
+      model.writeback_possible = written;
+    end
+    for (int k = 0; k < TRIALS; k += 5) for (int w = 0; w < WAYS; w++) raw_check(BASE + STRIDE * k, w);
+    check_register(A_AGED_OUT, " (hits against an aging visit)");
+    for (int k = 0; k < TRIALS; k++) lookup_once(entries[WAYS * k + 5], hit, way);
+    drain();
+    check_counters("end of run");
+  endtask
+
   `include "kluang_ifc_tb_workload.svh"
 
   task automatic run_test();
@@ -1453,6 +2062,11 @@
       "reset_reg": test_reset_reg();
       "random": test_random();
       "workload": test_workload();
+      "reset_core_access": test_reset_core_access();
+      "flow_lifetime": test_flow_lifetime();
+      "orphan_beat": test_orphan_beat();
+      "reset_edges": test_reset_edges();
+      "aging_hit_window": test_aging_hit_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
