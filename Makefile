@@ -247,10 +247,11 @@ own-checks:
 # Sign-off of the base outline: the layout from synthesis to GDS, then the sign-off command and
 # the project's own checks. Outside CI; a failure of either makes the target fail.
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 8 > $(BUILD)/signoff.log 2>&1 || status=1; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
