@@ -1,7 +1,12 @@
 # Kluang-IFC, layout: the functional constraints with scan_en left free
 
-# The layout repairs one set of constraints. With scan_en free, the shift paths (scan inputs, the
-# scan multiplexers and each chain's flop-to-flop links) are timed beside the functional ones, so
+# The layout repairs one set of constraints. With scan_en free, the shift paths (scan inputs and each
+# chain's flop-to-flop links) are timed beside the functional ones, so
 # hold repair covers both modes. Sign-off still times each mode on its own.
 source [file join [file dirname [file normalize [info script]]] func.sdc]
 unset_case_analysis [get_ports scan_en]
+
+# scan_en is timed from clk, like the other core scan inputs, and also reaches the scan enables of
+# the reg_clk registers. That crossing between asynchronous clocks exists in shift mode only, where
+# the tester runs both clocks at 100 MHz and the shift constraints time it.
+set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
