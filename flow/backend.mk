@@ -1,6 +1,6 @@
 # Clock tree, routing and streaming, included by the Makefile
 
-.PHONY: cts global_route route finish
+.PHONY: cts global_route route eco finish
 
 CORNERS := slow fast
 STAGE_REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_$(corner)_summary.rpt)
@@ -8,6 +8,7 @@ STAGE_REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_$(corner)_s
 cts: $(FLOW_DIR)/cts.odb $(call STAGE_REPORTS,cts)
 global_route: $(FLOW_DIR)/global_route.odb $(call STAGE_REPORTS,global_route)
 route: $(FLOW_DIR)/route.odb $(call STAGE_REPORTS,route)
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call STAGE_REPORTS,final)
 
 $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
@@ -22,7 +23,11 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb flow/global_route.tcl
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/route.tcl
 	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/finish.tcl
+# The last violations are repaired on the routed database, and the changed nets are routed again.
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl
+	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl
 	$(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
 
 # One corner a session, so that hold is judged as sign-off judges it

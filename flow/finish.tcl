@@ -6,7 +6,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.

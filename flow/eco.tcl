@@ -1,0 +1,89 @@
+# Kluang-IFC ECO on the routed database: timing repair on extracted wires, then routing of what changed
+
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Timing on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Placement and pins of every net, to find the nets that the repair touches
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures]
+
+# Repair
+# The margin covers the spread between this extraction and sign-off's.
+set setup_margin 10
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Wires of changed nets
+# A net whose pins, cells or places changed loses its wires, and the router draws it again.
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# Routing, as in the routing stage
+lassign [split $signal_layers -] bottom_layer top_layer
+set calls 0
+set left -1
+while {$calls < $route_calls && $left != 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    incr calls
+    set drc [open $reports/eco_drc.rpt]
+    set left [regexp -all {violation type} [read $drc]]
+    close $drc
+    puts "eco: routing call $calls, $left violations left"
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $flow_dir/eco.odb
+write_def $flow_dir/eco.def
