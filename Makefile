@@ -112,15 +112,27 @@ SIM_DIR := $(BUILD)/sim
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_SOURCES := $(SIM_CELLS) $(RTL) $(sort $(wildcard models/*.v)) tb/kl_ref_model.sv tb/kl_frame.sv tb/kluang_ifc_tb.sv
 
+# The white-box run reads the aging engine inside the design, so it stays out of the sign-off
+# list, which also runs on netlists. Its probe is compiled in from tests/whitebox.
+WHITEBOX_RUN := +test=aging_hit_window
+WHITEBOX_OPTIONS := +define+KL_AGING_PROBE -Itests/whitebox
+
+define sim_run
+	name=$$(echo $(1) | tr -d '+' | tr ',=' '__'); \
+	$(SIMULATE) -Itb $(2) $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $(1) | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
+	if [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	    echo "PASS $(1)"; else echo "FAIL $(1)"; failed=1; fi
+endef
+
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
-	@failed=0; for run in $(SIM_RUNS); do \
-	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
-	    $(SIMULATE) -Itb $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
-	    if [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
-	        echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \
-	done; exit $$failed
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	    $(call sim_run,$$run,); \
+	done; \
+	$(call sim_run,$(WHITEBOX_RUN),$(WHITEBOX_OPTIONS)); \
+	exit $$failed
 
 # Own checks of what the sign-off command does not measure, each with a broken input that must
 # fail it. Results go to build/own.

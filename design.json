@@ -77,11 +77,7 @@
       "+test=key_race",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_core_access",
       "+test=reset_edges",
-      "+test=orphan_beat",
-      "+test=flow_lifetime",
-      "+test=aging_hit_window",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

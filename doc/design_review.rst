@@ -159,7 +159,7 @@ them.
        launches the access again after the sweep. The specification now
        states the outcome: one ``reg_ack``, and the access acts once,
        either before the reset (and is cleared by it) or after the sweep.
-     - ``+test=reset_core_access``: resets at many offsets inside an
+     - ``+test=reset_core`` (its access part): resets at many offsets inside an
        access, and requests raised during the reset
    * - DR-12
      - The plan did not say which activity bit an insert writes. Written
@@ -170,7 +170,7 @@ them.
      - None needed in the design, whose inserts and updates already write
        the bit set. The interface now states the minimum lifetime of an
        installed flow without packets.
-     - ``+test=flow_lifetime``
+     - ``+test=aging_handover`` (its lifetime part)
    * - DR-13
      - A core reset between the two beats of a window, with the header
        source still running. Its second beat arrives where a first beat is
@@ -178,7 +178,8 @@ them.
      - high
      - A beat with ``hdr_last`` high where a first beat is expected is
        taken and dropped. It uses no credit and gives no result.
-     - ``+test=orphan_beat``, and ``+test=reset_edges``
+     - ``+test=reset_edges`` (its orphan-beat part and its resets
+       between beats)
    * - DR-14
      - The port handshake outputs were cleared asynchronously by
        ``rst_n``, at any point in the cycle. The neighbours keep running
@@ -202,7 +203,8 @@ them.
        hand-over before then keeps the way. A hit is now lost only when it
        reads in one of the two slot A cycles before aging's write to its
        way.
-     - ``+test=aging_hit_window``, the Murphi models and
+     - The white-box run ``+test=aging_hit_window`` of ``make sim``, the
+       Murphi models and
        ``+test=aging_handover``
 
 Cases found sound

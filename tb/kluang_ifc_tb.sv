@@ -705,6 +705,10 @@ module kluang_ifc_tb;
     end
   end
 
+  // resets seen since the start
+  int core_resets = 0;
+  int port_resets = 0;
+
   // register port protocol
   logic reg_req_seen = 1'b0;
   logic reg_ack_seen = 1'b0;
@@ -810,9 +814,6 @@ module kluang_ifc_tb;
   logic [255:0] raw_word;
   logic raw_word_known = 1'b0;
   logic [255:0] raw_word_alternative;
-
-  int core_resets = 0;
-  int port_resets = 0;
 
   always @(negedge reg_rst_n) if (started) port_resets++;
 
@@ -1180,13 +1181,34 @@ module kluang_ifc_tb;
   endtask
 
   // start-up
+  // A run can hold several tests, so both resets also bring the bench's settings, queues and
+  // register copies back to where a run starts.
   task automatic power_up();
     started = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    hdr_queue.delete();
+    ins_queue.delete();
+    hdr_hold = 1'b0;
+    hdr_valid_in_reset = 1'b1;
+    hdr_restart_on_reset = 1'b1;
+    credit_delay_max = 0;
+    credit_hold = 1'b0;
+    extra_credits = 0;
+    miss_ready_percent = 100;
+    miss_ready_hold = 1'b0;
+    reg_abort = 1'b0;
+    lookup_logging = 1'b0;
+    lookup_log.delete();
+    last_way.delete();
+    last_result_cycle.delete();
+    scratch_value = '0;
+    foreach (key_regs[k]) key_regs[k] = '0;
+    cmd_app_value = '0;
+    port_status_known = 1'b0;
     cycles(8);
     started = 1'b1;
-    model.reset();
+    reset_core_model();
     sweep_checked = 1'b0;
     #0.3 rst_n = 1'b1;
     #1.1 reg_rst_n = 1'b1;
@@ -1229,6 +1251,26 @@ module kluang_ifc_tb;
     if (first_beats - earlier < minimum)
       fail($sformatf("%s: %0d windows in %0d cycles, expected at least %0d", what, first_beats - earlier, span, minimum));
   endtask
+
+  // Aging engine probe. Only the white-box run reads it, and its driver in tests/whitebox is
+  // compiled in with KL_AGING_PROBE alone, so that the bench also builds on a netlist.
+  logic aging_read_grant;
+  logic aging_lock;
+  logic aging_write_grant;
+  logic [WAYS-1:0] aging_way;
+  logic [8:0] aging_set;
+
+`ifdef KL_AGING_PROBE
+  localparam logic AGING_PROBE = 1'b1;
+  `include "aging_probe.svh"
+`else
+  localparam logic AGING_PROBE = 1'b0;
+  assign aging_read_grant = 1'b0;
+  assign aging_lock = 1'b0;
+  assign aging_write_grant = 1'b0;
+  assign aging_way = '0;
+  assign aging_set = '0;
+`endif
 
   `include "kluang_ifc_tb_tests.svh"
 

@@ -1861,7 +1861,7 @@
     check_counters("end of run");
   endtask
 
-  // aging engine activity, seen inside the flow table
+  // aging engine activity, from the probe signals
   longint aging_read_at[int];
   longint aging_write_at[int][int];
   logic aging_probe_on = 1'b0;
@@ -1870,13 +1870,13 @@
   always @(posedge clk) begin
     if (aging_probe_on && rst_n) begin
       // a clear reads the set again under the lock, so only a read without the lock starts a visit
-      if (dut.u_flow_table.u_aging.rd_grant && !dut.u_flow_table.u_aging.lock) begin
-        aging_read_at[int'(dut.u_flow_table.u_aging.set)] = cycle;
-        aging_last_set = int'(dut.u_flow_table.u_aging.set);
+      if (aging_read_grant && !aging_lock) begin
+        aging_read_at[int'(aging_set)] = cycle;
+        aging_last_set = int'(aging_set);
       end
-      if (dut.u_flow_table.u_aging.wr_grant)
+      if (aging_write_grant)
         for (int w = 0; w < WAYS; w++)
-          if (dut.u_flow_table.u_aging.way[w]) aging_write_at[int'(dut.u_flow_table.u_aging.set)][w] = cycle;
+          if (aging_way[w]) aging_write_at[int'(aging_set)][w] = cycle;
     end
   end
 
@@ -1903,6 +1903,10 @@
     logic [31:0] value;
     logic hit;
     int way;
+    if (!AGING_PROBE) begin
+      fail("aging_hit_window needs the aging probe, which is compiled in only with KL_AGING_PROBE defined and tests/whitebox on the include path");
+      return;
+    end
     power_up();
     program_marking(2, 16);
     for (int k = 0; k < TRIALS; k++)
@@ -2056,17 +2060,28 @@
       "registers": test_registers();
       "backpressure": test_backpressure();
       "ecc": test_ecc();
-      "aging_handover": test_aging_handover();
       "key_race": test_key_race();
-      "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "random": test_random();
       "workload": test_workload();
       "reset_core_access": test_reset_core_access();
       "flow_lifetime": test_flow_lifetime();
       "orphan_beat": test_orphan_beat();
-      "reset_edges": test_reset_edges();
       "aging_hit_window": test_aging_hit_window();
+
+      // runs of two tests, each from its own power-up
+      "aging_handover": begin
+        test_aging_handover();
+        test_flow_lifetime();
+      end
+      "reset_core": begin
+        test_reset_core();
+        test_reset_core_access();
+      end
+      "reset_edges": begin
+        test_reset_edges();
+        test_orphan_beat();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
