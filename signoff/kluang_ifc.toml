@@ -83,9 +83,7 @@ names = [
     "res_data[496]", "res_data[497]", "res_data[498]", "res_data[499]", "res_data[500]",
     "res_data[501]", "res_data[502]", "res_data[503]", "res_data[504]", "res_data[505]",
     "res_data[506]", "res_data[507]", "res_data[508]", "res_data[509]", "res_data[510]",
-    "res_data[511]", "miss_data[194]", "miss_data[195]", "miss_data[196]", "miss_data[197]",
-    "miss_data[198]", "miss_data[199]", "miss_data[200]", "miss_data[201]", "miss_data[202]",
-    "miss_data[203]", "miss_data[204]", "miss_data[205]", "miss_data[206]", "miss_data[207]",
+    "res_data[511]",
     "miss_data[238]", "miss_data[239]", "miss_data[240]", "miss_data[241]", "miss_data[242]",
     "miss_data[243]", "miss_data[244]", "miss_data[245]", "miss_data[246]", "miss_data[247]",
     "miss_data[248]", "miss_data[249]", "miss_data[250]", "miss_data[251]", "miss_data[252]",
