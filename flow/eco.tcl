@@ -42,8 +42,11 @@ proc net_signatures {} {
 set before [net_signatures]
 
 # Repair
-# The margin covers the spread between this extraction and sign-off's.
-set setup_margin 10
+# The margin covers the spread between this extraction and sign-off's. At the default exchange of
+# area for slack, run 9's repair stopped at -9.6 ps on check-bit trees; at 20 it reached -2.1 ps
+# for 0.3% more area with a 10 ps margin.
+set setup_margin 15
+set_opt_config -area_per_period 20
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -66,11 +69,13 @@ dict for {name pins} [net_signatures] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
-# Routing, as in the routing stage
+# Routing, as in the routing stage, with more calls: run 11 took the wires off 8,090 nets, and three
+# calls took the violations from 78 to 41.
 lassign [split $signal_layers -] bottom_layer top_layer
+set eco_route_calls 8
 set calls 0
 set left -1
-while {$calls < $route_calls && $left != 0} {
+while {$calls < $eco_route_calls && $left != 0} {
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
     incr calls
     set drc [open $reports/eco_drc.rpt]
