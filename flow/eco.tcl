@@ -42,11 +42,11 @@ proc net_signatures {} {
 set before [net_signatures]
 
 # Repair
-# The margin covers the spread between this extraction and sign-off's. At the default exchange of
-# area for slack, run 9's repair stopped at -9.6 ps on check-bit trees; at 20 it reached -2.1 ps
-# for 0.3% more area with a 10 ps margin.
-set setup_margin 15
-set_opt_config -area_per_period 20
+# The margin covers the spread between this extraction and sign-off's. Trading more area for slack
+# (set_opt_config -area_per_period 20) reached -2.1 ps in run 11, but changed 8,090 nets, which
+# the router could not finish where way 5's buses cross; the misses that this repair leaves are
+# taken by useful skew instead.
+set setup_margin 10
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -69,10 +69,9 @@ dict for {name pins} [net_signatures] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
-# Routing, as in the routing stage, with more calls: run 11 took the wires off 8,090 nets, and three
-# calls took the violations from 78 to 41.
+# Routing, as in the routing stage
 lassign [split $signal_layers -] bottom_layer top_layer
-set eco_route_calls 8
+set eco_route_calls 6
 set calls 0
 set left -1
 while {$calls < $eco_route_calls && $left != 0} {
@@ -86,6 +85,14 @@ while {$calls < $eco_route_calls && $left != 0} {
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+source flow/eco_skew.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts "eco: after skew"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
