@@ -1073,12 +1073,16 @@ module kluang_ifc_tb;
     end
   endtask
 
-  task automatic flow_command_by_register(logic [1:0] cmd, key_t key, logic [7:0] app);
+  task automatic command_registers(key_t key, logic [7:0] app);
     for (int k = 0; k < 6; k++) begin
       logic [31:0] v = k == 5 ? {7'($urandom), key[184:160]} : key[32 * k +: 32];
       if (key_regs[k] !== v) write_register(A_KEY0 + 12'(k), v);
     end
     if (cmd_app_value[7:0] !== app) write_register(A_CMD_APP, {24'($urandom), app});
+  endtask
+
+  task automatic flow_command_by_register(logic [1:0] cmd, key_t key, logic [7:0] app);
+    command_registers(key, app);
     write_register(A_KEY_CMD, {30'($urandom), cmd});
   endtask
 

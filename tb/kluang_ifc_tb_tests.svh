@@ -97,14 +97,19 @@
     logic [11:0] unlisted[8] = '{12'h003, 12'h007, 12'h012, 12'h02F, 12'h051, 12'h3FF, 12'h700, 12'hFFF};
     check_register(A_PORT_STATUS, " (long after the last core reset)");
     check_register(A_ID);
-    write_register(A_SCRATCH, 32'($urandom));
+    // Reads drive zero write data, so the values written are non-zero and each register is read
+    // again after the others.
+    write_register(A_SCRATCH, 32'($urandom) | 32'h1);
     check_register(A_SCRATCH);
     for (int k = 0; k < 6; k++) begin
-      write_register(A_KEY0 + 12'(k), 32'($urandom));
+      write_register(A_KEY0 + 12'(k), 32'($urandom) | 32'h1);
       check_register(A_KEY0 + 12'(k));
     end
-    write_register(A_CMD_APP, 32'($urandom));
+    write_register(A_CMD_APP, 32'($urandom) | 32'h1);
     check_register(A_CMD_APP);
+    check_register(A_SCRATCH, " (second read)");
+    for (int k = 0; k < 6; k++) check_register(A_KEY0 + 12'(k), " (second read)");
+    check_register(A_CMD_APP, " (second read)");
     check_register(A_KEY_CMD);
     check_register(A_STATUS);
     check_register(A_CONTROL);
@@ -249,6 +254,37 @@
     foreach (full[i]) lookup_once(full[i], hit, way);
     foreach (flows[i]) lookup_once(flows[i], hit, way);
     for (int w = 0; w < WAYS; w++) raw_check(s, w);
+
+    // a register command while the insert queue is busy
+    // Every queued command is taken before the KEY_CMD request, so an engine that kept the order of
+    // arrival would leave the queue empty by the acknowledge. The register command goes first, so
+    // commands must still be queued then. No queued command shares its set, which keeps the
+    // model's order of arrival exact.
+    begin
+      flow_t by_register = kl_flows::random_flow();
+      flow_t queued[$];
+      while (set_index(by_register.key) == s) by_register = kl_flows::random_flow();
+      by_register.app = 8'($urandom_range(1, 31));
+      command_registers(by_register.key, by_register.app);
+      while (queued.size() < 24) begin
+        flow_t fl = kl_flows::random_flow();
+        fl.app = 8'($urandom_range(1, 31));
+        if (set_index(fl.key) != set_index(by_register.key)) queued.push_back(fl);
+      end
+      foreach (queued[i]) install(queued[i]);
+      wait_commands_sent();
+      write_register(A_KEY_CMD, {30'($urandom), CMD_INSERT});
+      read_register(A_STATUS, value);
+      checks++;
+      if (value[14:8] == 0) fail("KEY_CMD waited for the insert queue to drain");
+      else note($sformatf("KEY_CMD done with %0d queued commands still waiting", value[14:8]));
+      check_register(A_KEY_STATUS, " (register command ahead of queued commands)");
+      quiesce_commands();
+      flows.push_back(by_register);
+      foreach (queued[i]) flows.push_back(queued[i]);
+      lookup_once(by_register, hit, way);
+      if (!hit) fail("flow inserted by KEY_CMD past a busy insert queue does not hit");
+    end
 
     // more flows than the table can take per set, back to back, until ins_ready falls
     begin
