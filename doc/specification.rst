@@ -714,36 +714,37 @@ of the narrow edge either way.
 Proposed outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Run 7 (commit 6ecc158, see the runs table) routed the full design and
-measured 11,741 um2 of standard cells and 243 um2 of tap cells, fill
-aside, which is 11,984 um2 against the 11,134 um2 that its floorplan had
-allowed from the synthesized netlist (49.3% of its free area). We propose
-to fix the outline from that routed area, with the bands and the field as
-they are:
+Runs 9 and 12 (see the runs table) rebuilt the layout from the RTL of
+commit 046c504, which carries every RTL change that the runs and the second
+review called for. Their floorplan was sized from the routed area of run 7,
+a growth of 1.18 over the scan netlist. After routing and the ECO, run 12,
+which signed off, holds 12,241 um2 of standard cells and tap cells, fill
+aside. We propose to freeze the RTL at 046c504 and to fix the base outline
+as run 12 built it:
 
 =======================================  ==========================  ============
 Quantity                                 Rule                        Proposed
 =======================================  ==========================  ============
-Cells and taps, routed                   run 7                       11,984 um2
-Free area                                cells / 0.46                26,052 um2
+Cells and taps, routed                   run 12                      12,241 um2
+Core height                              south 11.7 + rows 172.0     209.25 um
+                                         + north 25.4, on rows
+Core width                               west 46.1 + field 235.5     314.01 um
+                                         + east 32.3, on sites
+Core area                                width x height              65,707 um2
 Macros with 1 um halos                   15 macros                   39,378 um2
-Core area                                free + macros               65,430 um2
-Core height                              south 11.1 + rows 172.0     205.2 um
-                                         + north 21.9, on rows
-Core width                               area / height               318.9 um
-Strip                                    cells x (1/0.46 − 1/0.55)   20.8 um
+Free area                                core − macros               26,329 um2
+Utilization                              cells / free                46.5%
+Strip                                    (free − cells / 0.55)       19.5 um
                                          / height
-Narrow core width                        width − strip               298.1 um
+Narrow core width                        width − strip               294.5 um
 =======================================  ==========================  ============
 
-The die equals the core (no margin). The 8.5 um of extra width goes to the
-west and east bands. The field's east halo ends at 280.0 um today and the
-narrow edge lies at 298.1 um, so the field may move up to 13.1 um east
-before it comes within the 5 um pin margin of that edge. The narrow outline then holds the same cells at 55.0% of its free
-area (21,789 um2). The RTL changes that followed run 7 (the register-port
-reset fix) add fewer than a hundred cells, which moves these figures by
-well under 1%. The proposal is to freeze the RTL at the commit that lands
-that fix, and to rebuild the base outline from it with these figures.
+The die equals the core (no margin). The strip removes the free area that
+takes the same cells from 46.5% to 55.0%. The floorplan keeps every north
+and south pin, macro and halo west of 293.2 um less the 5 um margin, which
+is the narrow edge that the strip rule of the previous section gives for a
+base at exactly 46% (20.8 um), so both strips leave them in place. The
+field's east halo ends at 281.7 um.
 
 Power
 -----

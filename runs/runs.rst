@@ -18,7 +18,24 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 6    2026-12-20  before     routed, trial       -31.2    -532.2  +8.0    0         255    n/r      first_full_pass.rst
                  d448991
 7    2026-12-20  6ecc158    sign-off            -18.7    -75.8   -1.5    3 tracks  19, 2  11,741   first_full_pass.rst
+8    2026-12-20  6e688ad    routed, trial       n/r      n/r     n/r     0         0, 0   n/r      rebuilt_layout.rst
+9    2026-12-20  9afac5f    sign-off, stopped   -2.9     -7.8    met     0         0, 0   12,238   rebuilt_layout.rst
+10   2026-12-20  trial      global route        -89.6    -93232  +8.0    0         n/a    n/r      rebuilt_layout.rst
+11   2026-12-20  trial      ECO                 -2.1     -2.1    +9.1    n/a       41     n/r      rebuilt_layout.rst
+12   2026-12-20  c523b40    sign-off, PASS      +1.1     0       +8.8    0         0, 0   12,241   rebuilt_layout.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
+
+Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
+commit 6e688ad, to test the layout fixes before the new RTL landed; its
+timing was not usable (see its record). Run 9 is the clean build of commit
+9afac5f; its sign-off run was stopped after 26 checks, once the bench had
+been found to break the command's rules, and its setup and hold figures are
+sign-off's. Run 10 tried a wider east channel on run 9's netlist, and run
+11 a stronger ECO repair on run 9's routed database; both were dropped.
+Run 12 is the clean build with the ECO's useful skew, signed off. Runs 9
+and later count tap cells in the area. runs/signoff.csv holds run 12's
+main figures as the sign-off command wrote them (``--record``), for later
+runs to be compared against.
 
 Run 6 was a trial of the clock-tree and routing stages in a scratch copy of
 an earlier commit, with the macros moved to the M4 track pitch and

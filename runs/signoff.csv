@@ -1,0 +1,16 @@
+name,figure,value
+kluang_ifc,bench_headers_per_kcycle,500
+kluang_ifc,bench_latency_cycles,14
+kluang_ifc,cell_area_um2,11992.4
+kluang_ifc,core_area_um2,65706.6
+kluang_ifc,die_area_um2,65706.6
+kluang_ifc,excepted_endpoints,1108
+kluang_ifc,exceptions,14
+kluang_ifc,hold_slack_ns,0.008768
+kluang_ifc,max_delays_ns,0.941
+kluang_ifc,period_ns,0.941
+kluang_ifc,power_mw,108.636
+kluang_ifc,setup_slack_ns,0.001098
+kluang_ifc,synth_cells,61716
+kluang_ifc,timed_endpoints,68301
+kluang_ifc,wire_length_um,1.33285e+06
