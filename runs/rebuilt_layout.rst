@@ -103,10 +103,14 @@ of that mean.
 Sign-off verdict
 ----------------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
-c523b40 rebuilt every result from synthesis to GDS (about 50 minutes on
-eight threads, half of it in the ECO stage) and ran the sign-off command
-(93 minutes, most of it in the timing audit) and the project's own checks.
+The clone that built run 9 started empty at commit b48f410 and built
+synthesis through detailed routing there (about 30 minutes on eight
+threads). It was then moved forward to c523b40, whose changes touch only
+the ECO stage, the bench and the sign-off configuration, and
+``make signoff SIGNOFF_FLAGS=--record`` kept those stages, since their
+inputs were unchanged, and ran the ECO (about 25 minutes), finishing, the
+sign-off command (93 minutes, most of it in the timing audit) and the
+project's own checks.
 The command ended SIGNOFF PASS, and all nine own checks passed. Its lines,
 shortened:
 

@@ -18,9 +18,11 @@ channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up. The routed layout is in runs/rebuilt_layout.rst.
 
 **Status: signed off in the base outline.** `make signoff` in a clean
-checkout of commit c523b40 (run 12) rebuilt the layout from synthesis to
-GDS and ended SIGNOFF PASS, with all nine of the project's own checks
-passing. The narrow outline is not built yet.
+checkout (run 12, commit c523b40) built the layout from synthesis to GDS
+and ended SIGNOFF PASS, with all nine of the project's own checks passing.
+Its stages up to detailed routing were built in that checkout at commit
+b48f410, whose inputs to them are the same (see runs/rebuilt_layout.rst).
+The narrow outline is not built yet.
 
 ## Targets and results
 
