@@ -82,8 +82,8 @@ run 12, holds 12,241 um2 of cells and taps after routing, fill aside, which
 is 46.5% of the free area of its outline: a core of 314.01 um by 209.25 um
 (die equal to core), with the bands and macro field as they are. The
 narrow outline at 55% removes a strip of 19.5 um from the east edge, leaving
-a core 294.5 um wide. The arithmetic is in doc/specification.rst, section
-Outline.
+a core 294.5 um wide. The arithmetic is in the Kluang-IFC specification,
+section Outline.
 
 ## Build and test
 
