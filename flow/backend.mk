@@ -1,6 +1,6 @@
 # Clock tree, routing and streaming, included by the Makefile
 
-.PHONY: cts global_route route eco finish
+.PHONY: cts global_route route eco finish handoff
 
 CORNERS := slow fast
 STAGE_REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_$(corner)_summary.rpt)
@@ -44,3 +44,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# Hand-off views
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/kluang_ifc_$(1),.lib .spef .sdc)
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/handoff.tcl constraints/model.sdc $(SDC)
+
+handoff: $(HANDOFF_DIR)/kluang_ifc.lef $(foreach corner,$(CORNERS),$(call HANDOFF_VIEWS,$(corner))) $(HANDOFF_DIR)/kluang_ifc.v $(HANDOFF_DIR)/kluang_ifc.gds
+
+# One corner a session, so that the fast model keeps its own clock-to-output times; the abstract
+# comes with the slow corner.
+$(HANDOFF_DIR)/kluang_ifc.lef $(call HANDOFF_VIEWS,slow) &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=slow $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_slow.log; exit 1; }
+
+$(call HANDOFF_VIEWS,fast) &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=fast $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_fast.log; exit 1; }
+
+$(HANDOFF_DIR)/kluang_ifc.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/kluang_ifc.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@

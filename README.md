@@ -68,8 +68,8 @@ Open:
   their causes.
 - Three surviving mutants that no legal input reaches, with their reasons
   in tb/README.rst.
-- Hand-off views (LEF, Liberty, SPEF, SDC) are not built by the Makefile
-  yet.
+- The hand-off views (`make handoff`) were written from run 12's database
+  and read back, but no top has used them yet.
 - Flat timing across a hierarchy does not apply: the slice is one flat
   level.
 
@@ -107,6 +107,7 @@ Other targets:
 | `make eco` | repair on the extracted routes, useful skew for the last misses, routing of what changed |
 | `make finish` | fill, the final database, DEF, netlist, GDS and a picture |
 | `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make handoff` | hand-off views in build/flow/handoff/: abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
 | `make own-checks` | scan shift through every chain, four-state reset check, SLVT share, floorplan rules on the placed and routed design, each with its bad-input test |
 | `make sim` | every bench run and the white-box aging run in the four-state simulator |
 | `make picture` | the placed layout as a PNG |
@@ -137,7 +138,7 @@ be a link to a cache folder; nothing under it is committed.
 | models/ | simulation models of the four SRAM macros |
 | tb/, tests/cases/ | testbench, reference model and test inputs |
 | formal/ | Murphi models of the flow-table protocol |
-| constraints/ | SDC for the `func` and `shift` modes |
+| constraints/ | SDC for the `func` and `shift` modes, the layout and the timing model |
 | flow/ | layout scripts, stage by stage |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
