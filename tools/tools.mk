@@ -12,8 +12,10 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis: tools/synth.tcl OUT_DIR WAYS SDC RTL_FILES..
 SYNTHESIS = $(PIN) $(SYNTHESIS_TOOL) tools/synth.tcl
 
-# Layout: one OpenROAD Tcl stage a run
+# Layout: one OpenROAD Tcl stage a run; the stages source the router's own settings from
+# LAYOUT_HOOKS.
 LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Equivalence: tools/eqcheck/equiv.tcl NETLIST STAGES_DIR WORK_DIR WAYS RTL_FILES..
 EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
