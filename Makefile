@@ -5,9 +5,15 @@ include tools/tools.mk
 WAYS ?= 6
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
 CI_DIR := $(BUILD)/ci
-SIGNOFF_CONFIG := signoff/kluang_ifc.toml
+
+# Outline: base, or narrow (OUTLINE=narrow), whose pins come from the base layout's DEF
+OUTLINE ?= base
+narrow := $(filter narrow,$(OUTLINE))
+FLOW_DIR := $(BUILD)/$(if $(narrow),narrow,flow)
+BASE_DEF ?= $(BUILD)/flow/final.def
+SIGNOFF_CONFIG := signoff/kluang_ifc$(if $(narrow),_narrow).toml
+export OUTLINE BASE_DEF
 comma := ,
 RTL := rtl/kl_pkg.sv $(filter-out rtl/kl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/layout.sdc
@@ -39,7 +45,17 @@ $(SYNTH_DIR)/kluang_ifc.v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIS) $(SYNTH_DIR) $(WAYS) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 $(FLOW_DIR)/floorplan.sha: FORCE | $(NETLIST)
-	$(call inputs_hash,floorplan,$(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+	$(call inputs_hash,floorplan $(OUTLINE),$(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_narrow.tcl flow/pdn.tcl flow/scan.tcl $(if $(narrow),$(BASE_DEF)))
+
+# The narrow outline needs the base layout first, unless BASE_DEF names another.
+ifneq ($(narrow),)
+ifeq ($(BASE_DEF),$(BUILD)/flow/final.def)
+.PHONY: base-layout
+base-layout:
+	$(MAKE) --no-print-directory finish OUTLINE=base FLOW_DIR=$(BUILD)/flow
+$(FLOW_DIR)/floorplan.sha: base-layout
+endif
+endif
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
@@ -51,7 +67,7 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sha
 	$(LAYOUT) flow/global_place.tcl > $(FLOW_DIR)/global_place.log 2>&1 || { tail -20 $(FLOW_DIR)/global_place.log; exit 1; }
 
 $(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/global_place.odb
-	$(call inputs_hash,place,$(FLOW_DIR)/global_place.sha $(SDC) flow/settings.tcl flow/place.tcl)
+	$(call inputs_hash,place,$(FLOW_DIR)/global_place.sha $(SDC) flow/settings.tcl flow/place.tcl $(LAYOUT_HOOKS))
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
@@ -83,6 +99,9 @@ check-floorplan-routed: $(FLOW_DIR)/final.odb
 
 test-floorplan-check: $(FLOW_DIR)/global_place.odb
 	$(PIN) tclsh tests/check_floorplan_bad.tcl $(FLOW_DIR)/global_place.def $(CI_DIR)/floorplan_bad
+ifneq ($(narrow),)
+	$(PIN) tclsh tests/check_kept_edges_bad.tcl $(FLOW_DIR)/global_place.def $(BASE_DEF) $(CI_DIR)/kept_edges_bad
+endif
 
 # Landing check
 # Every step runs whatever the one before gave, so the summary is complete. A run of the sign-off
@@ -135,8 +154,8 @@ sim:
 	exit $$failed
 
 # Own checks of what the sign-off command does not measure, each with a broken input that must
-# fail it. Results go to build/own.
-OWN_DIR := $(BUILD)/own
+# fail it. Results go to build/own (build/own_narrow for the narrow outline).
+OWN_DIR := $(BUILD)/own$(if $(narrow),_narrow)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS := $(sort $(wildcard models/*.v))
@@ -256,15 +275,16 @@ own-checks:
 	@passed=$$(grep -c '^PASS' $(OWN_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(OWN_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Sign-off of the base outline: the layout from synthesis to GDS, then the sign-off command and
-# the project's own checks. Outside CI; a failure of either makes the target fail.
+# Sign-off of one outline (the base, or OUTLINE=narrow): the layout from synthesis to GDS, then the
+# sign-off command and the project's own checks. Outside CI; a failure of either makes the target
+# fail.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff.log; \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff$(if $(narrow),_narrow).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff$(if $(narrow),_narrow).log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

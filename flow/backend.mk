@@ -12,19 +12,19 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call STAGE_REPORTS,final)
 
 $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
-	$(call inputs_hash,cts,$(FLOW_DIR)/place.sha $(SDC) flow/settings.tcl flow/cts.tcl)
+	$(call inputs_hash,cts,$(FLOW_DIR)/place.sha $(SDC) flow/settings.tcl flow/cts.tcl $(LAYOUT_HOOKS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
 
-$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb flow/global_route.tcl
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb flow/global_route.tcl $(LAYOUT_HOOKS)
 	$(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/route.tcl
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/route.tcl $(LAYOUT_HOOKS)
 	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
 # The last violations are repaired on the routed database, and the changed nets are routed again.
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(LAYOUT_HOOKS)
 	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl

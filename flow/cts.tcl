@@ -12,6 +12,10 @@ read_db $flow_dir/place.odb
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# The router's own settings, from the tools folder
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]

@@ -140,6 +140,19 @@ set phase [expr {fmod($core_width, $supply_pitch / 2)}]
 if {$phase > $m5_offset - $strap_clearance && $phase < $pair_east} {
     set core_width [expr {ceil(($core_width + $pair_east - $phase) / $site_width) * $site_width}]
 }
+
+# The narrow outline is the base one less the strip, cut with the same rule.
+set base_width $core_width
+if {$outline eq "narrow"} {
+    set core_width [expr {ceil(($base_width - $narrow_strip) / $site_width) * $site_width}]
+    set phase [expr {fmod($core_width, $supply_pitch / 2)}]
+    if {$phase > $m5_offset - $strap_clearance && $phase < $pair_east} {
+        set core_width [expr {ceil(($core_width + $pair_east - $phase) / $site_width) * $site_width}]
+    }
+    set east_width [expr {$east_width - ($base_width - $core_width)}]
+    set free_area [expr {$core_width * $core_height - $macro_area}]
+}
+
 set core_lx $die_margin
 set core_ly $die_margin
 initialize_floorplan -site $site \
@@ -147,12 +160,12 @@ initialize_floorplan -site $site \
     -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-set narrow_width [expr {$core_width - $strip}]
+set narrow_width [expr {$base_width - $strip}]
 puts [format "floorplan: cell area %.0f um2 (netlist %.0f, scan %.0f, growth %.2f), macros with halos %.0f um2" \
     $cell_area $netlist_area $scan_area $area_growth $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, free %.0f um2; west %.1f, field %.1f, east %.1f (strip %.1f); south %.1f, rows %.1f, north %.1f" \
     $core_width $core_height $free_area $west_width $field_width $east_width $strip $south_height $rows_height $north_height]
-puts [format "floorplan: narrow outline %.3f um wide at %.0f%%" $narrow_width [expr {100 * $narrow_utilization}]]
+puts [format "floorplan: %s outline; base core %.3f um wide, kept pins and macros west of %.3f um" $outline $base_width $narrow_width]
 
 # Flow-table macros
 # Way w stands in column w, depth 1 in the north row and depth 0 in the south row. The west column
@@ -287,6 +300,8 @@ read_sdc $sdc_file
 # Record
 file mkdir $flow_dir
 set record [open $flow_dir/floorplan.txt w]
+puts $record "outline $outline"
+puts $record "base_width_um $base_width"
 puts $record "core_width_um $core_width"
 puts $record "core_height_um $core_height"
 puts $record "narrow_width_um $narrow_width"

@@ -38,4 +38,9 @@ for {set x [expr {$core_lx + $m5_offset}]} {$x < $core_lx + $core_width} {set x 
     }
 }
 
-place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 2 {*}$exclusions
+# The narrow outline takes its pins from the base layout.
+if {$outline eq "narrow"} {
+    source flow/pins_narrow.tcl
+} else {
+    place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 2 {*}$exclusions
+}

@@ -11,6 +11,9 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# The router's own settings, from the tools folder
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 # Clock wires run on M5 in the tree to come.
 set_wire_rc -clock -layer M5
 

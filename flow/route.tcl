@@ -13,6 +13,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# The router's own settings, from the tools folder
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 read_guides $flow_dir/global_route.guide
 
 set reports $flow_dir/reports

@@ -43,6 +43,13 @@ set site asap7sc7p5t
 set utilization 0.46
 set narrow_utilization 0.55
 
+# Outline: base, or narrow once the top has taken the east strip. The narrow floorplan takes its
+# pins from the base layout's DEF, and the strip is the one proposed at RTL freeze from run 12's
+# routed cell area (specification, Outline).
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : "build/flow/final.def"}]
+set narrow_strip 19.5
+
 # Clock tree, repair and taps add to the scan netlist's cell area before the layout is finished. Run 7
 # routed 11,984 um2 of cells and taps from 10,141 um2 of scan netlist, and 11,169 um2 stood after
 # global placement.

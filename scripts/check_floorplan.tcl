@@ -71,8 +71,9 @@ set target_utilization 0.46
 set target_narrow_utilization 0.55
 set utilization_tolerance 0.01
 set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+set target [expr {$outline eq "narrow" ? $target_narrow_utilization : $target_utilization}]
 rule utilization {
-    set expected [expr {$stage eq "routed" ? $target_utilization : $target_utilization / $route_growth}]
+    set expected [expr {$stage eq "routed" ? $target : $target / $route_growth}]
     set blocked 0.0
     foreach inst $macros {
         lassign [box_um [$inst getBBox]] lx ly ux uy
@@ -276,7 +277,7 @@ proc data_source {iterm} {
 # Scan inputs and scan outputs that a net reaches through buffers and inverters
 proc scan_loads {net {depth 0}} {
     set loads {}
-    if {$net eq "NULL" || $depth > 12} { return $loads }
+    if {$net eq "NULL" || $depth > 64} { return $loads }
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { lappend loads [list port [$bterm getName]] }
     }
@@ -408,24 +409,90 @@ rule layers {
 # The strip that the narrow outline removes is the cell area times (1/0.46 - 1/0.55) over the core
 # height. North and south pins and every macro with its halo must stay west of the new edge. The
 # cell area only grows after this stage, and the strip with it, so the margin left is printed.
-rule narrow-edge {
-    set strip [expr {$cell_area * (1 / $target_utilization - 1 / $target_narrow_utilization) / ($core_uy - $core_ly)}]
-    set narrow_edge [expr {$core_ux - $strip}]
-    set eastmost $core_lx
-    foreach inst $macros {
-        set east [expr {[um [[$inst getBBox] xMax]] + $halo}]
-        set eastmost [expr {max($eastmost, $east)}]
-        if {$east > $narrow_edge} { lappend faults [format "[$inst getName] reaches %.1f um" $east] }
+if {$outline eq "base"} {
+    rule narrow-edge {
+        set strip [expr {$cell_area * (1 / $target_utilization - 1 / $target_narrow_utilization) / ($core_uy - $core_ly)}]
+        set narrow_edge [expr {$core_ux - $strip}]
+        set eastmost $core_lx
+        foreach inst $macros {
+            set east [expr {[um [[$inst getBBox] xMax]] + $halo}]
+            set eastmost [expr {max($eastmost, $east)}]
+            if {$east > $narrow_edge} { lappend faults [format "[$inst getName] reaches %.1f um" $east] }
+        }
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+            lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] lx ly ux uy
+            if {$ux >= $die_ux} continue
+            set eastmost [expr {max($eastmost, $ux)}]
+            if {$ux > $narrow_edge} { lappend faults [format "[$bterm getName] at %.1f um" $ux] }
+        }
+        set summary [format "strip %.1f um, narrow edge %.1f um, eastmost kept pin or halo %.1f um (%.1f um to spare)" \
+            $strip $narrow_edge $eastmost [expr {$narrow_edge - $eastmost}]]
     }
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
-        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] lx ly ux uy
-        if {$ux >= $die_ux} continue
-        set eastmost [expr {max($eastmost, $ux)}]
-        if {$ux > $narrow_edge} { lappend faults [format "[$bterm getName] at %.1f um" $ux] }
+}
+
+# Kept edges of the narrow outline
+# Against the base layout's DEF: every west, north and south pin has exactly the base's shape, and
+# every east pin the base's layer, width and height, at the same height, on the new east edge.
+if {$outline eq "narrow"} {
+    rule kept-edges {
+        if {![file readable $base_def]} { error "the base layout's DEF $base_def is missing" }
+        set handle [open $base_def]
+        set section ""
+        set name ""
+        set base_pins {}
+        set base_ux ""
+        while {[gets $handle line] >= 0} {
+            regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> base_lx base_ly base_ux base_uy
+            if {[regexp {^(PINS|END PINS)} $line -> section]} continue
+            if {$section ne "PINS"} continue
+            if {[regexp {^\s*- (\S+) \+ NET \S+ (.*)$} $line -> name rest]} {
+                if {[string match "*SPECIAL*" $rest]} { set name "" }
+                continue
+            }
+            if {$name eq ""} continue
+            regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer lx ly ux uy
+            if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\y} $line -> status x y]} {
+                dict set base_pins $name [list $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]]
+                set name ""
+            }
+        }
+        close $handle
+        if {$base_ux eq "" || ![dict size $base_pins]} { error "$base_def gives no die area or no pins" }
+        set die [$block getDieArea]
+        if {[$die yMax] != $base_uy || [$die yMin] != $base_ly || [$die xMin] != $base_lx} {
+            lappend faults "the die is not the base die cut at its east edge"
+        }
+        set shift [expr {$base_ux - [$die xMax]}]
+        set kept 0
+        set moved 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            if {![dict exists $base_pins $name]} {
+                lappend faults "$name has no pin in the base"
+                continue
+            }
+            lassign [dict get $base_pins $name] layer lx ly ux uy
+            set pins [$bterm getBPins]
+            set boxes [expr {[llength $pins] ? [[lindex $pins 0] getBoxes] : {}}]
+            if {[llength $pins] != 1 || [llength $boxes] != 1} {
+                lappend faults "$name has [llength $pins] pins"
+                continue
+            }
+            set box [lindex $boxes 0]
+            set have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$ux >= $base_ux} {
+                set want [list $layer [expr {$lx - $shift}] $ly [expr {$ux - $shift}] $uy]
+                incr moved
+            } else {
+                set want [list $layer $lx $ly $ux $uy]
+                incr kept
+            }
+            if {$have ne $want} { lappend faults "$name at {$have}, the base gives {$want}" }
+        }
+        set summary [format "%d pins as in the base, %d east pins moved %.3f um west with the edge" $kept $moved [um $shift]]
     }
-    set summary [format "strip %.1f um, narrow edge %.1f um, eastmost kept pin or halo %.1f um (%.1f um to spare)" \
-        $strip $narrow_edge $eastmost [expr {$narrow_edge - $eastmost}]]
 }
 
 # Verdict

@@ -102,7 +102,7 @@ proc pin_net {cell pin} {
 proc scan_loads {net depth inversions} {
     global loads
     set found {}
-    if {$depth > 16} { return $found }
+    if {$depth > 64} { return $found }
     if {[regexp {^scan_out\[(\d+)\]$} $net]} { lappend found [list port $net $inversions] }
     if {![dict exists $loads $net]} { return $found }
     foreach load [dict get $loads $net] {

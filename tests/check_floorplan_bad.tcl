@@ -2,7 +2,8 @@
 # tclsh tests/check_floorplan_bad.tcl PLACED_DEF WORK_DIR
 
 lassign $argv placed_def work_dir
-set cases_file tests/cases/floorplan_bad_inputs.txt
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set cases_file [expr {$outline eq "narrow" ? "tests/cases/floorplan_bad_inputs_narrow.txt" : "tests/cases/floorplan_bad_inputs.txt"}]
 file mkdir $work_dir
 
 set handle [open $placed_def]
