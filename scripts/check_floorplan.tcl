@@ -433,7 +433,7 @@ if {$outline eq "base"} {
 
 # Kept edges of the narrow outline
 # Against the base layout's DEF: every west, north and south pin has exactly the base's shape, and
-# every east pin the base's layer, width and height, at the same height, on the new east edge.
+# the east pins have the base's layer, width and height on the new east edge, in the base's order.
 if {$outline eq "narrow"} {
     rule kept-edges {
         if {![file readable $base_def]} { error "the base layout's DEF $base_def is missing" }
@@ -466,6 +466,8 @@ if {$outline eq "narrow"} {
         set shift [expr {$base_ux - [$die xMax]}]
         set kept 0
         set moved 0
+        set east_base {}
+        set east_new {}
         foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} continue
             set name [$bterm getName]
@@ -483,7 +485,11 @@ if {$outline eq "narrow"} {
             set box [lindex $boxes 0]
             set have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {$ux >= $base_ux} {
-                set want [list $layer [expr {$lx - $shift}] $ly [expr {$ux - $shift}] $uy]
+                # East pins: the base's layer and shape on the new edge, at a height of their own
+                set have [list [lindex $have 0] [lindex $have 1] [expr {[lindex $have 4] - [lindex $have 2]}] [lindex $have 3]]
+                set want [list $layer [expr {$lx - $shift}] [expr {$uy - $ly}] [expr {$ux - $shift}]]
+                lappend east_base [list $name $ly]
+                lappend east_new [list $name [$box yMin]]
                 incr moved
             } else {
                 set want [list $layer $lx $ly $ux $uy]
@@ -491,7 +497,16 @@ if {$outline eq "narrow"} {
             }
             if {$have ne $want} { lappend faults "$name at {$have}, the base gives {$want}" }
         }
-        set summary [format "%d pins as in the base, %d east pins moved %.3f um west with the edge" $kept $moved [um $shift]]
+        set base_order [lmap pin [lsort -integer -index 1 $east_base] { lindex $pin 0 }]
+        set new_order [lmap pin [lsort -integer -index 1 $east_new] { lindex $pin 0 }]
+        for {set index 0} {$index < [llength $base_order]} {incr index} {
+            if {[lindex $base_order $index] ne [lindex $new_order $index]} {
+                lappend faults "east pin [expr {$index + 1}] from the south is [lindex $new_order $index], in the base [lindex $base_order $index]"
+                break
+            }
+        }
+        set summary [format "%d pins as in the base, %d east pins in the base's order and layers, moved %.3f um west with the edge" \
+            $kept $moved [um $shift]]
     }
 }
 
