@@ -51,13 +51,14 @@ close $def
 # East pins
 # The base packs them into 50 um at the middle of its 32 um east band. In the 12.8 um band of the
 # narrow outline their port logic then stood at over twice the west band's power density, and the
-# supply dropped 2.9% there (run 17). So the pins are spread evenly over the edge, in the base's
-# order from south to north, on the same track phase.
+# supply dropped 2.9% there (run 17). So the pins are spread evenly over east_pin_span around the
+# base's middle, in the base's order from south to north, on the same track phase.
 set east_pins [lsort -integer -index 3 $east_pins]
 set pitch [[$tech findLayer [lindex $east_pins 0 1]] getPitch]
 set first_y [lindex $east_pins 0 3]
-set low [expr {round(($core_ly + $pin_margin) * $dbu)}]
-set high [expr {round(($core_ly + $core_height - $pin_margin) * $dbu)}]
+set middle [expr {($first_y + [lindex $east_pins end 3]) / 2}]
+set low [expr {max(round(($core_ly + $pin_margin) * $dbu), $middle - round($east_pin_span * $dbu / 2))}]
+set high [expr {min(round(($core_ly + $core_height - $pin_margin) * $dbu), $middle + round($east_pin_span * $dbu / 2))}]
 set count [llength $east_pins]
 set step [expr {($high - $low) / (($count - 1) * $pitch) * $pitch}]
 set start [expr {($low + $high - ($count - 1) * $step) / 2}]

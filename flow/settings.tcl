@@ -50,6 +50,9 @@ set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : "build/flow/final.def"}]
 set narrow_strip 19.5
 
+# Height of the east edge over which the narrow outline spreads the east pins, in um
+set east_pin_span 100.0
+
 # Clock tree, repair and taps add to the scan netlist's cell area before the layout is finished. Run 7
 # routed 11,984 um2 of cells and taps from 10,141 um2 of scan netlist, and 11,169 um2 stood after
 # global placement.
