@@ -5,7 +5,8 @@ Runs 8 to 12 took the layout from the first full pass (run 7) to the RTL
 proposed for freeze (commit 046c504) in the outline sized from run 7's
 routed area. Runs 9 and 12 are clean builds: ``make signoff`` in a fresh
 clone, from synthesis through the ECO stage to GDS, then the complete
-sign-off run and the project's own checks. Figures that touch the SRAMs rest on their
+sign-off run and the project's own checks. Run 13 repeated run 12 as one
+build from an empty clone at a single commit. Figures that touch the SRAMs rest on their
 typical-only views with a 10% derate and are estimates.
 
 .. image:: images/rebuilt_layout_routed.png
@@ -154,6 +155,41 @@ mean clock latency 328 ps, port skew 33.9 ps, 80,040 placed cells (no SLVT,
 taps on 26,329 um2 free), mutants 29 of 30 and 17 of 20, coverage 99.4% of
 lines and 99.2% of branches.
 
+Run 13, one build from an empty clone
+-------------------------------------
+
+Run 12's early stages had been built at an earlier commit of the same
+inputs. Run 13 cloned commit d01b68d into an empty folder beside the
+project, so that the lock check could reach the locked files too, and ran
+``make signoff SIGNOFF_FLAGS=--record`` once: synthesis to GDS in 12
+minutes on eight threads, the sign-off command in 57 minutes and the own
+checks in 2, 4,176 s in all. Every figure that the command records came out
+equal to run 12's, so runs/signoff.csv did not change, and the layout is
+the same. The command's lines, shortened:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  bench        16 of 16 items passed, 368 s
+    PASS  lvs          7 of 7 items passed, 460 s
+    PASS  slack        36 of 36 items passed, 825 s
+    PASS  ir           2 of 2 items passed, 1508 s
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kluang_ifc: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
+
+    9 passed, 0 failed        (own checks)
+    exit 0 after 4176 s       (make signoff)
+
+``make handoff`` then wrote the views of run 13's database, one corner a
+session. The Liberty models give ``res_valid`` 426 ps from ``clk`` at SS
+and 260 ps at FF, and ``reg_ack`` 480 ps and 290 ps from ``reg_clk``, so
+the fast view keeps its own clock-to-output times. No top has read the
+views yet.
+
 What is thin or unchecked
 -------------------------
 
@@ -170,4 +206,4 @@ What is thin or unchecked
   20 um of that band away.
 - The DRC deck ran on 135 of the die's 672 windows, as the command
   chooses.
-- The narrow outline was not built.
+- The narrow outline is recorded in runs/narrow_outline.rst.

@@ -23,6 +23,19 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 10   2026-12-20  trial      global route        -89.6    -93232  +8.0    0         n/a    n/r      rebuilt_layout.rst
 11   2026-12-20  trial      ECO                 -2.1     -2.1    +9.1    n/a       41     n/r      rebuilt_layout.rst
 12   2026-12-20  c523b40    sign-off, PASS      +1.1     0       +8.8    0         0, 0   12,241   rebuilt_layout.rst
+13   2026-12-20  d01b68d    sign-off, PASS      +1.1     0       +8.8    0         0, 0   12,241   rebuilt_layout.rst
+14   2026-12-20  trial      narrow, ECO         -37.9    -1,384  +9.9    0         0      12,199   narrow_outline.rst
+15   2026-12-20  trial      narrow, ECO         +18.0    0       +9.2    0         0      12,299   narrow_outline.rst
+16   2026-12-20  40b662c    narrow, ECO         +18.0    0       +9.2    0         0      12,299   narrow_outline.rst
+17   2026-12-20  40b662c    narrow sign-off,    +16.8    0       +6.1    0         0, 0   12,299   narrow_outline.rst
+                            FAIL (IR)
+18   2026-12-20  trial      narrow, ECO         +0.8     0       +9.7    0         0      12,525   narrow_outline.rst
+19   2026-12-20  trial      narrow, ECO         +8.3     0       +9.7    0         0      12,517   narrow_outline.rst
+20   2026-12-20  trial      narrow, ECO         +10.5    0       +6.2    0         0      12,475   narrow_outline.rst
+21   2026-12-20  trial      narrow, ECO         +8.4     0       +5.6    0         0      12,294   narrow_outline.rst
+22   2026-12-20  9697e2f    narrow, ECO         +16.8    0       +10.1   0         0      12,457   narrow_outline.rst
+23   2026-12-20  9697e2f    narrow sign-off,    +17.4    0       +9.7    0         0, 0   12,457   narrow_outline.rst
+                            PASS
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -32,7 +45,14 @@ timing was not usable (see its record). Run 9 is the clean build of commit
 been found to break the command's rules, and its setup and hold figures are
 sign-off's. Run 10 tried a wider east channel on run 9's netlist, and run
 11 a stronger ECO repair on run 9's routed database; both were dropped.
-Run 12 is the clean build with the ECO's useful skew, signed off. Runs 9
+Run 12 is the clean build with the ECO's useful skew, signed off. Run 13
+built the same layout again in one pass from an empty clone, and signed
+it off with the same figures. Runs 14 to 23 are the narrow outline (55%), whose
+utilization is taken over its own free area of 22,250 um2. Runs 14, 15 and
+18 to 21 were trials in scratch folders. Runs 17 and 23 are clean builds of
+``make signoff OUTLINE=narrow``, whose setup and hold figures are
+sign-off's. The other narrow figures come from the layout's own reports,
+hold at FF. Runs 9
 and later count tap cells in the area. runs/signoff.csv holds run 12's
 main figures as the sign-off command wrote them (``--record``), for later
 runs to be compared against.
