@@ -669,7 +669,8 @@ South             116     M3     ``reg_``, ``scan_``, clocks and resets
 Pins of one bus are placed in bit order. North and south pins lie west of
 the narrow outline's east edge with a margin of at least 5 um, so they keep
 their exact places at the shrink. East pins move west with the edge and
-keep their order and layers. Pins stay on M3 and M4 because the supply
+keep their order and layers, and the narrow outline spreads them over the
+edge. Pins stay on M3 and M4 because the supply
 straps take M5 and M6 up to the edges. Each M5 strap pair has via stacks
 down to the rails of the edge rows, so north and south pins keep 0.15 um
 clear of every pair, and an east edge that would cut through a pair moves
@@ -719,8 +720,9 @@ commit 046c504, which carries every RTL change that the runs and the second
 review called for. Their floorplan was sized from the routed area of run 7,
 a growth of 1.18 over the scan netlist. After routing and the ECO, run 12,
 which signed off, holds 12,241 um2 of standard cells and tap cells, fill
-aside. We propose to freeze the RTL at 046c504 and to fix the base outline
-as run 12 built it:
+aside. Run 13 built the same layout again in one pass from an empty
+clone. We propose to freeze the RTL at 046c504 and to fix the base outline
+as runs 12 and 13 built it:
 
 =======================================  ==========================  ============
 Quantity                                 Rule                        Proposed
@@ -746,6 +748,41 @@ is the narrow edge that the strip rule of the previous section gives for a
 base at exactly 46% (20.8 um), so both strips leave them in place. The
 field's east halo ends at 281.7 um.
 
+Narrow outline
+^^^^^^^^^^^^^^
+
+The narrow floorplan computes the base outline from the same netlist and
+then takes the proposed strip off the east edge, rounded to whole sites
+(19.494 um). The new edge stands clear of
+the M5 strap pairs, as the base edge does. The pins are not placed again.
+Every west, north and south pin's shape is copied from the base layout's
+DEF. The east pins keep their layer, shape and order from south to north,
+move west by the width of the strip, and are spread evenly over 100 um
+around the base's middle, 0.192 um apart from y = 102.012 um. Packed into
+50 um of the edge as in the base, their input buffers and capture
+registers stood in the 12.8 um band at over twice the west band's power
+density, and the supply dropped 2.9% there (run 17).
+
+=======================================  =================  =================
+Quantity                                 Base (run 13)      Narrow (run 23)
+=======================================  =================  =================
+Core width                               314.010 um         294.516 um
+Strip                                                       19.494 um
+Core height                              209.25 um          209.25 um
+Free area                                26,329 um2         22,250 um2
+East band                                32.3 um            12.8 um
+Cells and taps, routed                   12,241 um2         12,457 um2
+Utilization                              46.5%              56.0%
+=======================================  =================  =================
+
+The macros, halos, bands other than the east one, and the straps west of
+the edge are those of the base. In the narrow outline the paths from the
+key compare register into hit selection missed by up to 38 ps at the
+router's default price for speed, and a higher price closed them for 0.5
+points of utilization (runs 14 and 15 in the runs table). With that price
+and the spread east pins, the narrow layout holds 216 um2 more cells and
+taps than the base, so it routes at 56.0% rather than 55%.
+
 Power
 -----
 
@@ -753,13 +790,19 @@ Standard-cell rails are on M1 and M2. M5 (vertical) and M6 (horizontal)
 straps cover the whole core, macros included, and reach the macros' M4
 supply stripes from M5. M7 and M8 straps above them form the slice's
 supply pins, which the chip grid feeds. Straps are laid from the west edge
-at fixed pitches, so the narrow grid is the base grid cut at the new edge.
+at fixed pitches, so the narrow grid is the base grid cut at the new edge,
+with one more M5 pair in the east band. The band's rails start at the
+field's east halo, and the first regular pair east of it is up to 5 um
+away, so their west ends are fed from one side. In the narrow band that
+end dropped 1.98% even with the east pins spread (run 19), so the narrow
+floorplan adds a pair at the first place east of the halo that keeps
+clear of the north and south pins (x = 282.258 um).
 Signals use M2 to M7, and the strap pitch over the north row leaves
 enough M5 and M7 tracks for the read data.
 
 The static IR drop must stay under 2% on each rail, measured from the
 slice's M7 and M8 pins. The chip grid's own drop adds to it and is
-budgeted by the integration notes. Sign-off adds 4 mW for each
+budgeted in the Kluang-IFC integration notes. Sign-off adds 4 mW for each
 flow-table macro and 1.5 mW for each other macro to the macros' Liberty
 power, 52.5 mW in all, so the drop it reports is somewhat pessimistic.
 
@@ -831,8 +874,10 @@ The project's own scripts cover what the command does not measure:
 - the floorplan rules (pin sides, keep-outs, macro orientation, chains,
   routing layers, and the kept edges of the narrow outline).
 
-``make signoff`` rebuilds both outlines from a clean checkout and runs the
-command and these scripts. A miss stays in the pending list with its
+``make signoff`` rebuilds the base outline from a clean checkout and runs
+the command and these scripts on it. ``make signoff OUTLINE=narrow`` builds
+the base layout, then the narrow one from its pins, and signs off the
+narrow one. A miss stays in the pending list with its
 figure until it is fixed.
 
 Reference documents

@@ -17,59 +17,66 @@ flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up. The routed layout is in runs/rebuilt_layout.rst.
 
-**Status: signed off in the base outline.** `make signoff` in a clean
-checkout (run 12, commit c523b40) built the layout from synthesis to GDS
-and ended SIGNOFF PASS, with all nine of the project's own checks passing.
-Its stages up to detailed routing were built in that checkout at commit
-b48f410, whose inputs to them are the same (see runs/rebuilt_layout.rst).
-The narrow outline is not built yet.
+**Status: signed off in both outlines.** `make signoff` in an empty clone
+of commit d01b68d (run 13) built the base layout from synthesis to GDS in
+one pass and ended SIGNOFF PASS, with all nine of the project's own checks
+passing. Every figure equals run 12's. `make signoff OUTLINE=narrow` in an
+empty clone of commit 9697e2f (run 23) built the base layout again,
+identical to run 13's, then the narrow one, and ended SIGNOFF PASS too,
+with all nine own checks passing. The records are runs/rebuilt_layout.rst
+and runs/narrow_outline.rst.
 
 ## Targets and results
 
-Sign-off figures come from the extracted layout of run 12, built by
-`make signoff` in a clean checkout. Figures that touch the SRAMs rest on
-their typical-only Liberty views with a 10% derate, so they are estimates.
+Figures come from the sign-off command on the extracted layouts of runs
+13 (base) and 23 (narrow), and from the project's own checks in the same
+runs. The RTL and bench are the same for both outlines. Figures that touch
+the SRAMs rest on their typical-only Liberty views with a 10% derate, so
+they are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base outline, run 13 | Narrow outline, run 23 |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps (sign-off), TNS 0 | run 12, c523b40 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps; met in func and shift at SS and FF | run 12, c523b40 |
-| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | bench `test=workload`, c523b40 |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | every bench run, c523b40 |
-| Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,716 cells after synthesis, 80,040 placed (fill and taps aside) | run 12 |
-| SLVT share | at most 25% of cells | 0% (80,025 LVT, 15 RVT clock gates) | run 12, `make check-vt` |
-| Utilization, base outline | 46% of the area that macros and halos leave free | 46.5% routed (12,241 um2 of cells and taps on 26,329 um2) | run 12, `make check-floorplan-routed` |
-| Utilization, narrow outline | 55% | not built yet | |
-| Static IR drop | under 2% per rail | 1.88% on VDD (13.1 mV), 1.27% on VSS, at 108.6 mW with the stated macro powers | run 12, c523b40 |
-| Signal layers | M1 to M7 | M2 to M7, clocks M2 to M7 | run 12, c523b40 |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | `make ci`, bdd616c |
-| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | run 12, c523b40 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; own checks 9 of 9 | run 12, c523b40 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +17.4 ps, TNS 0 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.7 ps |
+| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles |
+| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 |
+| Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,308 placed |
+| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% |
+| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 56.0% (12,457 um2 on 22,250 um2) |
+| Static IR drop | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.25% on VSS, at 109.0 mW |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
+| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own checks 9 of 9 | SIGNOFF PASS, 28 checks; own checks 9 of 9 |
 
 ## Closed and open
 
-Closed: the specification, interface and design review, with the second
-review's five cases (doc/); Murphi models of the flow-table protocol
-(formal/); the RTL at full size (rtl/); the testbench, reference model and
-directed tests of every review case (tb/); constraints by mode
-(constraints/); synthesis, floorplan, power grid, scan, placement, clock
-trees, routing, the ECO stage and GDS (flow/, tools/); CI; `make signoff`
-from a clean checkout.
+Closed: the specification, interface, integration notes and design
+review, with the second review's five cases (doc/); Murphi models of the
+flow-table protocol (formal/); the RTL at full size (rtl/); the testbench,
+reference model and directed tests of every review case (tb/); constraints
+by mode (constraints/); synthesis, floorplan, power grid, scan, placement,
+clock trees, routing, the ECO stage, GDS and hand-off views for both
+outlines (flow/, tools/); CI; `make signoff` from a clean checkout.
 
 Open:
 
-- The narrow outline (55%) is not built. Its strip and edge are fixed in
-  the specification, and the base layout keeps its north and south pins,
-  macros and halos west of the narrow edge with 5 um to spare.
-- Margins are thin at sign-off: setup +1.1 ps, hold +8.8 ps, and the VDD
-  drop 1.88% against 2%, peaking where the upper clock buffers sit in the
-  east channel. The routing stage leaves violations over way 5 that the
-  ECO's router calls finish. runs/rebuilt_layout.rst lists these with
-  their causes.
+- The narrow outline is at 56.0% utilization, at the edge of the
+  floorplan check's tolerance, and needs the router to pay more area for
+  speed than the base does. Its east pins are spread over 100 um of the
+  edge, so they no longer stand at the base's heights.
+- Margins are thin in the base outline: setup +1.1 ps, hold +8.8 ps, and
+  the VDD drop 1.88% against 2%, at the west end of channel C, whose rows
+  reach the nearest M5 pair from one side only. The chip grid's own drop
+  adds to the block's, so the top has 0.12% of a 2% budget left over the
+  base (see doc/integration.rst). The base's routing stage leaves
+  violations over way 5 that the ECO's router calls finish.
 - Three surviving mutants that no legal input reaches, with their reasons
   in tb/README.rst.
-- The hand-off views (`make handoff`) were written from run 12's database
-  and read back, but no top has used them yet.
+- The hand-off views (`make handoff`) of both outlines were written, and
+  their timing models and abstracts were read and compared, but no top
+  has used them yet.
 - Flat timing across a hierarchy does not apply: the slice is one flat
   level.
 
@@ -78,11 +85,12 @@ Open:
 We propose to freeze the RTL at commit 046c504, which carries every RTL
 change that runs 7 to 9 and the second design review called for (the
 review's fixes and two shorter write-word paths). Its signed-off layout,
-run 12, holds 12,241 um2 of cells and taps after routing, fill aside, which
-is 46.5% of the free area of its outline: a core of 314.01 um by 209.25 um
-(die equal to core), with the bands and macro field as they are. The
-narrow outline at 55% removes a strip of 19.5 um from the east edge, leaving
-a core 294.5 um wide. The arithmetic is in the Kluang-IFC specification,
+runs 12 and 13, holds 12,241 um2 of cells and taps after routing, fill
+aside, which is 46.5% of the free area of its outline: a core of 314.01 um
+by 209.25 um (die equal to core), with the bands and macro field as they
+are. The narrow outline at 55% removes a strip of 19.5 um from the east
+edge, which the floorplan rounds up to whole sites (19.494 um), leaving a
+core 294.516 um wide. The arithmetic is in the Kluang-IFC specification,
 section Outline.
 
 ## Build and test
@@ -106,7 +114,8 @@ Other targets:
 | `make cts`, `make global_route`, `make route` | clock trees, global routing, detailed routing, each with its reports at both corners |
 | `make eco` | repair on the extracted routes, useful skew for the last misses, routing of what changed |
 | `make finish` | fill, the final database, DEF, netlist, GDS and a picture |
-| `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv) |
+| `OUTLINE=narrow` | with any layout target, the narrow outline in build/narrow/, built from the base layout's pins (`make signoff OUTLINE=narrow` builds the base layout first) |
 | `make handoff` | hand-off views in build/flow/handoff/: abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
 | `make own-checks` | scan shift through every chain, four-state reset check, SLVT share, floorplan rules on the placed and routed design, each with its bad-input test |
 | `make sim` | every bench run and the white-box aging run in the four-state simulator |
@@ -123,7 +132,8 @@ be a link to a cache folder; nothing under it is committed.
 - The sign-off command `signoff` (version 1.6d was used). Only its
   SIGNOFF PASS signs the design off. Its configuration is
   signoff/kluang_ifc.toml, which includes the locked limits in
-  signoff/kluang_ifc.limits.toml.
+  signoff/kluang_ifc.limits.toml, and signoff/kluang_ifc_narrow.toml,
+  which includes the first for the narrow layout.
 - Synthesis, the router, the simulator and the equivalence checker: their
   names, versions and options are in [tools/README.rst](tools/README.rst).
 - OpenROAD, KLayout, Verilator and Python 3 with docutils, from the machine
