@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells at six ways and 53,000 at seven.
-# This ceiling is twice the larger, because synthesis settings alone move the count by half.
+# The specification first planned about 50,000 cells at six ways and 53,000 at seven. Trial synthesis
+# counted 61,054 and 64,033, so the planned size is about 62,000 at six ways. The ceiling stays
+# at twice the first estimate for seven ways, which the measured count is well within.
 cells = 106000
 
 [limits]
@@ -95,3 +96,9 @@ min = 500
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Base outline, fixed at RTL freeze: core and die 314.010 x 209.250 um, 46% utilization of the
+# area that macros and halos leave free. The narrow outline has its own, smaller goal.
+[[goal]]
+figure = "die_area_um2"
+max = 65707
