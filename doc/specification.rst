@@ -686,7 +686,7 @@ cell area times (1/0.46 − 1/0.55) over the core height. The figures below
 use the first estimate of 8,500 um2 of cells after scan, clock tree and
 repair, which give a first outline of about 285 um by 205 um. They are
 replaced by the measured cell area at RTL freeze, when the outline is
-fixed.
+fixed (next section).
 
 =======================================  ==============  =================
 Quantity                                 Rule            First estimate
@@ -712,48 +712,52 @@ of the first estimate, so the floorplan puts them at the top of the west
 band, beside way 0, where the band is as tall as the field. They stay west
 of the narrow edge either way.
 
-Proposed outline at RTL freeze
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
 
-Runs 9 and 12 (see the runs table) rebuilt the layout from the RTL of
-commit 046c504, which carries every RTL change that the runs and the second
-review called for. Their floorplan was sized from the routed area of run 7,
-a growth of 1.18 over the scan netlist. After routing and the ECO, run 12,
-which signed off, holds 12,241 um2 of standard cells and tap cells, fill
-aside. Run 13 built the same layout again in one pass from an empty
-clone. We propose to freeze the RTL at 046c504 and to fix the base outline
-as runs 12 and 13 built it:
+The RTL is frozen at commit 046c504, which carries every RTL change that
+the runs and the second review called for. Runs 9 and 12 (see the runs
+table) built the layout from it in a floorplan sized from the routed area
+of run 7, a growth of 1.18 over the scan netlist. After routing and the
+ECO, run 12 held 12,241 um2 of standard cells and tap cells, fill aside,
+and run 13 built the same layout again in one pass from an empty clone.
+The outline was fixed as those runs built it. From here on the floorplan
+takes the figures below as given, and only prints the utilization that a
+netlist gives in them, so a later netlist or setting change moves neither
+the outline nor the pins.
 
 =======================================  ==========================  ============
-Quantity                                 Rule                        Proposed
+Quantity                                 Rule                        Fixed
 =======================================  ==========================  ============
 Cells and taps, routed                   run 12                      12,241 um2
-Core height                              south 11.7 + rows 172.0     209.25 um
-                                         + north 25.4, on rows
-Core width                               west 46.1 + field 235.5     314.01 um
-                                         + east 32.3, on sites
+Core height                              south 11.654 + rows 172.0   209.250 um
+                                         + north, on rows
+Core width                               west 46.123 + field 235.5   314.010 um
+                                         + east, on sites
 Core area                                width x height              65,707 um2
 Macros with 1 um halos                   15 macros                   39,378 um2
 Free area                                core − macros               26,329 um2
 Utilization                              cells / free                46.5%
 Strip                                    (free − cells / 0.55)       19.5 um
                                          / height
-Narrow core width                        width − strip               294.5 um
+Narrow core width                        width − strip, on sites     294.516 um
+Kept edge                                see below                   293.461 um
 =======================================  ==========================  ============
 
 The die equals the core (no margin). The strip removes the free area that
-takes the same cells from 46.5% to 55.0%. The floorplan keeps every north
-and south pin, macro and halo west of 293.2 um less the 5 um margin, which
-is the narrow edge that the strip rule of the previous section gives for a
-base at exactly 46% (20.8 um), so both strips leave them in place. The
-field's east halo ends at 281.7 um.
+takes the same cells from 46.5% to 55.0%, and rounds up to 19.494 um of
+whole sites. Every north and south pin, macro, halo and port-register strip
+stays west of the kept edge less the 5 um pin margin, in both outlines. The
+kept edge is where the strip rule of the previous section put the narrow
+edge for the floorplan's own estimate of 12,075 um2 of cells, so it lies
+1.06 um west of the narrow outline's edge. The field's east halo ends at
+281.7 um. The floorplan check fails on a die other than the fixed one.
 
 Narrow outline
 ^^^^^^^^^^^^^^
 
-The narrow floorplan computes the base outline from the same netlist and
-then takes the proposed strip off the east edge, rounded to whole sites
-(19.494 um). The new edge stands clear of
+The narrow outline is the fixed base outline less the strip of 19.494 um
+on its east edge. The new edge stands clear of
 the M5 strap pairs, as the base edge does. The pins are not placed again.
 Every west, north and south pin's shape is copied from the base layout's
 DEF. The east pins keep their layer, shape and order from south to north,

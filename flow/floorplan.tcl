@@ -1,4 +1,4 @@
-# Kluang-IFC floorplan: outline from the measured cell area, macro field, taps, pins, grid, scan flops
+# Kluang-IFC floorplan: fixed outline, macro field, taps, pins, grid, scan flops
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -23,7 +23,6 @@ proc master_area {name} {
     expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
 set netlist_area 0.0
-set register_area 0.0
 set scan_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -34,33 +33,12 @@ foreach inst [$block getInsts] {
     }
     set area [master_area [$master getName]]
     set netlist_area [expr {$netlist_area + $area}]
-    if {[$master isSequential]} {
-        set register_area [expr {$register_area + $area}]
-    }
     if {[regexp {^(DFFHQNx[123])_ASAP7_75t_(.)$} [$master getName] -> kind vt]} {
         set twin [dict get $scan_twin $kind]_ASAP7_75t_$vt
         set scan_area [expr {$scan_area + [master_area $twin] - $area}]
     }
 }
 set cell_area [expr {($netlist_area + $scan_area) * $area_growth}]
-
-# Area of a band's units, from their share of the register area
-proc unit_area {patterns} {
-    global block register_area cell_area
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} continue
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-                break
-            }
-        }
-    }
-    if {$register_area == 0} { return 0.0 }
-    expr {$cell_area * $area / $register_area}
-}
 
 # Macros by master
 set flow_macros {}
@@ -85,74 +63,38 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + ([um [$master getWidth]] + 2 * $halo) * ([um [$master getHeight]] + 2 * $halo)}]
 }
 
-# Outline
+# Outline, fixed at RTL freeze
 # Columns are paired face to face across a channel, and the pairs stand back to back with only
-# their halos between them. The east band is the strip that the narrow outline removes plus what its
-# own cells need at the narrow density.
-set free_area [expr {$cell_area / $utilization}]
-set core_area [expr {$free_area + $macro_area}]
+# their halos between them. The narrow outline is the base one less the east strip.
+set base_width $base_core_width
+set core_width [expr {$outline eq "narrow" ? $narrow_core_width : $base_core_width}]
+set west_width $west_band
+set south_height $south_band
 set field_width [expr {$ways * $macro_width + 2 * $halo}]
 for {set way 0} {$way < $ways - 1} {incr way} {
     set field_width [expr {$field_width + ($way % 2 ? 2 * $halo : $channel_width)}]
 }
 set rows_height [expr {2 * $macro_height + 4 * $halo}]
+set north_height [expr {$core_height - $rows_height - $south_height}]
+set east_width [expr {$core_width - $west_width - $field_width}]
+set free_area [expr {$core_width * $core_height - $macro_area}]
 
-# Small macros go to the north band where it is tall enough for them and some rows, else to the
-# top of the west band beside the field, whose width then takes their area.
-set height [expr {$rows_height + 4 * $band_minimum}]
-set south_height $band_minimum
-set west_macros $small_macros
-for {set round 0} {$round < 20} {incr round} {
-    set strip [expr {$cell_area * (1 / $utilization - 1 / $narrow_utilization) / $height}]
-    set east_width [expr {$strip + max($band_minimum, [unit_area $east_units] / ($narrow_utilization * $rows_height))}]
-    set west_width [expr {[unit_area $west_units] / ($utilization * $rows_height)}]
-    set widest 0.0
-    foreach inst $west_macros {
-        set master [$inst getMaster]
-        set west_width [expr {$west_width + ([um [$master getWidth]] + 2 * $halo) * ([um [$master getHeight]] + 2 * $halo) / $rows_height}]
-        set widest [expr {max($widest, [um [$master getWidth]] + 2 * $halo + $band_minimum)}]
-    }
-    set west_width [expr {max($band_minimum, $widest, $west_width)}]
-    set width [expr {$west_width + $field_width + $east_width}]
-    set height [expr {max($rows_height + 2 * $band_minimum, $core_area / $width)}]
-    set south_height [expr {max($band_minimum, [unit_area $south_units] / ($utilization * $width))}]
-    set north_height [expr {$height - $rows_height - $south_height}]
-    set west_macros {}
-    foreach inst $small_macros {
-        if {[um [[$inst getMaster] getHeight]] + 2 * $halo + $band_minimum > $north_height} { lappend west_macros $inst }
-    }
-}
-if {$north_height < $band_minimum} {
-    set north_height $band_minimum
-    set height [expr {$rows_height + $south_height + $north_height}]
-}
-
-# Snap to the site and row grid
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil($width / $site_width) * $site_width}]
-set core_height [expr {ceil($height / $row_height) * $row_height}]
-
-# The east edge must not cut through an M5 strap pair, whose via stacks would then stand under the
-# east pins along the whole edge: such an edge moves east past the pair.
+# An east edge through an M5 strap pair would put its via stacks under the east pins.
 set pair_east [expr {$m5_offset + 2 * $m5_width + $m5_spacing + $strap_clearance}]
 set phase [expr {fmod($core_width, $supply_pitch / 2)}]
 if {$phase > $m5_offset - $strap_clearance && $phase < $pair_east} {
-    set core_width [expr {ceil(($core_width + $pair_east - $phase) / $site_width) * $site_width}]
+    error [format "the %s outline's east edge at %.3f um cuts an M5 strap pair" $outline $core_width]
 }
 
-# The narrow outline is the base one less the strip, cut with the same rule.
-set base_width $core_width
-if {$outline eq "narrow"} {
-    set core_width [expr {ceil(($base_width - $narrow_strip) / $site_width) * $site_width}]
-    set phase [expr {fmod($core_width, $supply_pitch / 2)}]
-    if {$phase > $m5_offset - $strap_clearance && $phase < $pair_east} {
-        set core_width [expr {ceil(($core_width + $pair_east - $phase) / $site_width) * $site_width}]
-    }
-    set east_width [expr {$east_width - ($base_width - $core_width)}]
-    set free_area [expr {$core_width * $core_height - $macro_area}]
+# Small macros go to the north band where it is tall enough for them and some rows, else to the
+# top of the west band beside the field.
+set west_macros {}
+foreach inst $small_macros {
+    if {[um [[$inst getMaster] getHeight]] + 2 * $halo + $band_minimum > $north_height} { lappend west_macros $inst }
 }
 
+set site_width 0.054
+set row_height 0.270
 set core_lx $die_margin
 set core_ly $die_margin
 initialize_floorplan -site $site \
@@ -160,12 +102,14 @@ initialize_floorplan -site $site \
     -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-set narrow_width [expr {$base_width - $strip}]
-puts [format "floorplan: cell area %.0f um2 (netlist %.0f, scan %.0f, growth %.2f), macros with halos %.0f um2" \
-    $cell_area $netlist_area $scan_area $area_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, free %.0f um2; west %.1f, field %.1f, east %.1f (strip %.1f); south %.1f, rows %.1f, north %.1f" \
-    $core_width $core_height $free_area $west_width $field_width $east_width $strip $south_height $rows_height $north_height]
-puts [format "floorplan: %s outline; base core %.3f um wide, kept pins and macros west of %.3f um" $outline $base_width $narrow_width]
+# Utilization that this netlist gives in the outline, before and after the growth that the clock
+# tree, repair and taps are expected to add
+set target [expr {$outline eq "narrow" ? $narrow_utilization : $utilization}]
+puts [format "floorplan: %s core %.3f x %.3f um, free %.0f um2 beside %.0f um2 of macros with halos; west %.1f, field %.1f, east %.1f; south %.1f, rows %.1f, north %.1f" \
+    $outline $core_width $core_height $free_area $macro_area $west_width $field_width $east_width $south_height $rows_height $north_height]
+puts [format "floorplan: scan netlist %.0f um2 (netlist %.0f, scan %.0f), %.1f%% of the free area; with a growth of %.2f, %.0f um2 or %.1f%%, against %.0f%%" \
+    [expr {$netlist_area + $scan_area}] $netlist_area $scan_area [expr {100 * ($netlist_area + $scan_area) / $free_area}] \
+    $area_growth $cell_area [expr {100 * $cell_area / $free_area}] [expr {100 * $target}]]
 
 # Flow-table macros
 # Way w stands in column w, depth 1 in the north row and depth 0 in the south row. The west column
@@ -193,8 +137,8 @@ for {set way 0} {$way < $ways} {incr way} {
 }
 
 # The narrow outline must leave every macro and halo where it is.
-if {$field_east > $narrow_width - $pin_margin} {
-    error [format "the field ends at %.1f um, past the narrow outline's %.1f um less the margin" $field_east $narrow_width]
+if {$field_east > $kept_edge - $pin_margin} {
+    error [format "the field ends at %.1f um, past the kept edge at %.1f um less the margin" $field_east $kept_edge]
 }
 
 # Small macros, west to east along the top of the north band, or down the west band from its top
@@ -204,7 +148,7 @@ foreach inst $small_macros {
     set master [$inst getMaster]
     set w [um [$master getWidth]]
     set h [um [$master getHeight]]
-    if {$inst ni $west_macros && $north_x + $w + $halo <= $narrow_width - $pin_margin} {
+    if {$inst ni $west_macros && $north_x + $w + $halo <= $kept_edge - $pin_margin} {
         set x [snap $north_x $site_width]
         set y [expr {floor(($core_ly + $core_height - $halo - $h) / $pin_pitch) * $pin_pitch}]
         set north_x [expr {$x + $w + 2 * $halo}]
@@ -282,8 +226,8 @@ proc port_region {name edge span patterns} {
 }
 port_region west_ports west [list $core_ly [expr {$core_ly + $core_height}]] $west_port_registers
 port_region east_ports east [list $core_ly [expr {$core_ly + $core_height}]] $east_port_registers
-port_region north_ports north [list [expr {$core_lx + $west_width}] [expr {$core_lx + $narrow_width - $pin_margin}]] $north_port_registers
-port_region south_ports south [list [expr {$core_lx + $pin_margin}] [expr {$core_lx + $narrow_width - $pin_margin}]] $south_port_registers
+port_region north_ports north [list [expr {$core_lx + $west_width}] [expr {$core_lx + $kept_edge - $pin_margin}]] $north_port_registers
+port_region south_ports south [list [expr {$core_lx + $pin_margin}] [expr {$core_lx + $kept_edge - $pin_margin}]] $south_port_registers
 
 # Taps and rows
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -304,8 +248,8 @@ puts $record "outline $outline"
 puts $record "base_width_um $base_width"
 puts $record "core_width_um $core_width"
 puts $record "core_height_um $core_height"
-puts $record "narrow_width_um $narrow_width"
-puts $record "strip_um $strip"
+puts $record "free_area_um2 $free_area"
+puts $record "kept_edge_um $kept_edge"
 puts $record "cell_area_um2 $cell_area"
 puts $record "netlist_area_um2 $netlist_area"
 puts $record "scan_area_um2 $scan_area"

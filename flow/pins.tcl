@@ -3,7 +3,7 @@
 # North and south pins stay west of the narrow outline's east edge, so they keep their places when
 # the strip is removed.
 set kept_west [expr {$core_lx + $pin_margin}]
-set kept_east [expr {$core_lx + $narrow_width - $pin_margin}]
+set kept_east [expr {$core_lx + $kept_edge - $pin_margin}]
 
 proc port_names {patterns} {
     set names {}

@@ -44,18 +44,25 @@ set utilization 0.46
 set narrow_utilization 0.55
 
 # Outline: base, or narrow once the top has taken the east strip. The narrow floorplan takes its
-# pins from the base layout's DEF, and the strip is the one proposed at RTL freeze from run 12's
-# routed cell area (specification, Outline).
+# pins from the base layout's DEF.
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : "build/flow/final.def"}]
-set narrow_strip 19.5
+
+# Outline and bands, fixed at RTL freeze from run 12's routed cell area (specification, Outline),
+# in um. Pins, macros and port strips stand west of the kept edge in both outlines.
+set base_core_width 314.010
+set narrow_core_width 294.516
+set core_height 209.250
+set kept_edge 293.461
+set west_band 46.123
+set south_band 11.654
 
 # Height of the east edge over which the narrow outline spreads the east pins, in um
 set east_pin_span 100.0
 
 # Clock tree, repair and taps add to the scan netlist's cell area before the layout is finished. Run 7
 # routed 11,984 um2 of cells and taps from 10,141 um2 of scan netlist, and 11,169 um2 stood after
-# global placement.
+# global placement. The floorplan prints what they give in the fixed outline.
 set area_growth 1.18
 set route_growth 1.073
 
@@ -65,11 +72,6 @@ set die_margin 0.0
 set band_minimum 8.0
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_L
-
-# Instances of the units that live in each band, by name
-set west_units {u_hdr_rx.* u_convert.* u_parse.* u_hash.*}
-set east_units {u_miss.* u_flow_table.u_insert.port_*}
-set south_units {u_regport.* u_flow_table.u_aging.*}
 
 # Port registers, held to a strip along their edge at this density
 set port_density 0.5

@@ -95,6 +95,24 @@ rule utilization {
     }
 }
 
+# Outline
+# The outline is fixed at RTL freeze, so die and core must be exactly these, and the settings must
+# give them too.
+set frozen_width [expr {$outline eq "narrow" ? 294.516 : 314.010}]
+set frozen_height 209.250
+rule outline {
+    set tolerance [um 1]
+    foreach {name lx ly ux uy} [list die $die_lx $die_ly $die_ux $die_uy core $core_lx $core_ly $core_ux $core_uy] {
+        if {abs($lx) > $tolerance || abs($ly) > $tolerance || abs($ux - $frozen_width) > $tolerance || abs($uy - $frozen_height) > $tolerance} {
+            lappend faults [format "the %s is (%.3f %.3f) to (%.3f %.3f), not the frozen %s outline" $name $lx $ly $ux $uy $outline]
+        }
+    }
+    if {$base_core_width != 314.010 || $narrow_core_width != 294.516 || $core_height != $frozen_height} {
+        lappend faults "settings give $base_core_width and $narrow_core_width x $core_height"
+    }
+    set summary [format "%s die %.3f x %.3f um (frozen %.3f x %.3f)" $outline [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $frozen_width $frozen_height]
+}
+
 # Keep-outs
 # Every macro needs a placement blockage over itself and its halo, and no row may enter that box.
 rule keep-outs {
@@ -406,13 +424,10 @@ rule layers {
 }
 
 # Narrow outline
-# The strip that the narrow outline removes is the cell area times (1/0.46 - 1/0.55) over the core
-# height. North and south pins and every macro with its halo must stay west of the new edge. The
-# cell area only grows after this stage, and the strip with it, so the margin left is printed.
+# North and south pins and every macro with its halo must stay west of the narrow outline's edge.
 if {$outline eq "base"} {
     rule narrow-edge {
-        set strip [expr {$cell_area * (1 / $target_utilization - 1 / $target_narrow_utilization) / ($core_uy - $core_ly)}]
-        set narrow_edge [expr {$core_ux - $strip}]
+        set narrow_edge [expr {$core_lx + 294.516}]
         set eastmost $core_lx
         foreach inst $macros {
             set east [expr {[um [[$inst getBBox] xMax]] + $halo}]
@@ -426,8 +441,8 @@ if {$outline eq "base"} {
             set eastmost [expr {max($eastmost, $ux)}]
             if {$ux > $narrow_edge} { lappend faults [format "[$bterm getName] at %.1f um" $ux] }
         }
-        set summary [format "strip %.1f um, narrow edge %.1f um, eastmost kept pin or halo %.1f um (%.1f um to spare)" \
-            $strip $narrow_edge $eastmost [expr {$narrow_edge - $eastmost}]]
+        set summary [format "narrow edge %.3f um, eastmost kept pin or halo %.1f um (%.1f um to spare)" \
+            $narrow_edge $eastmost [expr {$narrow_edge - $eastmost}]]
     }
 }
 

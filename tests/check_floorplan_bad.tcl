@@ -22,24 +22,36 @@ foreach case [split [read $handle] "\n"] {
     lassign $case name rule instance x orientation
 
     # Broken copy
-    set prefix "    - [string map {\[ \\\[ \] \\\]} $instance] "
-    set index -1
-    for {set line 0} {$line < [llength $lines] && $index < 0} {incr line} {
-        if {[string first $prefix [lindex $lines $line]] == 0} { set index $line }
+    # DIEAREA in place of an instance moves the die's east edge to x.
+    if {$instance eq "DIEAREA"} {
+        set index [lsearch -regexp $lines {^DIEAREA }]
+        if {$index < 0 || ![regexp {^(DIEAREA \( -?\d+ -?\d+ \) \( )(-?\d+)( -?\d+ \) ;)$} [lindex $lines $index] -> head old_x tail]} {
+            puts "FAIL $name: cannot read the DIEAREA of $placed_def"
+            incr failed
+            continue
+        }
+        set broken [lreplace $lines $index $index "$head[expr {round($x * $units)}]$tail"]
+        set instance die
+    } else {
+        set prefix "    - [string map {\[ \\\[ \] \\\]} $instance] "
+        set index -1
+        for {set line 0} {$line < [llength $lines] && $index < 0} {incr line} {
+            if {[string first $prefix [lindex $lines $line]] == 0} { set index $line }
+        }
+        if {$index < 0} {
+            puts "FAIL $name: $instance is not in $placed_def"
+            incr failed
+            continue
+        }
+        set component [lindex $lines $index]
+        if {![regexp {^(.*\( )(-?\d+) (-?\d+)( \) )(\S+)( ;)$} $component -> head old_x old_y middle old_orientation tail]} {
+            puts "FAIL $name: cannot read the placement of $instance"
+            incr failed
+            continue
+        }
+        if {$x ne "keep"} { set old_x [expr {round($x * $units)}] }
+        set broken [lreplace $lines $index $index "$head$old_x $old_y$middle$orientation$tail"]
     }
-    if {$index < 0} {
-        puts "FAIL $name: $instance is not in $placed_def"
-        incr failed
-        continue
-    }
-    set component [lindex $lines $index]
-    if {![regexp {^(.*\( )(-?\d+) (-?\d+)( \) )(\S+)( ;)$} $component -> head old_x old_y middle old_orientation tail]} {
-        puts "FAIL $name: cannot read the placement of $instance"
-        incr failed
-        continue
-    }
-    if {$x ne "keep"} { set old_x [expr {round($x * $units)}] }
-    set broken [lreplace $lines $index $index "$head$old_x $old_y$middle$orientation$tail"]
     set broken_def [file join $work_dir $name.def]
     set out [open $broken_def w]
     puts -nonewline $out [join $broken "\n"]

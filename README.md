@@ -80,18 +80,18 @@ Open:
 - Flat timing across a hierarchy does not apply: the slice is one flat
   level.
 
-## Proposed RTL freeze
+## RTL freeze
 
-We propose to freeze the RTL at commit 046c504, which carries every RTL
-change that runs 7 to 9 and the second design review called for (the
-review's fixes and two shorter write-word paths). Its signed-off layout,
-runs 12 and 13, holds 12,241 um2 of cells and taps after routing, fill
-aside, which is 46.5% of the free area of its outline: a core of 314.01 um
-by 209.25 um (die equal to core), with the bands and macro field as they
-are. The narrow outline at 55% removes a strip of 19.5 um from the east
-edge, which the floorplan rounds up to whole sites (19.494 um), leaving a
-core 294.516 um wide. The arithmetic is in the Kluang-IFC specification,
-section Outline.
+The RTL is frozen at commit 046c504, which carries every RTL change that
+runs 7 to 9 and the second design review called for. An RTL change after it
+needs a reason from a report, a review or a failing test, and lands in a
+commit of its own that names it. The outline was fixed with it: a base core
+of 314.010 um by 209.250 um (die equal to core), and a narrow core of
+294.516 um by 209.250 um, which is the base less a strip of 19.494 um on its
+east edge. The floorplan takes these figures as given and prints the
+utilization that a netlist gives in them, and the floorplan check fails on
+any other die. The derivation is in the Kluang-IFC specification, section
+Outline.
 
 ## Build and test
 
