@@ -296,3 +296,22 @@ include formal/model.mk
 
 # Clock tree, routing and streaming
 -include flow/backend.mk
+
+# Standard cells of the synthesized netlist by unit (specification, Size)
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+UNIT_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
+    $(foreach master,fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(master).lib)
+
+.PHONY: cells-by-unit ir-map
+cells-by-unit: $(NETLIST)
+	@$(PIN) python3 scripts/cells_by_unit.py $(NETLIST) $(UNIT_LIBS) > $(SYNTH_DIR)/cells_by_unit.rpt; \
+	status=$$?; cat $(SYNTH_DIR)/cells_by_unit.rpt; exit $$status
+
+# Static IR drop map of a sign-off run, from its voltage reports and the layout's DEF
+IR_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)/ir
+IR_DEF ?= $(FLOW_DIR)/final.def
+IR_MAP ?= $(FLOW_DIR)/ir_drop.png
+IR_TITLE ?= $(if $(narrow),Narrow,Base) outline
+ir-map:
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/ir_map.py -rd ir_dir=$(IR_DIR) -rd def_path=$(IR_DEF) \
+	    -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd image=$(IR_MAP) -rd title="$(IR_TITLE)"

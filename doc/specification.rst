@@ -9,12 +9,95 @@ hashed table of 3,072 entries and send DSCP and user priority north to the
 ingress pipeline. Misses go east to the slow path, which installs flows
 through the insert port, often before a flow's first packet because call
 setup announces the media five-tuple. The slice is one flat level,
-``kluang_ifc``, in ASAP7 at 1.0625 GHz (941 ps), with about 50,000 cells
-and 15 SRAM macros. What is seen at the ports and registers is in the
-Kluang-IFC interface.
+``kluang_ifc``, in ASAP7 at 1.0625 GHz (941 ps), with 61,716 standard
+cells after synthesis and 15 SRAM macros. What is seen at the ports and
+registers is in the Kluang-IFC interface.
 
 The size parameter is ``WAYS`` (6, and 7 is allowed after trial
 synthesis with the rate unchanged). Every figure below is for six ways.
+
+Size
+----
+
+At six ways synthesis gives 61,716 standard cells, 14,960 of them
+registers, and 9,143 um2 of cell area beside the 15 macros. That is well
+under the ceiling of 106,000 cells in the sign-off limits. The table
+splits the netlist of run 13, the signed-off base layout, by unit. It
+comes from ``make cells-by-unit`` (scripts/cells_by_unit.py), which
+reads the synthesized netlist and the Liberty views. Synthesis of the
+frozen RTL (commit 046c504) gives that netlist byte for byte.
+
+==========================  ==================================  ======  =========  ======  ==========
+Unit                        Instance                            Cells   Registers  Share   Area (um2)
+==========================  ==================================  ======  =========  ======  ==========
+Header capture              ``u_hdr_rx``                        3,877   1,438      6.3%    605
+802.11 conversion           ``u_convert``                       4,339   790        7.0%    652
+Parser                      ``u_parse``                         1,438   370        2.3%    205
+Hash                        ``u_hash``                          929     216        1.5%    145
+Context buffer              ``u_ctx``                           3,970   1,352      6.4%    612
+Slot arbiter                ``u_flow_table.u_arbiter``          3,645   1,230      5.9%    579
+Six ways, 12 macros         ``u_flow_table.g_way[0..5]``        16,334  3,102      26.5%   2,413
+Hit select                  ``u_flow_table.u_hit_select``       3,305   290        5.4%    476
+Insert engine, 1 macro      ``u_flow_table.u_insert``           7,695   1,945      12.5%   1,134
+Aging                       ``u_flow_table.u_aging``            1,186   319        1.9%    167
+Marker, 2 macros            ``u_marker``                        489     88         0.8%    64
+Result                      ``u_result``                        3,328   861        5.4%    490
+Miss port                   ``u_miss``                          4,150   1,185      6.7%    615
+Register port               ``u_regport``                       6,746   1,768      10.9%   959
+Reset synchronizers         ``u_core_reset``, ``u_regp_reset``  18      6          0.0%    4
+Shared                                                          267     0          0.4%    25
+Total                                                           61,716  14,960     100%    9,143
+==========================  ==================================  ======  =========  ======  ==========
+
+Synthesis flattens the design, so only registers, clock gates and macros
+keep their instance paths. Every other cell is counted with the unit whose
+registers, clock gates or macros it drives through other unnamed cells,
+and where that is more than one unit, with the unit whose registers feed
+it. Logic that one module computes for the registers of another therefore
+counts with the latter. The key compare of each way, for example, is
+registered in hit select and counts there. The 267 shared cells are 142
+that serve several units and 125 buffers that drive constant output bits
+(reserved bits of the result and miss words, and the scan outputs before
+the chains are stitched). Area is the Liberty area at the slow corner,
+before scan registers replace the plain ones.
+
+The first estimate
+~~~~~~~~~~~~~~~~~~
+
+The first estimate was about 50,000 cells at six ways and about 53,000 at
+seven. It gave no count by unit, but it allowed about 3,000 cells for
+each way and about 32,000 for the rest. The trial synthesis measured
+2,979 cells for the seventh way, and the six ways with their SEC-DED
+decoders come to 2,722 cells each, so the part that grows with the ways
+was estimated well. The shortfall of 11,716 cells lies in the rest of the
+slice, which comes to about 43,800 cells (61,716 less six times 2,979).
+
+Most of that difference is registers that hold wide words outside the
+ways, each with the multiplexers and enables in front of it:
+
+- Twelve copies of the 185-bit flow key, about 2,200 registers: four in
+  the arbiter (two entries, the compare key and the response), two in the
+  insert engine, three in the register port on both sides of the clock
+  crossing, one in the miss port and two in the result stages.
+- The header window, 1,367 registers in header capture, and the context
+  buffer's eight entries, 1,352 registers.
+- The insert engine's three kept words, its write word and its 256-bit
+  error-injection mask, 1,280 registers, behind a SEC-DED encoder of its
+  own.
+- The miss port's three queued descriptors (714 registers) and the
+  register port's 17 counters (561 registers) and raw word (256).
+
+Hit select is also larger than a plain way select (3,305 cells), because
+it counts the six 185-bit key compares of the ways and holds the 6-to-1
+multiplexer of 256-bit entries.
+
+The area estimate fell short by more than the count. The outline was
+first sized for 8,500 um2 of cells after scan, clock trees and repair
+(see Outline), while the synthesized netlist alone has 9,143 um2. Scan
+registers add 1,091 um2, and clock trees, repair and hold buffers add
+about 18,000 cells (80,040 placed), so run 13 routed 12,241 um2 of cells
+and taps. The design was neither padded nor cut to meet the estimate, and
+the measured count stands as its size.
 
 Pipeline
 --------

@@ -196,10 +196,14 @@ What is thin or unchecked
 - Setup holds by 1.1 ps and hold by 8.8 ps at sign-off. The layout's own
   extraction reads setup 3 ps better than sign-off's in run 12 and 6.7 ps
   worse in run 9, so its figures do not bound sign-off's.
-- The VDD drop (1.88% against 2%) peaks at the middle of the east
-  channel, where the upper clock-tree buffers sit between the two macro
-  rows. Run 7 read 1.0%. The narrow outline will add current to that
-  grid.
+- The VDD drop (1.88% against 2%) peaks on the west side of channel C,
+  at (239.166, 105.03) um in the north macro row, where a second-level
+  clock-tree buffer and a leaf buffer stand at the west end of a row
+  whose rails reach their only M5 pair 5 um to the east (see Static IR
+  drop of both outlines). This item first placed the peak at the middle
+  of the east channel between the two macro rows, which the drop report
+  does not bear out, and was corrected. Run 7 read 1.0%. The narrow
+  outline will add current to that grid.
 - The routing stage leaves violations over way 5 that the ECO's router
   calls finish (63 in run 9). Way 5's read buses cross the macro on M6 to
   logic that placement puts in the east band. The narrow outline takes
