@@ -288,6 +288,27 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Release run, from an empty clone: both outlines under the release bars with their rows recorded,
+# then the views of both and their read-back. Each part runs whatever the one before gave, and its
+# time goes to build/release.txt.
+.PHONY: release
+define release_step
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(2) > $(BUILD)/release_$(1).log 2>&1; status=$$?; \
+	verdict=$$(test $$status -eq 0 && echo PASS || echo FAIL); \
+	echo "$$verdict $(1), $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/release.txt
+endef
+
+release:
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.txt
+	$(call release_step,signoff,signoff SIGNOFF_FLAGS="--release --record")
+	$(call release_step,signoff-narrow,signoff OUTLINE=narrow SIGNOFF_FLAGS="--release --record")
+	$(call release_step,handoff,handoff)
+	$(call release_step,handoff-narrow,handoff OUTLINE=narrow)
+	$(call release_step,check-handoff,check-handoff)
+	@passed=$$(grep -c '^PASS' $(BUILD)/release.txt); failed=$$(grep -c '^FAIL' $(BUILD)/release.txt); \
+	echo "release: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

@@ -126,3 +126,122 @@ to 14 hold the ``clk`` registers (960 or 961 each) and chain 15 the 555
 order and polarity differ between the outlines and between layouts.
 ``make scan-sim`` traces them from the routed netlist and prints each
 chain's length and whether it inverts.
+
+Checking the views
+------------------
+
+``make check-handoff`` reads both outlines' views the way a top reads
+them and holds them against the routed blocks. The views are taken from
+build/flow/handoff/ and build/narrow/handoff/ (``BASE_VIEWS`` and
+``NARROW_VIEWS``), and the check fails at once if either folder is
+missing. For each outline and corner, one router session builds a top
+with a single instance of ``kluang_ifc``, from the abstract and the
+timing model, with every pin wired straight to a top port. It takes its
+clocks, uncertainty, derates, case analysis, port exceptions and budgets
+from the corner's SDC view. Each budget in that SDC counts from a
+reference register, the one nearest the mean clock arrival, and the top
+has no tree of its own. So the top moves each input budget by that
+register's late arrival for setup and its early arrival for hold, and
+each output budget the other way round. Loads and driving cells are left
+out, as they were when the model was written. A second session times the
+routed database with the same corner's SPEF and the model's constraints.
+
+For each port the check compares the setup and hold slack at an input,
+and the latest and earliest clock to output time at an output. A figure
+passes within 1 ps or 1% of its arc, whichever is larger. At an output
+the arc is the clock to output time, and at an input it is the setup or
+hold time at the pin that the block's own slack implies. The check fails
+on a missing view, on a port that the block, the abstract or the model
+lacks, on a figure that is timed on one side only, and on a figure out
+of tolerance. It also holds every signal pin of each abstract to the
+routed DEF (edge, layer and rectangle), and the narrow abstract to the
+base one. West, north and south pins must be identical, and east pins
+must keep their order from south to north, their layer and their size.
+
+``make test-check-handoff`` breaks copies of the views and expects each
+copy to fail with its own message:
+
+==================  ======================================  ====================================
+Copy                Change                                  Failing line
+==================  ======================================  ====================================
+``arc_slower``      Clock to ``res_valid`` 5% slower in     ``FAIL res_valid`` (+23.95 ps at the
+                    the slow model                          latest clock to output)
+``pin_moved``       ``res_valid`` 0.054 um east in the      ``FAIL pins``, ``res_valid place``
+                    base abstract
+``east_swapped``    ``miss_data[0]`` and ``miss_data[1]``   ``FAIL kept-edges``, east pins 515
+                    swapped in the narrow abstract          and 516 out of order
+``view_missing``    No fast timing model                    ``handoff check: FAIL``, the model
+                                                            is missing
+==================  ======================================  ====================================
+
+All four failed as expected.
+
+Results
+~~~~~~~
+
+We ran the check on the views of run 13 (base) and run 23 (narrow). Both
+abstracts match their DEFs, with 545 west, 514 north, 516 east and 116
+south pins. The narrow abstract keeps all 1,175 west, north and south
+pins of the base exactly, and its 516 east pins in the base's order.
+
+=======  ======  ========  ========  ==================  ===============================
+Outline  Corner  Compared  Untimed   Worst difference    ``clk`` reference, early/late
+=======  ======  ========  ========  ==================  ===============================
+Base     SS      1,518     171       +0.88 ps            274.4 / 316.7 ps
+Base     FF      1,518     171       +0.68 ps            172.6 / 196.6 ps
+Narrow   SS      1,518     171       +1.61 ps            264.7 / 305.4 ps
+Narrow   FF      1,518     171       +0.96 ps            167.8 / 193.6 ps
+=======  ======  ========  ========  ==================  ===============================
+
+The reference arrivals count from the clock pin. The arrivals of the
+Clocks table above also include the BUFx2 that the signed-off constraints
+put on ``clk`` as its driver, 31 ps at SS and 14 ps at FF. From the pin,
+run 13's mean arrival is 295.5 ps at SS and 184.6 ps at FF. The model
+leaves that driver out, since the top drives ``clk`` itself, so the top
+should balance its port registers to the arrivals given here.
+
+No port is out of tolerance. Setup and hold at the inputs agree within
+0.01 ps. Every worst difference is a latest clock to output time, at
+most 0.2% of it (``reg_rdata[9]``, 920.2 ps in the block and 921.8 ps at
+the top). The 171 ports that neither side times are ``ins_data[255:195]``,
+which no register reads, 109 ``res_data`` and ``miss_data`` bits that
+tie cells drive, and ``scan_en``, which is held low.
+
+Three things found on the way matter to the top.
+
+The model's delay arcs carry no derate, while its setup and hold times
+already do. The top must derate the block's instance as the block was
+derated (0.95 early and 1.05 late on cell delays) and must put no check
+derate on it. Read without the derates, ``res_valid`` left ``clk`` after
+445.3 ps at SS, where the block has 467.0 ps.
+
+The block's output slack counts from its reference register, and
+sign-off credits the clock reconvergence between that register and the
+port register, which share the first levels of the tree. The top's
+receiving registers share none of it, so the top reads output slack up
+to 28.8 ps (base) and 34.1 ps (narrow) less than the block at SS, and
+19.6 ps and 21.9 ps less at FF. The check shows output slack but does
+not judge it. The smallest output hold slack at the top is 12.8 ps
+(``res_data[219]``, narrow, FF), and the smallest setup slack 65.8 ps
+(``hdr_ready``, base, SS).
+
+The block bounds ``rst_n`` and ``reg_rst_n`` by one core period without
+clock latency. The model can only give them a setup time against their
+clock, which counts the clock arrival at the synchronizer, so the check
+compares them with the block timed the same way (both agree within
+0.01 ps) and prints the bound beside them. The top must bound the two
+reset wires itself and must not take the model's setup times for them.
+
+===============  ======  =================  ===========================
+Port             Corner  Bound's slack,     Added by the model's setup
+                         base (narrow)      time, base (narrow)
+===============  ======  =================  ===========================
+``rst_n``        SS      195.9 ps (186.7)   275.4 ps (246.8)
+``rst_n``        FF      338.9 ps (330.4)   163.3 ps (143.0)
+``reg_rst_n``    SS      668.3 ps (548.1)   3,240 ps (3,227)
+``reg_rst_n``    FF      771.0 ps (667.8)   3,165 ps (3,152)
+===============  ======  =================  ===========================
+
+``reg_rst_n`` adds most because the model times it against the 4 ns
+period of ``reg_clk``. No view was changed. The GDS and netlist views are
+only checked for presence.

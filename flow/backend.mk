@@ -69,3 +69,50 @@ $(HANDOFF_DIR)/kluang_ifc.v: $(FLOW_DIR)/final.odb
 $(HANDOFF_DIR)/kluang_ifc.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Hand-off check: both outlines' views read by a one-instance top, against each routed block
+BASE_VIEWS ?= $(BUILD)/flow/handoff
+NARROW_VIEWS ?= $(BUILD)/narrow/handoff
+BASE_LAYOUT_DIR ?= $(BUILD)/flow
+NARROW_LAYOUT_DIR ?= $(BUILD)/narrow
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+
+.PHONY: check-handoff test-check-handoff
+
+# One step of scripts/check_handoff.tcl: step, outline, views, layout, corner
+define handoff_check
+	CHECK_STEP=$(1) FLOW_DIR=$(4) HANDOFF_DIR=$(3) CHECK_DIR=$(HANDOFF_CHECK_DIR)/$(2) CORNER=$(5) $(6) \
+	    $(LAYOUT) scripts/check_handoff.tcl > $(HANDOFF_CHECK_DIR)/$(2)/$(1)_$(5).log 2>&1
+endef
+
+check-handoff:
+	@for views in $(BASE_VIEWS) $(NARROW_VIEWS); do \
+	    test -d $$views || { echo "FAIL the views in $$views are missing: make handoff and make handoff OUTLINE=narrow build them"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_CHECK_DIR)/base $(HANDOFF_CHECK_DIR)/narrow
+	@rm -f $(HANDOFF_CHECK_DIR)/base/*.log $(HANDOFF_CHECK_DIR)/narrow/*.log $(HANDOFF_CHECK_DIR)/*/block_*.txt
+	@status=0; \
+	$(call handoff_check,pins,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),slow) || status=1; \
+	$(call handoff_check,pins,narrow,$(NARROW_VIEWS),$(NARROW_LAYOUT_DIR),slow,BASE_HANDOFF_DIR=$(BASE_VIEWS)) || status=1; \
+	for outline in base narrow; do \
+	    grep -E '^(PASS|FAIL|handoff check:)' $(HANDOFF_CHECK_DIR)/$$outline/pins_slow.log | sed "s/^/$$outline pins: /"; \
+	done; \
+	for corner in slow fast; do \
+	    { $(call handoff_check,block,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),$$corner) && \
+	      $(call handoff_check,top,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),$$corner); } || status=1; \
+	    { $(call handoff_check,block,narrow,$(NARROW_VIEWS),$(NARROW_LAYOUT_DIR),$$corner) && \
+	      $(call handoff_check,top,narrow,$(NARROW_VIEWS),$(NARROW_LAYOUT_DIR),$$corner); } || status=1; \
+	    for outline in base narrow; do \
+	        log=$(HANDOFF_CHECK_DIR)/$$outline/top_$$corner.log; \
+	        test -s $$log || log=$(HANDOFF_CHECK_DIR)/$$outline/block_$$corner.log; \
+	        grep -E '^(FAIL|NOTE|handoff check:)' $$log | sed "s/^/$$outline $$corner: /"; \
+	        grep -q '^handoff check:' $$log || { echo "$$outline $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# Broken copies of the views, each of which must fail the check with its own message
+test-check-handoff:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	@$(PIN) tclsh tests/check_handoff_bad.tcl $(BASE_VIEWS) $(BASE_LAYOUT_DIR) $(NARROW_VIEWS) $(NARROW_LAYOUT_DIR) \
+	    $(HANDOFF_CHECK_DIR)/bad $(LAYOUT)
