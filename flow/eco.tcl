@@ -47,7 +47,7 @@ set before [net_signatures]
 
 # Repair
 # The margin covers the spread between this extraction and sign-off's. Trading more area for slack
-# (set_opt_config -area_per_period 20) reached -2.1 ps in run 11, but changed 8,090 nets, which
+# (a repair price of 20 in the router's own settings) reached -2.1 ps in run 11, but changed 8,090 nets, which
 # the router could not finish where way 5's buses cross; the misses that this repair leaves are
 # taken by useful skew instead.
 set setup_margin 10

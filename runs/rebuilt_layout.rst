@@ -58,8 +58,8 @@ field grew by 6 um and the core became wider and lower. Global routing
 then missed by 90 ps (TNS -93 ns) with the hot spot moved to the south
 band, so the channel stayed at 10 um.
 
-Run 11 tried the ECO's repair with set_opt_config -area_per_period 20 on
-run 9's routed database. It reached -2.1 ps for 0.3% more area, but it
+Run 11 tried the ECO's repair with a repair price of 20 in the router's
+own settings (tools/) on run 9's routed database. It reached -2.1 ps for 0.3% more area, but it
 changed 8,090 nets, and three router calls left 41 of 78 violations where
 way 5's buses cross; with a 15 ps margin five calls still left 67. A
 second repair round on run 9's ECO database changed 471 nets and routed
