@@ -545,6 +545,7 @@ module kluang_ifc_tb;
     key_t key;
     logic hit;
     longint first_beat;
+    longint second_beat;
     longint at;
   } lookup_seen_t;
   lookup_seen_t lookup_log[$];
@@ -632,7 +633,7 @@ module kluang_ifc_tb;
       last_hit[e.p.key] = chosen.hit;
       last_way[e.p.key] = chosen.way;
       last_result_cycle[e.p.key] = cycle;
-      if (lookup_logging) lookup_log.push_back('{key: e.p.key, hit: chosen.hit, first_beat: e.t_first, at: cycle});
+      if (lookup_logging) lookup_log.push_back('{key: e.p.key, hit: chosen.hit, first_beat: e.t_first, second_beat: e.t_second, at: cycle});
       if (!chosen.hit) begin
         miss_expected.push_back('{value: model.expected_miss(e.p, model.miss_seq), first_beat: e.t_first});
         model.miss_seq++;
@@ -739,6 +740,8 @@ module kluang_ifc_tb;
   int reg_ack_port_resets;
   logic reg_ack_core_down;
   int reg_timeout = 4000;
+  // what the requester drives on reg_wdata once an access is acknowledged
+  logic reg_flip_after_ack = 1'b0;
   // the register side sees a core reset through its synchronizer, so an acknowledge already on
   // its way may still rise up to 5 reg_clk cycles after rst_n falls
   localparam real CORE_ACK_GRACE_NS = 20.0;
@@ -786,7 +789,7 @@ module kluang_ifc_tb;
     reg_req_drive <= 1'b0;
     reg_write_drive <= 1'($urandom);
     reg_addr_drive <= 12'($urandom);
-    reg_wdata_drive <= 32'($urandom);
+    reg_wdata_drive <= reg_flip_after_ack ? ~data : 32'($urandom);
     waited = 0;
     @(posedge reg_clk);
     while (reg_ack) begin
@@ -985,6 +988,8 @@ module kluang_ifc_tb;
     if (core_address(address) && acked_before_core_reset()) return;
     reg_expect(address, want, care);
     checks++;
+    if ($isunknown(value & care))
+      fail($sformatf("register %h%s read %h, unknown where %h is expected (mask %h)", address, what, value, want, care));
     if (address >= A_RAW_DATA0 && address < A_RAW_DATA0 + 8 && raw_word_known && ((value ^ want) & care) != 0) begin
       logic [31:0] other = raw_word_alternative[32 * (address - A_RAW_DATA0) +: 32];
       if (((value ^ other) & care) == 0) want = other;
@@ -1143,6 +1148,7 @@ module kluang_ifc_tb;
       longint unsigned want = model.counter[i];
       read_register(address, value);
       checks++;
+      if ($isunknown(value)) fail($sformatf("%s: %s read %h, with unknown bits", when, counter_name(i), value));
       case (address)
         A_MISS_DROPS: begin
           if (value != miss_drops_seen)
@@ -1202,6 +1208,7 @@ module kluang_ifc_tb;
     miss_ready_percent = 100;
     miss_ready_hold = 1'b0;
     reg_abort = 1'b0;
+    reg_flip_after_ack = 1'b0;
     lookup_logging = 1'b0;
     lookup_log.delete();
     last_way.delete();

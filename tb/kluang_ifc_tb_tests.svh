@@ -317,6 +317,51 @@
     check_counters("end of run");
   endtask
 
+  // register flow commands among insert-port commands
+  // The insert engine takes a register command as soon as it is idle, so a KEY_CMD that arrives
+  // while it works on a queued command waits as the pending command. The KEY_CMD is sent from 0
+  // to 27 cycles after ten queued commands, which moves its arrival across the states of the
+  // engine, and each one carries a new key. Commands still queued after the acknowledge show
+  // that the engine was busy when the KEY_CMD came.
+  task automatic test_pending_key();
+    flow_t by_register[$];
+    flow_t flows[$];
+    power_up();
+    for (int trial = 0; trial < 10; trial++) begin
+      flow_t fl = kl_flows::random_flow(2);
+      int queued = 10;
+      logic [31:0] status;
+      fl.app = 8'($urandom_range(1, 15));
+      command_registers(fl.key, fl.app);
+      for (int i = 0; i < queued; i++) begin
+        flow_t other = kl_flows::random_flow(2);
+        while (set_index(other.key) == set_index(fl.key)) other = kl_flows::random_flow(2);
+        other.app = 8'($urandom_range(1, 15));
+        install(other);
+        flows.push_back(other);
+      end
+      cycles(3 * trial);
+      write_register(A_KEY_CMD, {30'($urandom), CMD_INSERT});
+      read_register(A_STATUS, status);
+      checks++;
+      if (status[14:8] == 0) fail($sformatf("register command %0d found the insert queue empty", trial));
+      check_register(A_KEY_STATUS, $sformatf(" (register command %0d)", trial));
+      by_register.push_back(fl);
+      quiesce_commands();
+    end
+
+    foreach (by_register[i]) flows.push_back(by_register[i]);
+    lookup_each(flows);
+    cycles(2);
+    foreach (by_register[i]) begin
+      checks++;
+      if (!last_hit.exists(by_register[i].key) || !last_hit[by_register[i].key])
+        fail($sformatf("flow of register command %0d does not hit", i));
+    end
+    drain();
+    check_counters("end of run");
+  endtask
+
   // credits, beat timing, hdr_last and the miss queue
   task automatic test_backpressure();
     flow_t flows[$];
@@ -396,6 +441,55 @@
     end
     miss_ready_percent = 50;
     mixed_traffic(flows, 200, 30, 10, 20);
+    drain();
+    check_counters("end of run");
+  endtask
+
+  // lookups in both slot phases
+  // A window whose lookup reaches the flow table in slot B waits a cycle and reads its set from
+  // the hold register, while the hash's own set output is no longer loaded. Every set here has
+  // bit 4 clear, and windows go at full rate and after idle gaps, so both phases are met often.
+  task automatic test_held_lookup();
+    flow_t flows[$];
+    int direct = 0;
+    int held = 0;
+    power_up();
+    program_marking(1, 8);
+    for (int i = 0; i < 16; i++) begin
+      flow_t fl = kl_flows::flow_in_set($urandom_range(0, 511) & ~16, 1);
+      fl.app = 8'($urandom_range(1, 7));
+      flows.push_back(fl);
+    end
+    install_all(flows);
+
+    lookup_log.delete();
+    lookup_logging = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      header_t h;
+      int gap = i % 4;
+      if (i % 8 == 7) h = kl_flows::packet(kl_flows::flow_in_set($urandom_range(0, 511) & ~16, 1));
+      else h = kl_flows::packet(flows[$urandom_range(0, flows.size() - 1)]);
+      if (i % 16 == 15) h.beat_gap = $urandom_range(1, 3);
+      if (gap == 0) begin
+        wait_queue_below(3);
+      end else begin
+        wait_headers_done();
+        cycles(gap);
+      end
+      send(h);
+    end
+    wait_headers_done();
+    lookup_logging = 1'b0;
+
+    // latency from the first beat tells the phase: 13 cycles direct, 14 held
+    foreach (lookup_log[i]) begin
+      if (lookup_log[i].second_beat != lookup_log[i].first_beat + 1) continue;
+      if (lookup_log[i].at - lookup_log[i].first_beat == 13) direct++;
+      if (lookup_log[i].at - lookup_log[i].first_beat == 14) held++;
+    end
+    checks++;
+    note($sformatf("lookups to sets with bit 4 clear: %0d direct, %0d held a cycle", direct, held));
+    if (direct < 20 || held < 20) fail($sformatf("only %0d direct and %0d held lookups, expected 20 of each", direct, held));
     drain();
     check_counters("end of run");
   endtask
@@ -1092,6 +1186,41 @@
     repeat (5) @(posedge reg_clk);
     #1.1;
     reg_rst_n = 1'b1;
+  endtask
+
+  // register writes whose data change as soon as they are acknowledged
+  // Within a round each write carries the complement of the write before it, and the requester
+  // drives the complement of its own data on reg_wdata from the first reg_clk cycle after reg_ack
+  // rises. Port-register writes stand between core writes, so the register side takes in other
+  // data between two launches.
+  task automatic test_access_copy();
+    flow_t fl = kl_flows::random_flow(2);
+    logic [31:0] value = 32'($urandom);
+    power_up();
+    reg_flip_after_ack = 1'b1;
+    command_registers(fl.key, 8'($urandom_range(1, 15)));
+    for (int round = 0; round < 6; round++) begin
+      logic [11:0] mark = A_MARKING + 12'h080 + 12'(round);
+      logic [11:0] pair = A_APP_CLASS + 12'h100 + 12'(2 * round);
+      write_register(A_AGE_INTERVAL, value);
+      write_register(A_SCRATCH, ~value);
+      write_register(mark, value);
+      write_register(pair, ~value);
+      write_register(A_SCRATCH, value);
+      write_register(pair + 12'd1, ~value);
+      write_register(A_KEY_CMD, {value[31:2], round % 2 == 0 ? CMD_INSERT : CMD_DELETE});
+      write_register(A_RAW_SEL, ~value);
+      check_register(A_AGE_INTERVAL, $sformatf(" (round %0d)", round));
+      check_register(A_SCRATCH, $sformatf(" (round %0d)", round));
+      check_register(mark, $sformatf(" (round %0d)", round));
+      check_register(pair, $sformatf(" (round %0d)", round));
+      check_register(pair + 12'd1, $sformatf(" (round %0d)", round));
+      check_register(A_KEY_STATUS, $sformatf(" (round %0d)", round));
+      check_register(A_RAW_SEL, $sformatf(" (round %0d)", round));
+      value = 32'($urandom);
+    end
+    quiesce_commands();
+    check_counters("end of run");
   endtask
 
   // random mix of everything but resets
@@ -2093,19 +2222,27 @@
   task automatic run_test();
     case (test_name)
       "parse": test_parse();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
       "ecc": test_ecc();
       "key_race": test_key_race();
-      "reset_reg": test_reset_reg();
       "random": test_random();
       "workload": test_workload();
       "reset_core_access": test_reset_core_access();
       "flow_lifetime": test_flow_lifetime();
       "orphan_beat": test_orphan_beat();
       "aging_hit_window": test_aging_hit_window();
+      "held_lookup": test_held_lookup();
+      "pending_key": test_pending_key();
+      "access_copy": test_access_copy();
 
       // runs of two tests, each from its own power-up
+      "registers": begin
+        test_registers();
+        test_pending_key();
+      end
+      "backpressure": begin
+        test_backpressure();
+        test_held_lookup();
+      end
       "aging_handover": begin
         test_aging_handover();
         test_flow_lifetime();
@@ -2113,6 +2250,10 @@
       "reset_core": begin
         test_reset_core();
         test_reset_core_access();
+      end
+      "reset_reg": begin
+        test_reset_reg();
+        test_access_copy();
       end
       "reset_edges": begin
         test_reset_edges();
