@@ -53,45 +53,87 @@ set before [net_signatures]
 set setup_margin 10
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+
+# Area recovery
+# The narrow outline's higher repair price leaves it with setup slack that was bought with cell
+# area, so cells on paths with slack beyond the margin are sized down again before hold is
+# repaired. The pass only resizes: with buffer removal and pin swaps in it, its last step ended
+# 0.03 ps under the margin on run 23's routes and the whole pass was taken back. The base has no
+# slack to give and keeps the layout it signed off with.
+if {$outline eq "narrow"} {
+    repair_timing -recover_power 100 -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # Wires of changed nets
 # A net whose pins, cells or places changed loses its wires, and the router draws it again.
-set block [ord::get_db_block]
-set rerouted 0
-dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc unroute_changed {before} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    incr rerouted
+    return $rerouted
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
 
 # Routing, as in the routing stage
 lassign [split $signal_layers -] bottom_layer top_layer
 set eco_route_calls 6
-set calls 0
-set left -1
-while {$calls < $eco_route_calls && $left != 0} {
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    incr calls
-    set drc [open $reports/eco_drc.rpt]
-    set left [regexp -all {violation type} [read $drc]]
-    close $drc
-    puts "eco: routing call $calls, $left violations left"
+proc route_changed {label} {
+    global eco_route_calls reports bottom_layer top_layer
+    set calls 0
+    set left -1
+    while {$calls < $eco_route_calls && $left != 0} {
+        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        incr calls
+        set drc [open $reports/eco_drc.rpt]
+        set left [regexp -all {violation type} [read $drc]]
+        close $drc
+        puts "eco: $label call $calls, $left violations left"
+    }
 }
+
+puts "eco: [unroute_changed $before] nets to route again"
+global_route -end_incremental
+route_changed routing
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Repair on the recovered wires
+# The recovery resizes the cells of some 17,000 nets, whose new wires took up to 33 ps from the
+# paths that it had left at the margin (the SEC-DED correction of way 1, the key compare), so
+# setup and hold are repaired once more on those wires. Its own nets are routed again too, so it
+# keeps the margin of the global routes: at 10 ps, routing 457 nets took 9 ps from the worst end.
+if {$outline eq "narrow"} {
+    set before [net_signatures]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    puts "eco: [unroute_changed $before] nets to route again after the recovery"
+    global_route -end_incremental
+    route_changed "recovery routing"
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    puts "eco: after the second repair"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
 
 source flow/eco_skew.tcl
 
