@@ -184,3 +184,98 @@ What is thin or unchecked
   chooses.
 - The scan-chain order and polarity differ from the base's, since the
   chains are stitched by placement.
+
+Area recovery: runs 27 to 29
+----------------------------
+
+Run 23 holds 12,457 um2 of cells and taps, 216 um2 more than the base
+and 108 um2 over 55.5% of its free area. We measured the cell and tap
+area in each stage's database of runs 13 and 23:
+
+=================  ===========  ===========  ==========
+Stage              Base, 13     Narrow, 23   Difference
+=================  ===========  ===========  ==========
+Global placement   11,330       11,444       +114
+Placement          11,379       11,541       +163
+Clock tree         11,889       12,098       +209
+Global route       12,221       12,426       +205
+ECO                12,241       12,457       +217
+=================  ===========  ===========  ==========
+
+Half of it is there before the repair price applies. Global placement
+reads no router settings, and its timed repair kept 98 um2 of buffers and
+inverters in the narrow floorplan against -7 um2 in the base. The price
+adds the rest at placement and the clock tree. At placement the repair
+resized 30,221 cells (17,528 up), against 3,820 up in the base, and left
+-17 ps where the base left -68 ps. The clock tree stage adds 302 more hold
+buffers than the base. Global routing and the ECO cost about the same in
+both. At the end the narrow layout has 540 more SDFHx2 flops, 226 more
+SDFHx3 and SDFHx4, and 1,277 more BUFx10, BUFx12f, INVx8 and INVx11 cells
+than the base, on the key compare and SEC-DED paths that the price sped
+up. Its +16.8 ps of setup margin was paid for with that area.
+
+The area can only be recovered once routing is done, since no earlier
+stage meets the clock on its own estimate (-9 ps after the clock tree,
+-30 ps on the global routes). The ECO stage now sizes cells down on paths
+with slack beyond its 10 ps margin, for the narrow outline only.
+In runs 27 to 29 the ECO and finishing stages ran again from run 23's
+routed database (the earlier stages' scripts are unchanged), in
+scratch folders (trial1 to trial3).
+
+Run 27 sized down 7,504 cells and up 1,262, which brought utilization to
+54.9%. The full recovery pass of the router (with buffer removal and pin
+swaps) ended 0.03 ps under the margin and was taken back whole, so the
+pass now only resizes. Routing the 17,386 changed nets again took up to
+33 ps from the paths the recovery had left at the margin, and the useful
+skew took only some of it:
+
+::
+
+    eco: after repair     worst slack max -22.8   tns max -108.1
+    u_flow_table.g_way[1].u_way.read_word_q[145] -> entry[112]   -4.2 ps
+    u_flow_table.u_arbiter.compare_key[88] -> hit_select.entry_q[28]   -3.0 ps
+
+Run 28 repaired setup and hold once more on the new wires, at the ECO's
+10 ps margin. That resized 94 cells and reached 9.9 ps, but routing their
+457 nets again took 9 ps, and setup ended at +0.8 ps. Run 29 gives that
+second repair the global routes' margin of 25 ps, since its nets are
+routed again too. It resized 304 cells, routed 886 nets in one call and
+ended at +6.7 ps. The recovery took 1,197 flops back to SDFHx1 and sized
+most of the large inverters and buffers down, 239 um2 in all.
+
+=========================  ========  ========  ========  ========
+Figure                     Run 23    Run 27    Run 28    Run 29
+=========================  ========  ========  ========  ========
+Setup at SS, layout        +16.8     -4.2      +0.8      +6.7
+Hold at FF, layout         +10.1     +10.1     +10.1     +10.1
+Setup at SS, sign-off      +17.4     n/r       n/r       +6.6
+Hold at FF, sign-off       +9.7      n/r       n/r       +9.6
+IR drop VDD, VSS           1.51%,    n/r       n/r       1.51%,
+                           1.25%                         1.24%
+Cells and taps, um2        12,457    12,209    12,212    12,218
+Utilization                56.0%     54.9%     54.9%     54.9%
+Router violations          0         0         0         0
+=========================  ========  ========  ========  ========
+
+Times are in ps. The layout figures come from the flow's final reports,
+one corner a session. Utilization is the floorplan check's, on run 29's
+final DEF (``make check-floorplan-routed``), which passed all nine rules.
+The sign-off figures for run 29 come from ``signoff run`` with ``--only
+timing,power,ir,routing`` on the trial3 layout: slack, electrical,
+parasitics, corners, power, routing and ir passed. Its worst setup path
+still runs from the key compare register into hit selection
+(``compare_key[134]`` to ``hit_select.entry_q[184]``, +6.6 ps).
+
+What is thin or unchecked after run 29:
+
+- Setup margin at SS falls from 17.4 ps to 6.6 ps at sign-off. The recovery
+  stops at the ECO's 10 ps margin, and the routing of its nets takes some
+  of that back.
+- No whole sign-off run has been made of run 29. DRC, LVS, the gate-level
+  bench, equivalence and the project's own checks other than the floorplan
+  check were not run on it. Of the timing group, the checks clocks, sdc,
+  constrained and exceptions had not ended when this was written.
+- The recovery and the second repair route some 18,000 nets again, against
+  1,100 in run 23. The router finished each round in one call here.
+- The base outline runs none of the new steps, so its layout does not
+  change.

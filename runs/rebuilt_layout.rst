@@ -1,5 +1,5 @@
-Rebuilt layout: the frozen RTL in the proposed outline
-=======================================================
+Rebuilt layout: the frozen RTL in its outline
+==============================================
 
 Runs 8 to 12 took the layout from the first full pass (run 7) to the RTL
 proposed for freeze (commit 046c504) in the outline sized from run 7's
@@ -189,6 +189,31 @@ session. The Liberty models give ``res_valid`` 426 ps from ``clk`` at SS
 and 260 ps at FF, and ``reg_ack`` 480 ps and 290 ps from ``reg_clk``, so
 the fast view keeps its own clock-to-output times. No top has read the
 views yet.
+
+Run 26, under the outline goals
+-------------------------------
+
+Once the outline was fixed in the floorplan (commit fa7ec5c) and the
+locked limits gained the die-area goal, ``make signoff
+SIGNOFF_FLAGS=--record`` ran in an empty clone of commit b933876. The
+floorplan printed the utilization that the netlist gives in the fixed
+outline, and the placed and routed DEFs were identical to run 13's, so
+were all figures. The run took 4,538 s with other jobs on the machine.
+
+::
+
+    floorplan: base core 314.010 x 209.250 um, free 26329 um2 beside 39378 um2 of macros with halos; ...
+    floorplan: scan netlist 10233 um2 (netlist 9143, scan 1091), 38.9% of the free area; with a growth of 1.18, 12075 um2 or 45.9%, against 46%
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1017 s
+    PASS  ir           2 of 2 items passed, 1305 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kluang_ifc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    9 passed, 0 failed
+
+The goals item reads ``die_area_um2 65707 (at most 65707)``. The rows that
+``--record`` wrote equal run 12's, so runs/signoff.csv did not change.
 
 What is thin or unchecked
 -------------------------

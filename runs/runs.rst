@@ -36,6 +36,13 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 22   2026-12-20  9697e2f    narrow, ECO         +16.8    0       +10.1   0         0      12,457   narrow_outline.rst
 23   2026-12-20  9697e2f    narrow sign-off,    +17.4    0       +9.7    0         0, 0   12,457   narrow_outline.rst
                             PASS
+24   2026-12-20  trial      placement           -147.4   -20,359 n/r     n/r       n/a    n/r      way5_read_logic.rst
+25   2026-12-20  trial      global route        -96.7    -18,199 n/r     n/r       n/a    n/r      way5_read_logic.rst
+26   2026-12-20  b933876    sign-off, PASS      +1.1     0       +8.8    0         0, 0   12,241   rebuilt_layout.rst
+27   2026-12-20  trial      narrow, ECO         -4.2     -8.2    +10.1   0         0      12,209   narrow_outline.rst
+28   2026-12-20  trial      narrow, ECO         +0.8     0       +10.1   0         0      12,212   narrow_outline.rst
+29   2026-12-20  f4fbc30    narrow, sign-off    +6.6     0       +9.6    0         0      12,218   narrow_outline.rst
+                            parts
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -56,6 +63,17 @@ hold at FF. Runs 9
 and later count tap cells in the area. runs/signoff.csv holds run 12's
 main figures as the sign-off command wrote them (``--record``), for later
 runs to be compared against.
+
+Runs 24 and 25 held the read logic of ways 4 and 5 to channel C during
+global placement, on run 13's netlist and floorplan in scratch folders,
+and were dropped. Their figures come from the layout's own reports.
+Run 26 is ``make signoff SIGNOFF_FLAGS=--record`` of the base in an empty
+clone of commit b933876, the first under the outline goals and with the
+outline fixed in the floorplan. Its layout is identical to run 13's and
+so are its figures. Runs 27 to 29 ran the narrow outline's ECO and
+finishing stages again from run 23's routed database, to recover area.
+Run 29's setup and hold figures come from the sign-off command's timing
+checks alone.
 
 Run 6 was a trial of the clock-tree and routing stages in a scratch copy of
 an earlier commit, with the macros moved to the M4 track pitch and
