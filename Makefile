@@ -288,9 +288,10 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release run, from an empty clone: both outlines under the release bars with their rows recorded,
-# then the views of both and their read-back. Each part runs whatever the one before gave, and its
-# time goes to build/release.txt.
+# Release run, from an empty clone: both outlines under the release bars, then the views of both
+# and their read-back. Each part runs whatever the one before gave, and its time goes to
+# build/release.txt. A release compares its figures with runs/signoff.csv and may not write them,
+# so the record is renewed in a run of its own (SIGNOFF_FLAGS=--record) and committed first.
 .PHONY: release
 define release_step
 	@start=$$(date +%s); \
@@ -301,8 +302,8 @@ endef
 
 release:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.txt
-	$(call release_step,signoff,signoff SIGNOFF_FLAGS="--release --record")
-	$(call release_step,signoff-narrow,signoff OUTLINE=narrow SIGNOFF_FLAGS="--release --record")
+	$(call release_step,signoff,signoff SIGNOFF_FLAGS=--release)
+	$(call release_step,signoff-narrow,signoff OUTLINE=narrow SIGNOFF_FLAGS=--release)
 	$(call release_step,handoff,handoff)
 	$(call release_step,handoff-narrow,handoff OUTLINE=narrow)
 	$(call release_step,check-handoff,check-handoff)
@@ -336,3 +337,8 @@ IR_TITLE ?= $(if $(narrow),Narrow,Base) outline
 ir-map:
 	QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/ir_map.py -rd ir_dir=$(IR_DIR) -rd def_path=$(IR_DEF) \
 	    -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd image=$(IR_MAP) -rd title="$(IR_TITLE)"
+
+# The README's picture: the routed base layout of build/flow, reduced by ImageMagick
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/final.png
+	convert $< -resize 640x -colors 64 -strip doc/images/kluang_ifc_routed.png
