@@ -32,8 +32,8 @@ Timing model             ``kluang_ifc_slow.lib``,     SS 0.63 V 100 C and FF, in
 
 Each corner's views are written in a session that loads that corner alone.
 With both corners loaded, the fast model would take the slow corner's
-clock-to-output times and hide hold misses at the top. In run 13 the models
-give ``res_valid`` 426 ps after ``clk`` at SS and 260 ps at FF. The timing
+clock-to-output times and hide hold misses at the top. In run 32 the models
+give the base's ``res_valid`` 426 ps after ``clk`` at SS and 260 ps at FF. The timing
 models are written without a driving cell or load, because a driving cell
 on ``clk`` would be counted into every arc. The top brings its own. Paths
 that touch the SRAMs rest on typical-only views and are estimates.
@@ -46,9 +46,9 @@ Quantity                   Base               Narrow
 =========================  =================  =================
 Die and core, um           314.010 x 209.250  294.516 x 209.250
 Removed from the east      none               19.494 um
-Standard cells and taps    12,241 um2         12,457 um2
-Utilization of free area   46.5%              56.0%
-Run                        13                 23
+Standard cells and taps    12,241 um2         12,218 um2
+Utilization of free area   46.5%              54.9%
+Run                        32                 32
 =========================  =================  =================
 
 The die equals the core, with the origin at the south-west corner. The
@@ -85,26 +85,28 @@ Supplies and IR drop
 
 ``VDD`` and ``VSS`` are pins on the block's M7 and M8 straps, at a pitch
 of 21.6 um for each rail (M8 straps 1.6 um wide). The top joins its grid
-to the M8 straps from M9. The block was signed off with each
-rail fed over its M8 straps, at 108.6 mW (run 13, including 52.5 mW that
-the specification adds for the macros). It dropped 1.88% of VDD and 1.27%
-on VSS under the 2% limit. The narrow outline (run 23) dropped 1.51% on VDD and 1.25% on VSS
-at 109.0 mW.
-The chip grid's drop to the block's M8 straps adds to this, so the top's
-share of the 2% on VDD is 0.12% over the base outline, unless the block's
-limit is lowered and the block is closed again.
+to the M8 straps from M9. The block's static IR drop limit of 2% is its
+own budget, measured from its supply pins, and the block was signed off
+with each rail fed over its M8 straps. The chip grid's drop down to those
+straps adds to the block's own. The figures of the release run are under
+Release 1.0 below, and the place of each peak is in the run record Static
+IR drop of both outlines.
 
 Clocks
 ------
 
-=============  ============  ====================  ====================
-Clock          Period        Mean arrival, SS      Mean arrival, FF
-=============  ============  ====================  ====================
-``clk``        941 ps        328 ps                201 ps
-``reg_clk``    4 ns          246 ps                152 ps
-=============  ============  ====================  ====================
+=============  ============  ======================  ======================
+Clock          Period        Mean arrival, SS        Mean arrival, FF
+=============  ============  ======================  ======================
+``clk``        941 ps        328 ps (295.5 ps)       201 ps (184.6 ps)
+``reg_clk``    4 ns          246 ps                  152 ps
+=============  ============  ======================  ======================
 
-The arrivals are those of run 13 from the clock pin to the registers. Port
+The arrivals are those of the base in run 32, from the clock port to the
+registers, with the BUFx2 driver that the signed-off constraints put on
+each clock port (31 ps at SS and 14 ps at FF on ``clk``). In parentheses
+is ``clk``'s arrival from the block's pin, without that driver, which is
+what the timing model assumes, since the top drives ``clk`` itself. Port
 budgets count from the mean arrival, so the top must clock the header
 source, the ingress pipeline and the slow path so that their port
 registers see the same edge, within the skew that the budgets of the
@@ -245,3 +247,62 @@ Port             Corner  Bound's slack,     Added by the model's setup
 ``reg_rst_n`` adds most because the model times it against the 4 ns
 period of ``reg_clk``. No view was changed. The GDS and netlist views are
 only checked for presence.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0bb3320. Every view below was written by run 32,
+``make release`` in an empty clone of that commit, from the databases
+that the same run signed off under the release bars. The base layout is
+identical to run 13's, and the narrow one to run 31's.
+
+The files are in build/flow/handoff/ and build/narrow/handoff/.
+
+``kluang_ifc.gds``
+    Written by the GDS merge of the routed DEF (``make finish``) and
+    copied. Sign-off's DRC and LVS read the same file and hold it to the
+    database. The copy itself is checked for presence only.
+
+``kluang_ifc.lef``
+    The router's abstract, written in the slow session. The hand-off check
+    holds every signal pin to the routed DEF, and the narrow abstract to
+    the base's kept edges. Obstructions and supply pins are not compared.
+
+``kluang_ifc.v``
+    The final netlist, with fill and taps, copied. The project's
+    scan-shift and four-state reset checks ran on the same netlist.
+    Sign-off's gate-level bench runs on the netlist that it reads from the
+    DEF. The copy itself is checked for presence only.
+
+``kluang_ifc_slow.spef``, ``kluang_ifc_fast.spef``
+    The router's extraction with the kit's rules, one corner a session.
+    The hand-off check times the routed block with it. It was not compared
+    with sign-off's own extraction.
+
+``kluang_ifc_slow.sdc``, ``kluang_ifc_fast.sdc``
+    The signed-off functional constraints, written back one corner a
+    session. The hand-off check's top takes its budgets from them. The
+    shift mode is not handed off.
+
+``kluang_ifc_slow.lib``, ``kluang_ifc_fast.lib``
+    The router's timing model, from the model's SDC without drivers, one
+    corner a session. The hand-off check compares each port's setup, hold
+    and clock-to-output with the routed block within 1 ps or 1%. The two
+    resets' bound is not in the model (see Checking the views).
+
+In run 32 the hand-off check passed for both outlines at both corners.
+Every one of 1,518 ports per outline and corner was within tolerance, and
+171 are timed on neither side.
+
+=======  ======  ====================================
+Outline  Corner  Worst difference
+=======  ======  ====================================
+Base     SS      +0.88 ps (``reg_rdata[13]``, latest)
+Base     FF      +0.68 ps (``scan_out[12]``, latest)
+Narrow   SS      +1.60 ps (``reg_rdata[10]``, latest)
+Narrow   FF      +0.85 ps (``reg_rdata[10]``, latest)
+=======  ======  ====================================
+
+The other figures of Checking the views come from the views of runs 13
+and 23. The base's are the same in run 32, and the narrow outline's
+differ by a few picoseconds, since its ECO now recovers area.

@@ -851,15 +851,15 @@ registers stood in the 12.8 um band at over twice the west band's power
 density, and the supply dropped 2.9% there (run 17).
 
 =======================================  =================  =================
-Quantity                                 Base (run 13)      Narrow (run 23)
+Quantity                                 Base (run 32)      Narrow (run 32)
 =======================================  =================  =================
 Core width                               314.010 um         294.516 um
 Strip                                                       19.494 um
 Core height                              209.25 um          209.25 um
 Free area                                26,329 um2         22,250 um2
 East band                                32.3 um            12.8 um
-Cells and taps, routed                   12,241 um2         12,457 um2
-Utilization                              46.5%              56.0%
+Cells and taps, routed                   12,241 um2         12,218 um2
+Utilization                              46.5%              54.9%
 =======================================  =================  =================
 
 The macros, halos, bands other than the east one, and the straps west of
@@ -867,8 +867,11 @@ the edge are those of the base. In the narrow outline the paths from the
 key compare register into hit selection missed by up to 38 ps at the
 router's default price for speed, and a higher price closed them for 0.5
 points of utilization (runs 14 and 15 in the runs table). With that price
-and the spread east pins, the narrow layout holds 216 um2 more cells and
-taps than the base, so it routes at 56.0% rather than 55%.
+and the spread east pins, the narrow layout held 216 um2 more cells and
+taps than the base and routed at 56.0% (run 23). Its ECO now sizes cells
+down again on paths with slack beyond the ECO's margin, and repairs once
+more on the new wires, which brings it to 54.9% at +6.6 ps of setup slack
+(runs 29 and 31).
 
 Power
 -----

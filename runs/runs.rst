@@ -36,13 +36,20 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 22   2026-12-20  9697e2f    narrow, ECO         +16.8    0       +10.1   0         0      12,457   narrow_outline.rst
 23   2026-12-20  9697e2f    narrow sign-off,    +17.4    0       +9.7    0         0, 0   12,457   narrow_outline.rst
                             PASS
-24   2026-12-20  trial      placement           -147.4   -20,359 n/r     n/r       n/a    n/r      way5_read_logic.rst
-25   2026-12-20  trial      global route        -96.7    -18,199 n/r     n/r       n/a    n/r      way5_read_logic.rst
+24   2026-12-20  trial      placement           -147.4   -20359  n/r     n/r       n/a    n/r      way5_read_logic.rst
+25   2026-12-20  trial      global route        -96.7    -18199  n/r     n/r       n/a    n/r      way5_read_logic.rst
 26   2026-12-20  b933876    sign-off, PASS      +1.1     0       +8.8    0         0, 0   12,241   rebuilt_layout.rst
 27   2026-12-20  trial      narrow, ECO         -4.2     -8.2    +10.1   0         0      12,209   narrow_outline.rst
 28   2026-12-20  trial      narrow, ECO         +0.8     0       +10.1   0         0      12,212   narrow_outline.rst
 29   2026-12-20  f4fbc30    narrow, sign-off    +6.6     0       +9.6    0         0      12,218   narrow_outline.rst
                             parts
+30   2026-12-20  423c0d2    release, ERROR      n/a      n/a     n/a     0         n/a    n/r      release_1_0.rst
+31   2026-12-20  423c0d2    narrow sign-off,    +6.6     0       +9.6    0         0, 0   12,218   release_1_0.rst
+                            PASS, record
+32   2026-12-20  0bb3320    release, base       +1.1     0       +8.8    0         0, 0   12,241   release_1_0.rst
+                            PASS
+32   2026-12-20  0bb3320    release, narrow     +6.6     0       +9.6    0         0, 0   12,218   release_1_0.rst
+                            PASS
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -74,6 +81,12 @@ so are its figures. Runs 27 to 29 ran the narrow outline's ECO and
 finishing stages again from run 23's routed database, to recover area.
 Run 29's setup and hold figures come from the sign-off command's timing
 checks alone.
+
+Run 30 was the first release attempt, which the sign-off command refused
+because a release may not write the record. Run 31 wrote the narrow
+outline's record in run 30's clone. Run 32 is release 1.0, both outlines
+from one empty clone of commit 0bb3320 under the release bars, and its
+figures are sign-off's.
 
 Run 6 was a trial of the clock-tree and routing stages in a scratch copy of
 an earlier commit, with the macros moved to the M4 track pitch and

@@ -80,17 +80,17 @@ stayed east, so the crossing moved to the register outputs, and more of way
 4's logic went east (1,564 of 2,685 cells). Global routing still reported
 the peak at the same edge.
 
-=======================  ===========  ===========  ===========
-Figure                   Run 13       Run 24       Run 25
-=======================  ===========  ===========  ===========
-Setup WNS after placing  -68.2 ps     -147.4 ps    -124.0 ps
-Setup TNS after placing  -5,918 ps    -20,359 ps   -22,063 ps
-Setup WNS, global route  -61.1 ps     not run      -96.7 ps
-Setup TNS, global route  -6,809 ps    not run      -18,199 ps
-Die over 100% (GRT)      27%          not run      22%
-Peak demand              137% at      not run      137% at
-                         (247.4,45.6)              (247.4,30.8)
-=======================  ===========  ===========  ===========
+=======================  =============  =============  =============
+Figure                   Run 13         Run 24         Run 25
+=======================  =============  =============  =============
+Setup WNS after placing  -68.2 ps       -147.4 ps      -124.0 ps
+Setup TNS after placing  -5,918 ps      -20,359 ps     -22,063 ps
+Setup WNS, global route  -61.1 ps       not run        -96.7 ps
+Setup TNS, global route  -6,809 ps      not run        -18,199 ps
+Die over 100% (GRT)      27%            not run        22%
+Peak demand              137% at        not run        137% at
+                         (247.4, 45.6)                 (247.4, 30.8)
+=======================  =============  =============  =============
 
 Decision
 --------

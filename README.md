@@ -7,76 +7,91 @@ the TCP or UDP ports, looks the flow up in a six-way hashed table of 3,072
 entries with SEC-DED, and sends DSCP and user priority to the ingress
 pipeline over a credit link. Misses go to the slow path, which installs
 flows through an insert queue. The slice is one flat level, `kluang_ifc`,
-in ASAP7 at 1.0625 GHz (941 ps), with about 62,000 cells and 15 SRAM macros.
+in ASAP7 at 1.0625 GHz (941 ps), with 61,716 standard cells after synthesis
+and 15 SRAM macros.
 
-![Placed layout](doc/images/kluang_ifc_placed.png)
+![Routed base layout](doc/images/kluang_ifc_routed.png)
 
-The picture is the placed design of run 12 (commit c523b40), drawn by
-`make picture` (flow/picture.tcl) and reduced in size. The twelve
+The picture is the signed-off routed base layout of the release run (run
+32), drawn by flow/final_picture.tcl and reduced in size. The twelve
 flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
-west band. North is up. The routed layout is in runs/rebuilt_layout.rst.
+west band. North is up.
 
-**Status: signed off in both outlines.** `make signoff` in an empty clone
-of commit d01b68d (run 13) built the base layout from synthesis to GDS in
-one pass and ended SIGNOFF PASS, with all nine of the project's own checks
-passing. Every figure equals run 12's. `make signoff OUTLINE=narrow` in an
-empty clone of commit 9697e2f (run 23) built the base layout again,
-identical to run 13's, then the narrow one, and ended SIGNOFF PASS too,
-with all nine own checks passing. The records are runs/rebuilt_layout.rst
-and runs/narrow_outline.rst.
+## Release 1.0
+
+Release 1.0 is commit 0bb3320, tagged `v1.0`. `make release` in an empty
+clone of it (run 32) built both outlines from synthesis to GDS and
+ended SIGNOFF PASS for each under the sign-off command's release bars, with
+nothing open, and the project's own checks passed. It then built the
+hand-off views of both outlines, and `make check-handoff` read them back as
+a top would. The record, with the command's lines and the time each part
+took, is runs/release_1_0.rst.
 
 ## Targets and results
 
-Figures come from the sign-off command on the extracted layouts of runs
-13 (base) and 23 (narrow), and from the project's own checks in the same
-runs. The RTL and bench are the same for both outlines. Figures that touch
+Figures come from the sign-off command on the extracted layouts of the
+release run (run 32), and from the project's own checks and the hand-off
+check in the same run.
+The RTL and testbench are the same for both outlines. Figures that touch
 the SRAMs rest on their typical-only Liberty views with a 10% derate, so
 they are estimates.
 
-| Target | Specification | Base outline, run 13 | Narrow outline, run 23 |
+| Target | Specification | Base outline | Narrow outline |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +17.4 ps, TNS 0 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.7 ps |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps |
 | Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles |
 | First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 |
-| Size at `WAYS` = 6 | about 50,000 cells (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,308 placed |
+| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed |
+| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) |
 | SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% |
-| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 56.0% (12,457 um2 on 22,250 um2) |
-| Static IR drop | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.25% on VSS, at 109.0 mW |
+| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) |
+| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench |
 | Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own checks 9 of 9 | SIGNOFF PASS, 28 checks; own checks 9 of 9 |
+| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 |
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and design
 review, with the second review's five cases (doc/); Murphi models of the
-flow-table protocol (formal/); the RTL at full size (rtl/); the testbench,
-reference model and directed tests of every review case (tb/); constraints
-by mode (constraints/); synthesis, floorplan, power grid, scan, placement,
-clock trees, routing, the ECO stage, GDS and hand-off views for both
-outlines (flow/, tools/); CI; `make signoff` from a clean checkout.
+flow-table protocol (formal/); the RTL at full size, frozen (rtl/); the
+testbench, reference model and directed tests of every review case and of
+every surviving mutant (tb/); constraints by mode (constraints/);
+synthesis, the fixed floorplan, power grid, scan, placement, clock trees,
+routing, the ECO stage, GDS and hand-off views for both outlines (flow/,
+tools/); the hand-off check; CI; `make signoff` and `make release` from a
+clean checkout.
 
 Open:
 
-- The narrow outline is at 56.0% utilization, at the edge of the
-  floorplan check's tolerance, and needs the router to pay more area for
-  speed than the base does. Its east pins are spread over 100 um of the
-  edge, so they no longer stand at the base's heights.
 - Margins are thin in the base outline: setup +1.1 ps, hold +8.8 ps, and
-  the VDD drop 1.88% against 2%, at the west end of channel C, whose rows
-  reach the nearest M5 pair from one side only. The chip grid's own drop
-  adds to the block's, so the top has 0.12% of a 2% budget left over the
-  base (see doc/integration.rst). The base's routing stage leaves
-  violations over way 5 that the ECO's router calls finish.
-- Three surviving mutants that no legal input reaches, with their reasons
-  in tb/README.rst.
-- The hand-off views (`make handoff`) of both outlines were written, and
-  their timing models and abstracts were read and compared, but no top
-  has used them yet.
+  the VDD drop 1.88% against 2%, at (239.2, 105.0) um on the west side of
+  channel C, where two clock-tree buffers stand at the west end of a row
+  whose rails reach their only M5 pair 5 um to the east. One more M5 pair
+  there would take that peak to about 5 mV (run record Static IR drop of
+  both outlines); it was not built.
+- The base's routing stage leaves 63 violations at the pin edge of way 5's
+  macros, which the ECO stage's routing clears. Way 5's read logic is
+  placed in the sparse east band, so its buses cross the macro. Two fixes
+  in placement cost 56 to 79 ps of setup and were dropped (runs 24 and 25,
+  run record Way 5's read logic in the east band).
+- The narrow outline buys speed with area at a higher repair price and
+  gives the spare slack back in its ECO, so its setup margin is +6.6 ps.
+  Its east pins are spread over 100 um of the edge, so they no longer
+  stand at the base's heights.
+- Three surviving mutants of the sign-off draw (17, 92 and 111) that no
+  legal input reaches. Each has a directed attempt in the testbench, and
+  tb/README.rst gives the attempt and the reason.
+- No chip top has used the views yet. `make check-handoff` reads them with
+  a one-instance top. The top must derate the block's instance and bound
+  the two reset wires itself (Kluang-IFC integration notes).
+- The testbench's runs take about 40 s each in sign-off, near its guide,
+  and no run shows what the register port's `armed` level adds.
 - Flat timing across a hierarchy does not apply: the slice is one flat
   level.
 
@@ -92,6 +107,23 @@ east edge. The floorplan takes these figures as given and prints the
 utilization that a netlist gives in them, and the floorplan check fails on
 any other die. The derivation is in the Kluang-IFC specification, section
 Outline.
+
+## Hand-off views
+
+The views of both outlines are built from the signed-off layouts:
+
+    make signoff
+    make signoff OUTLINE=narrow
+    make handoff
+    make handoff OUTLINE=narrow
+    make check-handoff
+
+`make release` runs the same sequence under the release bars. The views
+are GDS, abstract LEF, routed netlist, and for the SS and FF corners SPEF,
+SDC and a Liberty timing model, each corner written in a session of its
+own. The Kluang-IFC integration notes (doc/integration.rst) list each file
+with the run that made it, what it was compared with, and what the top
+must do that the views cannot carry.
 
 ## Build and test
 
@@ -114,9 +146,14 @@ Other targets:
 | `make cts`, `make global_route`, `make route` | clock trees, global routing, detailed routing, each with its reports at both corners |
 | `make eco` | repair on the extracted routes, useful skew for the last misses, routing of what changed |
 | `make finish` | fill, the final database, DEF, netlist, GDS and a picture |
-| `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv) |
+| `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `OUTLINE=narrow` | with any layout target, the narrow outline in build/narrow/, built from the base layout's pins (`make signoff OUTLINE=narrow` builds the base layout first) |
-| `make handoff` | hand-off views in build/flow/handoff/: abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
+| `make handoff` | hand-off views in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
+| `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs and the kept edges (`make test-check-handoff` breaks copies) |
+| `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds and the check, timed in build/release.txt |
+| `make cells-by-unit` | standard cells and area of the synthesized netlist by unit |
+| `make ir-map` | a drop map from a sign-off run's IR reports (`IR_MAP` names the picture) |
+| `make readme-picture` | the README's picture from the routed base layout |
 | `make own-checks` | scan shift through every chain, four-state reset check, SLVT share, floorplan rules on the placed and routed design, each with its bad-input test |
 | `make sim` | every bench run and the white-box aging run in the four-state simulator |
 | `make picture` | the placed layout as a PNG |
@@ -133,7 +170,10 @@ be a link to a cache folder; nothing under it is committed.
   SIGNOFF PASS signs the design off. Its configuration is
   signoff/kluang_ifc.toml, which includes the locked limits in
   signoff/kluang_ifc.limits.toml, and signoff/kluang_ifc_narrow.toml,
-  which includes the first for the narrow layout.
+  which includes the first and the narrow outline's own limits in
+  signoff/kluang_ifc_narrow.limits.toml. A release compares its main
+  figures with runs/signoff.csv, which `SIGNOFF_FLAGS=--record` renews in
+  a run of its own.
 - Synthesis, the router, the simulator and the equivalence checker: their
   names, versions and options are in [tools/README.rst](tools/README.rst).
 - OpenROAD, KLayout, Verilator and Python 3 with docutils, from the machine
