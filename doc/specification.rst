@@ -967,7 +967,7 @@ The project's own scripts cover what the command does not measure:
 ``make signoff`` rebuilds the base outline from a clean checkout and runs
 the command and these scripts on it. ``make signoff OUTLINE=narrow`` builds
 the base layout, then the narrow one from its pins, and signs off the
-narrow one. A miss stays in the pending list with its
+narrow one. A miss stays in the pending list (tb/pending, since the testbench is locked) with its
 figure until it is fixed.
 
 Reference documents

@@ -186,11 +186,11 @@ be a link to a cache folder; nothing under it is committed.
 | doc/ | specification, interface, design review |
 | rtl/ | SystemVerilog, one module per file |
 | models/ | simulation models of the four SRAM macros |
-| tb/, tests/cases/ | testbench, reference model and test inputs |
+| tb/, tests/cases/ | testbench, reference model and test inputs (locked since release 1.0), and tb/pending, the list of open sign-off items |
 | formal/ | Murphi models of the flow-table protocol |
 | constraints/ | SDC for the `func` and `shift` modes, the layout and the timing model |
 | flow/ | layout scripts, stage by stage |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configuration and locked limits |
 | runs/ | the runs table and a record of each run that decided something |
 | tools/ | everything that names the four proprietary tools |
