@@ -160,6 +160,22 @@ routed DEF (edge, layer and rectangle), and the narrow abstract to the
 base one. West, north and south pins must be identical, and east pins
 must keep their order from south to north, their layer and their size.
 
+Each abstract is also held to its outline's pin list of release 1.0
+(tests/cases/pins_release_1_0_base.txt and
+tests/cases/pins_release_1_0_narrow.txt), so that a later release keeps
+release 1.0's pins exactly. ``make pin-lists`` wrote the lists from the
+routed DEFs of run 32 (``PIN_RUN``, ``PIN_DEF`` and ``PIN_NARROW_DEF`` name
+the run and its layouts). A line holds one pin shape: the pin's name,
+direction and edge, the layer, and the rectangle in um from the die's
+south-west corner, for example::
+
+    res_valid        OUTPUT north  M3     135.792    209.213    135.810    209.250
+
+Every listed pin, ``VDD`` and ``VSS`` included, must be in the abstract
+with the same direction, layer and shapes to the database unit (1 nm),
+and the abstract may have no pin that the list lacks. A list that is
+missing or has a line that can't be read fails the check.
+
 ``make test-check-handoff`` breaks copies of the views and expects each
 copy to fail with its own message:
 
@@ -172,11 +188,24 @@ Copy                Change                                  Failing line
                     base abstract
 ``east_swapped``    ``miss_data[0]`` and ``miss_data[1]``   ``FAIL kept-edges``, east pins 515
                     swapped in the narrow abstract          and 516 out of order
+``release_moved``   ``hdr_valid`` one M4 track (0.048 um)   ``FAIL release-pins``,
+                    north in the base abstract and in a     ``hdr_valid place``, while
+                    copy of its DEF                         ``pins`` passes
+``list_layer``      ``miss_data[0]`` on M5 in a copy of     ``FAIL release-pins``,
+                    the narrow pin list                     ``miss_data[0] layer``
+``list_short``      ``ins_valid`` left out of a copy of     ``FAIL release-pins``, ``ins_valid``
+                    the base pin list                       is not in the list
+``list_bad_line``   ``res_valid``'s layer left out of a     ``handoff check: FAIL``, the line
+                    copy of the base pin list               can't be read
+``list_missing``    No pin list                             ``handoff check: FAIL``, the list
+                                                            is missing
 ``view_missing``    No fast timing model                    ``handoff check: FAIL``, the model
                                                             is missing
 ==================  ======================================  ====================================
 
-All four failed as expected.
+On the views of run 32, all nine failed as expected. The abstract and DEF
+of ``release_moved`` agree with each other, as a later release's would,
+so only the pin list catches that move.
 
 Results
 ~~~~~~~
@@ -265,8 +294,9 @@ The files are in build/flow/handoff/ and build/narrow/handoff/.
 
 ``kluang_ifc.lef``
     The router's abstract, written in the slow session. The hand-off check
-    holds every signal pin to the routed DEF, and the narrow abstract to
-    the base's kept edges. Obstructions and supply pins are not compared.
+    holds every signal pin to the routed DEF, the narrow abstract to the
+    base's kept edges, and every pin, supply pins included, to the release
+    1.0 pin list of its outline. Obstructions are not compared.
 
 ``kluang_ifc.v``
     The final netlist, with fill and taps, copied. The project's
@@ -302,6 +332,13 @@ Base     FF      +0.68 ps (``scan_out[12]``, latest)
 Narrow   SS      +1.60 ps (``reg_rdata[10]``, latest)
 Narrow   FF      +0.85 ps (``reg_rdata[10]``, latest)
 =======  ======  ====================================
+
+The pin lists were written after the release from run 32's routed DEFs,
+and the check was then run again on run 32's views with them. It passed
+as above, and both abstracts matched their lists: 1,693 of 1,693 pins
+with 5,041 shapes (base) and 5,039 (narrow). This match says little on
+its own, because the lists come from the same layouts as the abstracts.
+The lists guard the pins of later releases.
 
 The other figures of Checking the views come from the views of runs 13
 and 23. The base's are the same in run 32, and the narrow outline's

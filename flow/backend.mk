@@ -77,7 +77,23 @@ BASE_LAYOUT_DIR ?= $(BUILD)/flow
 NARROW_LAYOUT_DIR ?= $(BUILD)/narrow
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 
-.PHONY: check-handoff test-check-handoff
+.PHONY: check-handoff test-check-handoff pin-lists
+
+# Release 1.0 pin lists, which every later abstract of the same outline must match exactly. They
+# are written from the routed DEFs of the release run (PIN_RUN names it) and committed.
+RELEASE_PINS_BASE := tests/cases/pins_release_1_0_base.txt
+RELEASE_PINS_NARROW := tests/cases/pins_release_1_0_narrow.txt
+PIN_DEF ?= $(BASE_LAYOUT_DIR)/final.def
+PIN_NARROW_DEF ?= $(NARROW_LAYOUT_DIR)/final.def
+
+pin-lists:
+	@test -n "$(PIN_RUN)" || { echo "FAIL PIN_RUN must give the number of the release run that wrote $(PIN_DEF) and $(PIN_NARROW_DEF)"; exit 1; }
+	$(PIN) tclsh scripts/pin_list.tcl $(PIN_DEF) "release 1.0 (commit 0bb3320), base outline, from the routed layout of run $(PIN_RUN)" \
+	    > $(RELEASE_PINS_BASE).new || { rm -f $(RELEASE_PINS_BASE).new; exit 1; }
+	$(PIN) tclsh scripts/pin_list.tcl $(PIN_NARROW_DEF) "release 1.0 (commit 0bb3320), narrow outline, from the routed layout of run $(PIN_RUN)" \
+	    > $(RELEASE_PINS_NARROW).new || { rm -f $(RELEASE_PINS_BASE).new $(RELEASE_PINS_NARROW).new; exit 1; }
+	mv $(RELEASE_PINS_BASE).new $(RELEASE_PINS_BASE)
+	mv $(RELEASE_PINS_NARROW).new $(RELEASE_PINS_NARROW)
 
 # One step of scripts/check_handoff.tcl: step, outline, views, layout, corner
 define handoff_check
@@ -92,10 +108,12 @@ check-handoff:
 	@mkdir -p $(HANDOFF_CHECK_DIR)/base $(HANDOFF_CHECK_DIR)/narrow
 	@rm -f $(HANDOFF_CHECK_DIR)/base/*.log $(HANDOFF_CHECK_DIR)/narrow/*.log $(HANDOFF_CHECK_DIR)/*/block_*.txt
 	@status=0; \
-	$(call handoff_check,pins,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),slow) || status=1; \
-	$(call handoff_check,pins,narrow,$(NARROW_VIEWS),$(NARROW_LAYOUT_DIR),slow,BASE_HANDOFF_DIR=$(BASE_VIEWS)) || status=1; \
+	$(call handoff_check,pins,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),slow,RELEASE_PINS=$(RELEASE_PINS_BASE)) || status=1; \
+	$(call handoff_check,pins,narrow,$(NARROW_VIEWS),$(NARROW_LAYOUT_DIR),slow,BASE_HANDOFF_DIR=$(BASE_VIEWS) RELEASE_PINS=$(RELEASE_PINS_NARROW)) || status=1; \
 	for outline in base narrow; do \
-	    grep -E '^(PASS|FAIL|handoff check:)' $(HANDOFF_CHECK_DIR)/$$outline/pins_slow.log | sed "s/^/$$outline pins: /"; \
+	    log=$(HANDOFF_CHECK_DIR)/$$outline/pins_slow.log; \
+	    grep -E '^(PASS|FAIL|handoff check:)' $$log | sed "s/^/$$outline pins: /"; \
+	    grep -q '^handoff check:' $$log || { echo "$$outline pins: FAIL, no verdict, see $$log"; status=1; }; \
 	done; \
 	for corner in slow fast; do \
 	    { $(call handoff_check,block,base,$(BASE_VIEWS),$(BASE_LAYOUT_DIR),$$corner) && \
@@ -115,4 +133,4 @@ check-handoff:
 test-check-handoff:
 	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	@$(PIN) tclsh tests/check_handoff_bad.tcl $(BASE_VIEWS) $(BASE_LAYOUT_DIR) $(NARROW_VIEWS) $(NARROW_LAYOUT_DIR) \
-	    $(HANDOFF_CHECK_DIR)/bad $(LAYOUT)
+	    $(RELEASE_PINS_BASE) $(RELEASE_PINS_NARROW) $(HANDOFF_CHECK_DIR)/bad $(LAYOUT)

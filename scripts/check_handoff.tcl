@@ -34,16 +34,21 @@ foreach view_corner {slow fast} {
     foreach suffix {lib spef sdc} { require $handoff_dir/${design}_$view_corner.$suffix }
 }
 
-# Signal pins of an abstract, in database units: dict of size {width height}, pins {name
-# {direction shapes}} with shapes a sorted list of {layer x0 y0 x1 y1}, and supplies
+# Pins of an abstract, in database units: dict of units, size {width height}, pins {name
+# {direction shapes}} with shapes a sorted list of {layer x0 y0 x1 y1}, supplies (their names) and
+# supply_pins (as pins). A line inside a pin that isn't read is an error, so that a shape in a form
+# not read here can't drop out of the comparisons.
 proc abstract_pins {lef_file} {
     set units 1000
     set size {}
     set pins {}
     set supplies {}
+    set supply_pins {}
     set pin ""
+    set number 0
     set handle [open $lef_file]
     while {[gets $handle line] >= 0} {
+        incr number
         if {[regexp {^\s*DATABASE MICRONS\s+(\d+)} $line -> units]} {
         } elseif {$size eq "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
             set size [list [expr {round($width * $units)}] [expr {round($height * $units)}]]
@@ -53,23 +58,27 @@ proc abstract_pins {lef_file} {
             set shapes {}
         } elseif {$pin eq ""} {
             continue
-        } elseif {[regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} {
-        } elseif {[regexp {^\s*USE\s+(\w+)} $line -> use]} {
-        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        } elseif {[regexp {^\s*DIRECTION\s+(\w+)\s*;\s*$} $line -> direction]} {
+        } elseif {[regexp {^\s*USE\s+(\w+)\s*;\s*$} $line -> use]} {
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+        } elseif {[regexp {^\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
             lappend shapes [concat $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]]
         } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
             if {$use in {POWER GROUND}} {
                 lappend supplies $pin
+                dict set supply_pins $pin [list $direction [lsort $shapes]]
             } else {
                 dict set pins $pin [list $direction [lsort $shapes]]
             }
             set pin ""
+        } elseif {![regexp {^\s*(PORT|END)\s*$} $line]} {
+            close $handle
+            error "line $number of $lef_file, in pin $pin, can't be read: [string trim $line]"
         }
     }
     close $handle
     if {$size eq ""} { error "$lef_file gives no SIZE" }
-    return [dict create size $size pins $pins supplies $supplies]
+    return [dict create units $units size $size pins $pins supplies $supplies supply_pins $supply_pins]
 }
 
 # Signal pins of a DEF, in the same form, from the origin of its die
@@ -172,12 +181,46 @@ proc report_rule {name faults summary} {
     return 1
 }
 
+# Pins of a release pin list (written by scripts/pin_list.tcl) in database units: dict of name
+# {direction shapes} with shapes a sorted list of {layer x0 y0 x1 y1 edge}
+proc listed_pins {list_file units} {
+    set pins {}
+    set number 0
+    set handle [open $list_file]
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields name direction edge layer
+        set corners [lrange $fields 4 end]
+        if {[llength $fields] != 8 || $direction ni {INPUT OUTPUT INOUT FEEDTHRU}
+                || $edge ni {west north east south inside}
+                || [llength [lsearch -all -not -regexp $corners {^-?\d+(\.\d+)?$}]]} {
+            close $handle
+            error "line $number of $list_file can't be read: [string range [string trim $line] 0 79]"
+        }
+        if {[dict exists $pins $name] && [lindex [dict get $pins $name] 0] ne $direction} {
+            close $handle
+            error "line $number of $list_file gives $name a second direction"
+        }
+        set shape [concat $layer [lmap value $corners { expr {round($value * $units)} }] $edge]
+        set shapes [expr {[dict exists $pins $name] ? [lindex [dict get $pins $name] 1] : {}}]
+        dict set pins $name [list $direction [lappend shapes $shape]]
+    }
+    close $handle
+    if {![dict size $pins]} { error "$list_file lists no pins" }
+    return [dict map {name entry} $pins { list [lindex $entry 0] [lsort [lindex $entry 1]] }]
+}
+
 if {$step eq "pins"} {
-    require $flow_dir/final.def
-    puts "handoff pin check of $abstract against $flow_dir/final.def"
+    if {![info exists ::env(RELEASE_PINS)] || $::env(RELEASE_PINS) eq ""} { stop "no release pin list given (RELEASE_PINS)" }
+    set release_list $::env(RELEASE_PINS)
+    require $flow_dir/final.def $release_list
+    puts "handoff pin check of $abstract against $flow_dir/final.def and $release_list"
     if {[catch {
         set lef [abstract_pins $abstract]
         set def [layout_pins $flow_dir/final.def]
+        set release [listed_pins $release_list [dict get $lef units]]
     } message]} { stop $message }
     set failed 0
 
@@ -267,6 +310,48 @@ if {$step eq "pins"} {
         set sides [expr {[dict size [dict get $base pins]] - [llength $east_base]}]
         incr failed [report_rule kept-edges $faults "$kept of $sides west, north and south pins identical to $base_abstract, [llength $east_base] east pins against its order"]
     }
+
+    # Every pin against the release pin list of this outline
+    # Supply pins are compared shape by shape too, since the top's grid lands on them.
+    set present [dict merge [dict get $lef pins] [dict get $lef supply_pins]]
+    set faults {}
+    set same 0
+    set listed_shapes 0
+    dict for {pin entry} $release {
+        lassign $entry direction want
+        incr listed_shapes [llength $want]
+        if {![dict exists $present $pin]} {
+            lappend faults "$pin is missing from the abstract"
+            continue
+        }
+        lassign [dict get $present $pin] have_direction have
+        set have [lsort [lmap shape $have { concat $shape [edge $shape $lef_size] }]]
+        if {$have_direction ne $direction} {
+            lappend faults "$pin is $have_direction in the abstract, $direction in the list"
+            continue
+        }
+        if {$have eq $want} {
+            incr same
+            continue
+        }
+        set missing [lmap shape $want { if {$shape in $have} continue; set shape }]
+        set extra [lmap shape $have { if {$shape in $want} continue; set shape }]
+        if {[llength $missing] == 1 && [llength $extra] == 1} {
+            lassign $extra shape
+            lassign $missing wanted
+            set kind place
+            if {[lindex $shape 0] ne [lindex $wanted 0]} { set kind layer }
+            if {[lindex $shape end] ne [lindex $wanted end]} { set kind edge }
+            lappend faults "$pin $kind: abstract [lindex $shape end] [shape_text $shape], list [lindex $wanted end] [shape_text $wanted]"
+        } else {
+            set example [expr {[llength $missing] ? "missing [shape_text [lindex $missing 0]]" : "extra [shape_text [lindex $extra 0]]"}]
+            lappend faults "$pin has [llength $missing] of its [llength $want] listed shapes missing and [llength $extra] extra, such as $example"
+        }
+    }
+    dict for {pin entry} $present {
+        if {![dict exists $release $pin]} { lappend faults "$pin is not in the list" }
+    }
+    incr failed [report_rule release-pins $faults "$same of [dict size $release] pins ($listed_shapes shapes) identical to $release_list"]
 
     puts "handoff check: [expr {$failed ? "FAIL" : "PASS"}], pins of $abstract"
     exit [expr {$failed ? 1 : 0}]

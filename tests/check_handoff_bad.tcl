@@ -1,7 +1,7 @@
 # The hand-off check must fail on each broken copy of the views, with the expected line
-# tclsh tests/check_handoff_bad.tcl BASE_VIEWS BASE_LAYOUT NARROW_VIEWS NARROW_LAYOUT WORK_DIR LAYOUT_COMMAND..
+# tclsh tests/check_handoff_bad.tcl BASE_VIEWS BASE_LAYOUT NARROW_VIEWS NARROW_LAYOUT BASE_PINS NARROW_PINS WORK_DIR LAYOUT_COMMAND..
 
-set layout [lassign $argv base_views base_layout narrow_views narrow_layout work_dir]
+set layout [lassign $argv base_views base_layout narrow_views narrow_layout base_pins narrow_pins work_dir]
 set design kluang_ifc
 file mkdir $work_dir
 
@@ -32,6 +32,12 @@ proc read_text {file} {
     return $text
 }
 
+proc write_text {file text} {
+    set out [open $file w]
+    puts -nonewline $out $text
+    close $out
+}
+
 # One step of the check; returns its exit status and writes its log
 proc check_step {step views layout_dir check_dir log {extra {}}} {
     set settings [list CHECK_STEP=$step HANDOFF_DIR=$views FLOW_DIR=$layout_dir CHECK_DIR=$check_dir CORNER=slow]
@@ -39,8 +45,15 @@ proc check_step {step views layout_dir check_dir log {extra {}}} {
     return [catch {exec env {*}$settings {*}$::layout scripts/check_handoff.tcl >& $log}]
 }
 
-proc expect {name status log pattern} {
-    set hit [lsearch -inline -regexp [split [read_text $log] "\n"] $pattern]
+# A case passes when the check fails with a line matching pattern, and with a line matching also
+# where it is given.
+proc expect {name status log pattern {also ""}} {
+    set lines [split [read_text $log] "\n"]
+    set hit [lsearch -inline -regexp $lines $pattern]
+    if {$also ne "" && [lsearch -regexp $lines $also] < 0} {
+        puts "FAIL $name: exit $status, no line matching '$also', see $log"
+        return 0
+    }
     if {$status && $hit ne ""} {
         puts "PASS $name: the check failed with '[string range $hit 0 119]'"
         return 1
@@ -100,7 +113,7 @@ if {$start < 0 || ![regexp -start $start -indices {\mRECT\s+(\S+)\s+\S+\s+(\S+)}
     }
     set views [view_copy pin_moved $base_views [list $design.lef $text]]
     set log [file join $work_dir pin_moved.log]
-    set status [check_step pins $views $base_layout [file join $work_dir pin_moved] $log]
+    set status [check_step pins $views $base_layout [file join $work_dir pin_moved] $log [list RELEASE_PINS $base_pins]]
     incr passed [expect pin_moved $status $log {^FAIL pins .*res_valid place}]
 }
 
@@ -127,9 +140,93 @@ if {[llength $shapes] != 2} {
     }
     set views [view_copy east_swapped $narrow_views [list $design.lef $text]]
     set log [file join $work_dir east_swapped.log]
-    set status [check_step pins $views $narrow_layout [file join $work_dir east_swapped] $log [list BASE_HANDOFF_DIR $base_views]]
+    set status [check_step pins $views $narrow_layout [file join $work_dir east_swapped] $log [list BASE_HANDOFF_DIR $base_views RELEASE_PINS $narrow_pins]]
     incr passed [expect east_swapped $status $log {^FAIL kept-edges .*east pin \d+ from the south is miss_data}]
 }
+
+# Abstract and layout with hdr_valid one M4 track (0.048 um) north
+# The two agree, as a later release's would, so only the release pin list can catch the move.
+incr cases
+set text [read_text [file join $base_views $design.lef]]
+set start [string first "PIN hdr_valid\n" $text]
+set layout_dir [file join $work_dir release_moved_layout]
+file mkdir $layout_dir
+set source [open [file join $base_layout final.def]]
+set copy [open [file join $layout_dir final.def] w]
+set moved 0
+set pin ""
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*-\s+(\S+)\s} $line -> name]} { set pin $name }
+    if {$pin eq "hdr_valid" && [regexp {^(\s*\+\s+PLACED\s+\(\s*-?\d+\s+)(-?\d+)(.*)$} $line -> head y tail]} {
+        set line "$head[expr {$y + 48}]$tail"
+        set pin ""
+        incr moved
+    }
+    puts $copy $line
+}
+close $source
+close $copy
+if {$start < 0 || $moved != 1 || ![regexp -start $start -indices {\mRECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)} $text -> bottom top]} {
+    puts "FAIL release_moved: hdr_valid is not a placed pin of both the abstract and the layout"
+} else {
+    foreach range [list $top $bottom] {
+        set y [string range $text {*}$range]
+        set text [string replace $text {*}$range [format %.3f [expr {$y + 0.048}]]]
+    }
+    set views [view_copy release_moved $base_views [list $design.lef $text]]
+    set log [file join $work_dir release_moved.log]
+    set status [check_step pins $views $layout_dir [file join $work_dir release_moved] $log [list RELEASE_PINS $base_pins]]
+    incr passed [expect release_moved $status $log {^FAIL release-pins .*hdr_valid place} {^PASS pins }]
+}
+file delete -force $layout_dir
+
+# Narrow release list with miss_data[0] on M5
+incr cases
+set text [read_text $narrow_pins]
+if {![regsub -line {^(miss_data\[0\]\s+\S+\s+\S+\s+)M4 } $text {\1M5 } text]} {
+    puts "FAIL list_layer: miss_data\[0\] is not on M4 in $narrow_pins"
+} else {
+    set list_file [file join $work_dir list_layer.txt]
+    write_text $list_file $text
+    set log [file join $work_dir list_layer.log]
+    set status [check_step pins $narrow_views $narrow_layout [file join $work_dir list_layer] $log \
+        [list BASE_HANDOFF_DIR $base_views RELEASE_PINS $list_file]]
+    incr passed [expect list_layer $status $log {^FAIL release-pins .*miss_data\[0\] layer}]
+}
+
+# Base release list without ins_valid
+incr cases
+set text [read_text $base_pins]
+if {![regsub -line -all {^ins_valid\s.*\n} $text {} text]} {
+    puts "FAIL list_short: ins_valid is not in $base_pins"
+} else {
+    set list_file [file join $work_dir list_short.txt]
+    write_text $list_file $text
+    set log [file join $work_dir list_short.log]
+    set status [check_step pins $base_views $base_layout [file join $work_dir list_short] $log [list RELEASE_PINS $list_file]]
+    incr passed [expect list_short $status $log {^FAIL release-pins .*ins_valid is not in the list}]
+}
+
+# Base release list with a line that has no layer
+incr cases
+set text [read_text $base_pins]
+if {![regsub -line {^(res_valid\s+\S+\s+\S+\s+)M3 } $text {\1} text]} {
+    puts "FAIL list_bad_line: res_valid is not on M3 in $base_pins"
+} else {
+    set list_file [file join $work_dir list_bad_line.txt]
+    write_text $list_file $text
+    set log [file join $work_dir list_bad_line.log]
+    set status [check_step pins $base_views $base_layout [file join $work_dir list_bad_line] $log [list RELEASE_PINS $list_file]]
+    incr passed [expect list_bad_line $status $log {^handoff check: FAIL, line \d+ of .* can't be read: res_valid}]
+}
+
+# Release list missing
+incr cases
+set list_file [file join $work_dir list_missing.txt]
+file delete $list_file
+set log [file join $work_dir list_missing.log]
+set status [check_step pins $base_views $base_layout [file join $work_dir list_missing] $log [list RELEASE_PINS $list_file]]
+incr passed [expect list_missing $status $log {^handoff check: FAIL, .*list_missing.txt is missing}]
 
 # Fast timing model missing
 incr cases

@@ -149,7 +149,7 @@ Other targets:
 | `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `OUTLINE=narrow` | with any layout target, the narrow outline in build/narrow/, built from the base layout's pins (`make signoff OUTLINE=narrow` builds the base layout first) |
 | `make handoff` | hand-off views in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
-| `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs and the kept edges (`make test-check-handoff` breaks copies) |
+| `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs, the kept edges and release 1.0's pin lists in tests/cases/ (`make test-check-handoff` breaks copies, `make pin-lists PIN_RUN=N` writes the lists from a release run's DEFs) |
 | `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds and the check, timed in build/release.txt |
 | `make cells-by-unit` | standard cells and area of the synthesized netlist by unit |
 | `make ir-map` | a drop map from a sign-off run's IR reports (`IR_MAP` names the picture) |
