@@ -1,6 +1,7 @@
 # gatesyn script for kluang_ifc at the slow corner
 # gatesyn tools/synth.tcl OUT_DIR WAYS SDC RTL_FILES..
 
+source flow/settings.tcl
 lassign $argv out_dir ways sdc_file
 set rtl_files [lrange $argv 3 end]
 
@@ -38,7 +39,7 @@ read_lef [list \
 # Cells barred
 # DFFHQx4 has no scan twin, scan flops are put in by the layout flow, and the thinnest cells crowd
 # the M1 pins as they do in the stock platform.
-set barred {*/DFFHQx4_ASAP7_75t_L */DFFLQx4_ASAP7_75t_L */SDF*_ASAP7_75t_L */ICG*_ASAP7_75t_L *x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L}
+set barred {*/DFFHQx4_ASAP7_75t_L */DFFLQx4_ASAP7_75t_L */SDF*_ASAP7_75t_L *x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L}
 foreach cell [get_lib_cells */*_ASAP7_75t_R] {
     if {[get_name $cell] ne "ICGx1_ASAP7_75t_R"} {
         lappend barred */[get_name $cell]
@@ -57,7 +58,22 @@ set_design_rules -same_polarity
 link_design kluang_ifc
 read_sdc -read_dir [file dirname [file normalize $sdc_file]] -read_dir /opt/signoff $sdc_file
 
+# Register clock gates
+# Load enables of at least gate_min_bits register bits become ICG cells, and write_hints leaves
+# what the proof against the RTL needs. The settings' free-running registers and the registers of
+# release 1.0's timing lists keep the ungated clock.
+set free_running $free_running_registers
+set list_file [open $free_running_list]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend free_running $line }
+}
+close $list_file
+puts "synthesis: [llength $free_running] register names kept on the free-running clock"
+set_clock_gating -cells $gate_cell -min_bits $gate_min_bits -max_bits $gate_max_bits -except $free_running
+
 synthesize -effort medium -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/kluang_ifc.v
 report_results > $out_dir/results.rpt

@@ -12,12 +12,16 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis: tools/synth.tcl OUT_DIR WAYS SDC RTL_FILES..
 SYNTHESIS = $(PIN) $(SYNTHESIS_TOOL) tools/synth.tcl
 
+# Log lines that stop the build although synthesis only warns: a register of the free-running list
+# that matches no register (SEQ-012).
+SYNTHESIS_FAULTS := SEQ-012
+
 # Layout: one OpenROAD Tcl stage a run; the stages source the router's own settings from
 # LAYOUT_HOOKS.
 LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# Equivalence: tools/eqcheck/equiv.tcl NETLIST STAGES_DIR WORK_DIR WAYS RTL_FILES..
+# Equivalence: tools/eqcheck/equiv.tcl NETLIST HINTS_DIR WORK_DIR WAYS RTL_FILES..
 EQUIVALENCE = $(PIN) tclsh tools/eqcheck/equiv.tcl
 
 # Simulation of the testbench on the RTL, four-state; the kit's sequential cell models stand in

@@ -1,10 +1,10 @@
 # eqcheck of a placed netlist with scan against the RTL
-# tclsh tools/eqcheck/equiv.tcl NETLIST STAGES_DIR WORK_DIR WAYS RTL_FILES..
+# tclsh tools/eqcheck/equiv.tcl NETLIST HINTS_DIR WORK_DIR WAYS RTL_FILES..
 
 source flow/settings.tcl
 set libraries [concat $slow_libs $macro_libs]
 
-lassign $argv placed_netlist stages_dir work_dir ways
+lassign $argv placed_netlist hints_dir work_dir ways
 set rtl_files [lrange $argv 4 end]
 set template [file join [file dirname [info script]] job.yaml.in]
 
@@ -14,13 +14,13 @@ set work_dir [file normalize $work_dir]
 set input_dir [file join $work_dir in]
 file delete -force $work_dir
 file mkdir $input_dir
-foreach path [list $placed_netlist $stages_dir] {
+foreach path [list $placed_netlist $hints_dir] {
     if {![file exists $path]} {
         puts "equiv: FAIL, $path is missing"
         exit 1
     }
 }
-set stages_dir [file normalize $stages_dir]
+set hints_dir [file normalize $hints_dir]
 
 # Reference
 set command [list gatesyn ref --top kluang_ifc -G WAYS=$ways --remove-port scan_out \
@@ -62,7 +62,7 @@ set handle [open $template]
 set job [read $handle]
 close $handle
 set quoted [join [lmap library $libraries { string cat ' $library ' }] ", "]
-set job [string map [list @DIR@ $input_dir @LIBS@ $quoted @STAGES@ $stages_dir] $job]
+set job [string map [list @DIR@ $input_dir @LIBS@ $quoted @HINTS@ $hints_dir] $job]
 set handle [open $input_dir/job.yaml w]
 puts -nonewline $handle $job
 close $handle
