@@ -900,10 +900,129 @@ The macro Liberty charges 1.345 pJ on each clock edge plus 0.129 mW of
 leakage. An ungated macro would thus draw about 3.0 mW at 1.0625 GHz,
 twice the figure for a small macro. With the clocks gated by the chip
 enable, a flow-table macro enabled in about a quarter of the cycles draws
-about 0.84 mW. The application-class and marking macros read every other
-cycle at full rate and draw about 1.56 mW each. These are estimates from
-the typical views. The power notes give both parts, the Liberty power
-with the workload's activity and the added figures.
+about 0.84 mW. The application-class and marking macros are enabled in
+about 40% of the workload's cycles and draw 1.27 mW and 1.35 mW in run 32.
+These are estimates from the typical views. The account below gives both
+parts, the Liberty power with the workload's activity and the added
+figures.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off computes power at the typical corner from the routed layout and
+the activity of the testbench's workload run (``+test=workload``, 29,311
+cycles of ``clk`` in 27,581 ns, reset and clearing sweep included). Run
+32, the release run of release 1.0, gives 108.6 mW in the base outline
+and 108.8 mW in the narrow one. ``make power-by-unit SIGNOFF_DIR=...``
+(scripts/power_by_unit.py) splits such a figure by kind of cell and by
+unit, from the run's table of instance power and its routed netlist. It
+fails unless its sums give every power figure of the sign-off report, and
+``make test-power-by-unit`` checks that it fails on a power table cut
+short.
+
+=========================================  ===========  ===========
+Part (mW)                                  Base         Narrow
+=========================================  ===========  ===========
+Figure that sign-off adds for the macros   52.5         52.5
+Macros, Liberty power                      13.2         13.2
+Registers (14,960)                         21.5         21.6
+Clock tree and the 15 macro clock gates    9.3          9.5
+Other logic                                12.1         12.0
+Total                                      108.6        108.8
+=========================================  ===========  ===========
+
+The registers draw 20.5 mW of internal power, and nearly all of it comes
+from their clock pins. A register whose output never changes in the
+workload still draws 1.33 uW on ``clk`` (0.31 uW on ``reg_clk``), so the
+clock pins of the 14,960 registers take 19.5 mW whether the registers
+load or not. Of the clock tree's 9.3 mW, 7.7 mW is in the 680 leaf
+buffers and the nets that they drive to the clock pins, and the 15 macro
+clock gates draw 0.02 mW together.
+
+Clock gating can't reach the 52.5 mW that sign-off adds for the macros,
+because it is a fixed figure for the IR drop and does not follow the
+activity. Nor can it reach much of the macros' own 13.2 mW, whose clocks
+are already gated by their chip enables. What it can reduce is the
+register clock pins and the leaf clock tree, about 27 mW of the 56.1 mW
+that the cells draw.
+
+Clock gating estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimate was made before synthesis changed, from a trial synthesis of
+the frozen RTL with clock gating. That is the synthesis script of release
+1.0 with synthesis' own clock-gating command added, for
+``ICGx1_ASAP7_75t_R`` cells on enables of 16 bits or more. It gave 748
+gates for 11,644 register bits, besides the 15 macro gates that the RTL
+instantiates, and 45,471 cells against 61,731 without gating (macros
+included).
+
+The load rate of a gate is the share of its clock's rising edges at which
+its enable is high. ``make load-rates NETLIST=...``
+(scripts/load_rates.py) writes a probe from the netlist's list of gates,
+compiles it beside the testbench and runs the workload run on the
+gate-level netlist. The probe counts the rising edges of each clock and
+of each gate's output, and the rate is their ratio over the whole run,
+the same window as the sign-off power. Note that this simulator and the
+one inside sign-off draw different random streams from the same seed (129
+new background flows against 135, in the same 11,000 windows), so the
+rates come from slightly different traffic than run 32's activity.
+The rates of the 15 macro gates agree with run 32's activity within 0.004.
+
+A unit's saving is the clock-pin power of its gated registers times one
+less their load rate, plus each register's share of the leaf buffer and
+net that drive it times one less the rate, less the gates' own power. We
+fitted a gate's own energy over the 15 macro gates of run 32 as 0.37 fJ
+plus 1.81 fJ times its load rate in each cycle, so an idle gate on
+``clk`` draws about 0.4 uW. The table gives the registers of release 1.0
+by unit from run 32 (base outline) and the estimate for the trial netlist.
+
+======================  =========  ========  ======  =====  =====  ======
+Unit                    Registers  Register  Gated   Gates  Load   Saving
+                                   (mW)      bits           rate   (mW)
+======================  =========  ========  ======  =====  =====  ======
+Header capture          1,438      2.70      885     55     0.410  0.89
+802.11 conversion       790        1.24      788     51     0.410  0.80
+Parser                  370        0.55      369     24     0.410  0.37
+Hash                    216        0.35      212     14     0.410  0.21
+Context buffer          1,352      1.77      1,352   88     0.051  2.31
+Slot arbiter            1,230      1.99      675     43     0.128  1.06
+Six ways                3,102      4.31      3,084   198    0.475  2.79
+Hit select              290        0.53      0       0
+Insert engine           1,945      2.85      1,177   77     0.002  2.13
+Aging                   319        0.42      256     16     0.034  0.45
+Marker                  88         0.12      37      2      0.058  0.06
+Result                  861        1.26      857     55     0.410  0.86
+Miss port               1,185      1.65      1,176   75     0.273  1.50
+Register port           1,768      1.80      776     50     0.005  0.81
+Reset synchronizers     6          0.01      0       0
+Total                   14,960     21.55     11,644  748    0.278  14.25
+======================  =========  ========  ======  =====  =====  ======
+
+The saving comes to 14.3 mW in the base outline (10.8 mW of register
+clock pins and 4.2 mW of leaf clock tree, less 0.7 mW for the gates) and
+14.4 mW in the narrow one. The target of at most 101.0 mW in both
+outlines needs 7.6 mW and 7.8 mW, which leaves about 6.6 mW for
+registers that end up without a gate. The six ways alone account for
+2.8 mW of the estimate. The registers that release 1.1 keeps on the
+free-running clock by name (the west capture registers, ``hdr_ready``, the
+synchronizers, the reset synchronizers and the register-port handshake)
+have no gate in the trial netlist either. Registers kept ungated for
+timing will cost their share. The 15 gates of the miss port's
+descriptor register (``u_miss.port_desc``) are enabled in 99% of the
+cycles and cost about 0.03 mW more than they save, so that register is
+better left on the free-running clock. The tree above the gates, which drives 748
+gate clock pins instead of 11,644 register clock pins, is left out, so
+that part of the estimate is conservative.
+
+Removing the enable multiplexers saves more, but we have only a rough
+estimate of it, and it is not in the figures above. In run 32, 9,835 of
+the 11,644 registers that the trial gates have their D input driven by a
+cell that also reads the register's own output. These cells draw 0.29
+mW, and the buffers and inverters that serve nothing but them draw 1.42
+mW, about 1.7 mW in all (2.1 mW in the narrow outline). Some of those
+buffers carry data that must still reach the registers, so the real
+saving will be smaller.
 
 Verification and sign-off
 -------------------------
