@@ -21,7 +21,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constra
 export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/kluang_ifc.v
 
-.PHONY: synth floorplan place picture ci-flow equiv check-floorplan check-floorplan-routed test-floorplan-check ci clean-flow FORCE
+.PHONY: synth floorplan place picture ci-flow equiv test-equiv check-floorplan check-floorplan-routed test-floorplan-check ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/kluang_ifc.v
@@ -38,11 +38,12 @@ define inputs_hash
 endef
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call inputs_hash,WAYS=$(WAYS),$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+	$(call inputs_hash,WAYS=$(WAYS),$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl flow/free_running_registers.txt)
 
 $(SYNTH_DIR)/kluang_ifc.v: $(SYNTH_DIR)/inputs.sha
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	$(SYNTHESIS) $(SYNTH_DIR) $(WAYS) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -E '$(SYNTHESIS_FAULTS)' $(SYNTH_DIR)/synth.log || { rm -f $@; echo "synthesis: a free-running register name matches no register"; exit 1; }
 
 $(FLOW_DIR)/floorplan.sha: FORCE | $(NETLIST)
 	$(call inputs_hash,floorplan $(OUTLINE),$(NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_narrow.tcl flow/pdn.tcl flow/scan.tcl $(if $(narrow),$(BASE_DEF)))
@@ -83,7 +84,22 @@ ci-flow: $(FLOW_DIR)/global_place.odb
 
 # The last netlist of the CI flow, with scan, against the RTL
 equiv: $(FLOW_DIR)/global_place.odb
-	$(EQUIVALENCE) $(FLOW_DIR)/global_place.v $(SYNTH_DIR)/stages $(CI_DIR)/equiv $(WAYS) $(RTL)
+	$(EQUIVALENCE) $(FLOW_DIR)/global_place.v $(SYNTH_DIR)/hints $(CI_DIR)/equiv $(WAYS) $(RTL)
+
+# The same proof on a copy whose clock gate in front of the register port's read data has its
+# enable tied low must not pass. It ends with a difference (exit 1) or with no proof in the budget
+# (exit 2), which takes about ten minutes, so it runs outside CI.
+CUT_REGISTER := u_regport.rdata_core[0]
+test-equiv: $(FLOW_DIR)/global_place.odb
+	@rm -rf $(CI_DIR)/equiv_bad && mkdir -p $(CI_DIR)/equiv_bad/in
+	@tclsh tests/equiv/cut_gate_enable.tcl $(FLOW_DIR)/global_place.v '$(CUT_REGISTER)' $(CI_DIR)/equiv_bad/in/netlist.v
+	@$(EQUIVALENCE) $(CI_DIR)/equiv_bad/in/netlist.v $(SYNTH_DIR)/hints $(CI_DIR)/equiv_bad/run $(WAYS) $(RTL) > $(CI_DIR)/equiv_bad/run.log 2>&1; \
+	status=$$?; verdict=$$(grep '^equiv: ' $(CI_DIR)/equiv_bad/run.log); \
+	if [ $$status -ne 0 ] && echo "$$verdict" | grep -Eq '^equiv: FAIL, .* exit [12] '; then \
+	    echo "PASS cut_gate_enable: the proof of the cut netlist failed ($$verdict)"; \
+	else \
+	    echo "FAIL cut_gate_enable: status $$status, '$$verdict', see $(CI_DIR)/equiv_bad/run.log"; exit 1; \
+	fi
 
 # Floorplan and scan rules on the placed design, and the same check on broken copies
 check-floorplan: $(FLOW_DIR)/global_place.odb
@@ -328,6 +344,48 @@ UNIT_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
 cells-by-unit: $(NETLIST)
 	@$(PIN) python3 scripts/cells_by_unit.py $(NETLIST) $(UNIT_LIBS) > $(SYNTH_DIR)/cells_by_unit.rpt; \
 	status=$$?; cat $(SYNTH_DIR)/cells_by_unit.rpt; exit $$status
+
+# Workload power of a sign-off run by unit (specification, Power), with the clock gating estimate
+# when LOAD_RATES names the rates that load-rates writes
+SIGNOFF_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)
+POWER_DIR ?= $(BUILD)/power$(if $(narrow),_narrow)
+POWER_OPTIONS = --limits signoff/kluang_ifc.limits.toml $(if $(LOAD_RATES),--rates $(LOAD_RATES)) \
+    $(if $(POWER_TARGET_MW),--target-mw $(POWER_TARGET_MW))
+
+.PHONY: power-by-unit test-power-by-unit load-rates
+power-by-unit:
+	@mkdir -p $(POWER_DIR)
+	@$(PIN) python3 scripts/power_by_unit.py $(SIGNOFF_DIR) $(POWER_OPTIONS) > $(POWER_DIR)/power_by_unit.rpt; \
+	status=$$?; cat $(POWER_DIR)/power_by_unit.rpt; exit $$status
+
+# The same sign-off folder with its power table cut short must fail.
+test-power-by-unit:
+	@rm -rf $(POWER_DIR)/truncated && mkdir -p $(POWER_DIR)/truncated/power
+	@for part in layout activity report.json power/power.tcl; do \
+	    ln -s $(abspath $(SIGNOFF_DIR))/$$part $(POWER_DIR)/truncated/$$part || exit 1; done
+	@head -c 20000000 $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_DIR)/truncated/power/instances.tsv
+	@$(PIN) python3 scripts/power_by_unit.py $(POWER_DIR)/truncated $(POWER_OPTIONS) > $(POWER_DIR)/truncated.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL .*instances.tsv line [0-9]* can't be parsed" $(POWER_DIR)/truncated.log; then \
+	    echo "PASS truncated: the power table cut short failed"; \
+	else \
+	    echo "FAIL truncated: exit $$status, see $(POWER_DIR)/truncated.log"; exit 1; \
+	fi
+
+# Load rate of every clock gate of a gate netlist (NETLIST=...) in the testbench's workload run:
+# a probe generated from the netlist counts the rising edges of each gate's output.
+LOAD_DIR ?= $(BUILD)/load_rates
+LOAD_RUN := $(subst $(comma), ,$(filter %=workload,$(SIM_RUNS)))
+load-rates: $(OWN_DIR)/cells.v $(NETLIST)
+	@mkdir -p $(LOAD_DIR)
+	@$(PIN) python3 scripts/load_rates.py probe $(NETLIST) $(LOAD_DIR) kluang_ifc_tb.dut $(UNIT_LIBS) > $(LOAD_DIR)/probe.log; \
+	status=$$?; cat $(LOAD_DIR)/probe.log; exit $$status
+	@$(call gate_copy,$(NETLIST),$(LOAD_DIR)/netlist.v)
+	@$(SIMULATE_GATES) -Itb $(OWN_DIR)/cells.v $(MACRO_MODELS) $(LOAD_DIR)/netlist.v $(filter tb/%,$(SIM_SOURCES)) \
+	    $(LOAD_DIR)/load_probe.sv --top kluang_ifc_tb $(LOAD_RUN) +period_ns=0.941 > $(LOAD_DIR)/workload.log 2>&1; \
+	status=$$?; test $$status -eq 0 || { tail -5 $(LOAD_DIR)/workload.log; echo "FAIL the workload run ended with $$status"; exit 1; }
+	@$(PIN) python3 scripts/load_rates.py rates $(LOAD_DIR) $(LOAD_DIR)/workload.log > $(LOAD_DIR)/load_rates.rpt; \
+	status=$$?; cat $(LOAD_DIR)/load_rates.rpt; exit $$status
 
 # Static IR drop map of a sign-off run, from its voltage reports and the layout's DEF
 IR_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)/ir

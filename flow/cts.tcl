@@ -24,9 +24,18 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_clock_gate* [$inst getName]]} {
+        lappend register_gates $inst
+    }
+}
+
 # Clock trees
-# The macro clock gates are sinks like the registers, so the builder puts a buffer behind each
-# gate for its macro's clock pin and balances the macros with the registers.
+# The builder builds the subtree behind each register clock gate with the tree above it, counts
+# the subtree's delay as the insertion delay of the gate's clock pin, and balances the registers
+# behind the gates with the free-running ones. The macro clock gates are sinks like the registers,
+# so the builder puts a buffer behind each gate for its macro's clock pin.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers
 set ::clock_tree_built 1
@@ -35,9 +44,52 @@ estimate_parasitics -placement
 # Rising arrival at a pin in one corner, midway between early and late, in ps
 proc rise_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    if {![regexp {\((clk|reg_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { return "" }
     expr {($early + $late) / 2}
 }
+
+# Registers behind a gate, through the buffers of its subtree
+proc gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers "[$inst getName]/CLK"
+            } elseif {[string match BUF* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+# Delay of each subtree at both corners, from the gate's clock pin to the mean of its registers
+file mkdir $flow_dir/reports
+set subtree_table [open $flow_dir/reports/cts_subtrees.tsv w]
+puts $subtree_table "gate\tregisters\tslow_ps\tfast_ps"
+foreach gate $register_gates {
+    set leaves [get_pins [gate_registers $gate]]
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    set row [list [$gate getName] [llength $leaves]]
+    foreach corner {slow fast} {
+        set times {}
+        foreach leaf $leaves {
+            set time [rise_arrival $leaf $corner]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {![llength $times]} { error "no clock arrival behind [$gate getName] at the $corner corner" }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend row [format %.1f [expr {$mean - [rise_arrival $clock_pin $corner]}]]
+    }
+    puts $subtree_table [join $row \t]
+}
+close $subtree_table
 
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

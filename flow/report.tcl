@@ -60,6 +60,48 @@ foreach inst [$block getInsts] {
 }
 set macros [get_cells $macro_names]
 
+# Registers behind the clock gates that synthesis added, found by walking down from each gate
+# through the buffers of its subtree. The macro clock gates are left out.
+proc gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [$iterm getMTerm] eq [$master findMTerm CLK]} {
+                lappend registers "[$inst getName]/CLK"
+            } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_clock_gate* [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set gated_pins {}
+set gate_table [open ${prefix}_gates.tsv w]
+puts $gate_table "gate\tregisters\tgate_clock_ps\tregister_mean_ps\tsubtree_ps"
+foreach gate $gates {
+    set pins [get_pins [gate_registers $gate]]
+    foreach pin $pins { lappend gated_pins [get_full_name $pin] }
+    lassign [spread $pins] count first mean last
+    set clock_pin [arrival [get_pins "[$gate getName]/CLK"]]
+    puts $gate_table [format "%s\t%d\t%.1f\t%.1f\t%.1f" [$gate getName] $count $clock_pin $mean [expr {$mean - $clock_pin}]]
+}
+close $gate_table
+set gated [dict create]
+foreach pin $gated_pins { dict set gated $pin 1 }
+
 set summary [open ${prefix}_summary.rpt w]
 puts $summary "stage $stage corner $corner"
 foreach side {max min} {
@@ -77,6 +119,17 @@ foreach clock {clk reg_clk} {
     lassign [spread $registers] count first mean last
     puts $summary [format "%-18s %6d %8.1f %8.1f %8.1f" "$clock registers" $count $first $mean $last]
     set register_mean($clock) $mean
+
+    # Behind the gates and on the free-running clock
+    set behind {}
+    set free {}
+    foreach pin $registers {
+        if {[dict exists $gated [get_full_name $pin]]} { lappend behind $pin } else { lappend free $pin }
+    }
+    lassign [spread $behind] count first mean last
+    puts $summary [format "%-18s %6d %8.1f %8.1f %8.1f" "  gated" $count $first $mean $last]
+    lassign [spread $free] count first mean last
+    puts $summary [format "%-18s %6d %8.1f %8.1f %8.1f" "  ungated" $count $first $mean $last]
 }
 lassign [spread [get_pins -of_objects $macros -filter "is_clock"]] count first mean last
 puts $summary [format "%-18s %6d %8.1f %8.1f %8.1f" "clk macros" $count $first $mean $last]

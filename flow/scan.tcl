@@ -42,6 +42,36 @@ proc scan_replace {} {
         }
     }
     puts "scan: $swapped flops swapped"
+
+    # Clock gates open in shift
+    # Synthesis ties the test enable of the gates that it adds low. Every gate takes scan_en
+    # instead, so that each register behind a gate shifts.
+    set tied 0
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq $scan_en} continue
+        if {$net ne "NULL"} {
+            $test_enable disconnect
+            lappend old_nets $net
+        }
+        $test_enable connect $scan_en
+        incr tied
+    }
+
+    # Tie cells left without a load go.
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match TIE* [[$driver getMaster] getName]]} continue
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "scan: $tied clock gates given scan_en as test enable, $removed tie cells removed"
 }
 
 # Clock port that reaches a clock pin, through buffers, inverters and clock gates

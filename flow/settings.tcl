@@ -34,9 +34,26 @@ set fast_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib]
 
+# Synthesis
+# A load enable shared by at least this many register bits gets a clock gate.
+set gate_min_bits 16
+set gate_max_bits 64
+
+# An LVT gate of twice the smallest drive, so that a bank of 16 registers needs no buffer below
+# its gate and the tree above it stays as deep as release 1.0's.
+set gate_cell ICGx2_ASAP7_75t_L
+
+# Registers on the free-running clock: the west capture registers and hdr_ready, which load every
+# cycle, the synchronizers and reset synchronizers, and the register-port handshake. The registers
+# on which release 1.0 closed timing are listed in the file below.
+set free_running_registers {u_hdr_rx.cap_* u_hdr_rx.hdr_ready* u_core_reset.* u_regp_reset.*
+    u_regport.u_ack_sync.* u_regport.u_req_sync.* u_regport.xreq* u_regport.xack*
+    u_regport.core_up* u_regport.armed*}
+set free_running_list flow/free_running_registers.txt
+
 # Cells that repair and placement may not add; the RVT library serves only the instantiated
 # clock gates.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*_ASAP7_75t_L *_ASAP7_75t_R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R}
 
 # Floorplan
 set site asap7sc7p5t

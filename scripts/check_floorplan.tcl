@@ -62,18 +62,20 @@ foreach inst [$block getInsts] {
 set macros [concat $flow_macros $small_macros]
 
 # Utilization
-# Taken over the core less every macro with its halo, fill aside. The target holds for the routed
-# design (FLOORPLAN_STAGE=routed). A globally placed design has not yet grown by the clock tree and
-# repair, so it is held to the target over the growth that the settings record. One point of
-# tolerance is about 2% of the cell area (240 um2 here). A larger miss means the outline has to be
-# sized again.
+# Taken over the core less every macro with its halo, fill aside. The outline is fixed, so the
+# routed design (FLOORPLAN_STAGE=routed) may be no denser than release 1.0 was in the same outline
+# (run 32: 46.5% base, 54.9% narrow). A globally placed design has not yet grown by the clock tree
+# and repair, so it is held to that ceiling over the growth that the settings record, with one
+# point of tolerance, about 2% of the cell area.
 set target_utilization 0.46
 set target_narrow_utilization 0.55
+set release_utilization 0.465
+set release_narrow_utilization 0.549
 set utilization_tolerance 0.01
 set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
-set target [expr {$outline eq "narrow" ? $target_narrow_utilization : $target_utilization}]
+set ceiling [expr {$outline eq "narrow" ? $release_narrow_utilization : $release_utilization}]
 rule utilization {
-    set expected [expr {$stage eq "routed" ? $target : $target / $route_growth}]
+    set expected [expr {$stage eq "routed" ? $ceiling : $ceiling / $route_growth + $utilization_tolerance}]
     set blocked 0.0
     foreach inst $macros {
         lassign [box_um [$inst getBBox]] lx ly ux uy
@@ -85,10 +87,10 @@ rule utilization {
     }
     set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $blocked}]
     set placed [expr {$cell_area / $free_area}]
-    set summary [format "%.1f%%, %.0f um2 of cells on %.0f um2 free (%s: %.1f%% +- %.0f)" \
-        [expr {100 * $placed}] $cell_area $free_area $stage [expr {100 * $expected}] [expr {100 * $utilization_tolerance}]]
-    if {abs($placed - $expected) > $utilization_tolerance} {
-        lappend faults [format "%.1f%% is off the target" [expr {100 * $placed}]]
+    set summary [format "%.1f%%, %.0f um2 of cells on %.0f um2 free (%s: at most %.1f%%)" \
+        [expr {100 * $placed}] $cell_area $free_area $stage [expr {100 * $expected}]]
+    if {$placed > $expected} {
+        lappend faults [format "%.1f%% is over the ceiling" [expr {100 * $placed}]]
     }
     if {$utilization != $target_utilization || $narrow_utilization != $target_narrow_utilization} {
         lappend faults "settings give $utilization and $narrow_utilization"
@@ -387,6 +389,35 @@ rule scan-chains {
         if {$root ni {clk reg_clk}} { lappend faults "registers clocked from '$root'" }
     }
     set summary "[llength $registers] registers, $chain chains of [join $lengths {, }]; [llength $first_stages] synchronizer first stages; reg_clk on chain [join $regp_chains]"
+}
+
+# Test enables of the clock gates
+# Every clock gate must open in shift, so its SE pin is scan_en itself, through buffers or an even
+# number of inverters.
+rule gate-test-enables {
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set net [[$inst findITerm SE] getNet]
+        set inversions 0
+        set root ""
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                set root [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+            if {[string match *INV* [[[$driver getInst] getMaster] getName]]} { incr inversions }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$root ne "scan_en" || $inversions % 2} {
+            lappend faults "[$inst getName] has its test enable from '$root' with $inversions inversions, not scan_en"
+        }
+    }
+    if {!$gates} { lappend faults "no clock gate found" }
+    set summary "$gates clock gates, each with scan_en as test enable"
 }
 
 # Routing layers

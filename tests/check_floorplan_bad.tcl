@@ -22,8 +22,21 @@ foreach case [split [read $handle] "\n"] {
     lassign $case name rule instance x orientation
 
     # Broken copy
-    # DIEAREA in place of an instance moves the die's east edge to x.
-    if {$instance eq "DIEAREA"} {
+    # DIEAREA in place of an instance moves the die's east edge to x. An x of "unhook" takes the
+    # instance's pin named in the orientation column off its net.
+    if {$x eq "unhook"} {
+        set connection "( [string map {\[ \\\[ \] \\\]} $instance] $orientation )"
+        set index [lsearch -glob $lines "*[string map {* \\* ? \\? \[ \\\[ \] \\\]} $connection]*"]
+        if {$index < 0} {
+            puts "FAIL $name: $instance $orientation is on no net of $placed_def"
+            incr failed
+            continue
+        }
+        set line [lindex $lines $index]
+        set at [string first $connection $line]
+        set line [string replace $line $at [expr {$at + [string length $connection]}] ""]
+        set broken [lreplace $lines $index $index $line]
+    } elseif {$instance eq "DIEAREA"} {
         set index [lsearch -regexp $lines {^DIEAREA }]
         if {$index < 0 || ![regexp {^(DIEAREA \( -?\d+ -?\d+ \) \( )(-?\d+)( -?\d+ \) ;)$} [lindex $lines $index] -> head old_x tail]} {
             puts "FAIL $name: cannot read the DIEAREA of $placed_def"
