@@ -50,6 +50,10 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                             PASS
 32   2026-12-20  0bb3320    release, narrow     +6.6     0       +9.6    0         0, 0   12,218   release_1_0.rst
                             PASS
+33   2026-12-21  4c50668    base, grid, power   +1.0     0       +10.0   0         0      12,151   grid_pair.rst
+                            and IR PASS
+34   2026-12-21  4c50668    narrow, grid,       +8.9     0       +10.0   0         0      12,290   grid_pair.rst
+                            power and IR PASS
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -87,6 +91,13 @@ because a release may not write the record. Run 31 wrote the narrow
 outline's record in run 30's clone. Run 32 is release 1.0, both outlines
 from one empty clone of commit 0bb3320 under the release bars, and its
 figures are sign-off's.
+
+Runs 33 and 34 built both outlines from run 32's synthesized netlist
+(release 1.0's) with the layout scripts of commit 4c50668 and one more M5
+pair at channel C's west end, and ran only the sign-off
+command's grid, power and IR checks. Their setup and hold figures come
+from the layout's own reports, hold at FF, and their DRC figure is the
+router's count alone.
 
 Run 6 was a trial of the clock-tree and routing stages in a scratch copy of
 an earlier commit, with the macros moved to the M4 track pitch and
