@@ -112,3 +112,10 @@ reason = "bits 255 to 195 of a flow command are ignored by the interface specifi
 
 [power]
 mode = "func"
+
+# Workload power of release 1.1, with register clock gating: at most 101.0 mW in both outlines,
+# which is release 1.0's 108.6 mW less a quarter of what its registers and clock tree drew
+# (specification, Power). The narrow configuration includes this file.
+[[goal]]
+figure = "power_mw"
+max = 101.0
