@@ -63,12 +63,14 @@ read_sdc -read_dir [file dirname [file normalize $sdc_file]] -read_dir /opt/sign
 # what the proof against the RTL needs. The settings' free-running registers and the registers of
 # release 1.0's timing lists keep the ungated clock.
 set free_running $free_running_registers
-set list_file [open $free_running_list]
-foreach line [split [read $list_file] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} { lappend free_running $line }
+foreach list $free_running_lists {
+    set list_file [open $list]
+    foreach line [split [read $list_file] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line] && $line ni $free_running} { lappend free_running $line }
+    }
+    close $list_file
 }
-close $list_file
 puts "synthesis: [llength $free_running] register names kept on the free-running clock"
 set_clock_gating -cells $gate_cell -min_bits $gate_min_bits -max_bits $gate_max_bits -except $free_running
 
