@@ -38,7 +38,7 @@ define inputs_hash
 endef
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call inputs_hash,WAYS=$(WAYS),$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl flow/free_running_registers.txt)
+	$(call inputs_hash,WAYS=$(WAYS),$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl flow/free_running_registers.txt flow/free_running_registers_narrow.txt)
 
 $(SYNTH_DIR)/kluang_ifc.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
@@ -386,6 +386,15 @@ load-rates: $(OWN_DIR)/cells.v $(NETLIST)
 	status=$$?; test $$status -eq 0 || { tail -5 $(LOAD_DIR)/workload.log; echo "FAIL the workload run ended with $$status"; exit 1; }
 	@$(PIN) python3 scripts/load_rates.py rates $(LOAD_DIR) $(LOAD_DIR)/workload.log > $(LOAD_DIR)/load_rates.rpt; \
 	status=$$?; cat $(LOAD_DIR)/load_rates.rpt; exit $$status
+
+# Registers kept on the free-running clock, from the timing of the sign-off in SIGNOFF_DIR. The list's
+# header names that sign-off by TIMING_SOURCE, as in TIMING_SOURCE="release 1.0's signed-off timing (run 32)".
+TIMING_WORK ?= $(BUILD)/timing_lists
+TIMING_LIST ?= flow/free_running_registers.txt
+.PHONY: timing-lists
+timing-lists:
+	@test -n "$(TIMING_SOURCE)" || { echo "timing-lists: name the sign-off of $(SIGNOFF_DIR) with TIMING_SOURCE"; exit 1; }
+	$(PIN) tclsh scripts/timing_lists.tcl $(SIGNOFF_DIR) $(TIMING_LIST) $(TIMING_WORK) "$(TIMING_SOURCE)"
 
 # Static IR drop map of a sign-off run, from its voltage reports and the layout's DEF
 IR_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)/ir
