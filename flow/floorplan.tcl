@@ -171,71 +171,81 @@ foreach box $macro_boxes {
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
-# Port registers
-# Every port is driven or captured by a register next to its edge, so these registers are held to
-# a strip along it. The router's placer closes a region to all other cells, so each strip is only
-# as deep as its registers need at the port density, in whole rows or sites.
-proc port_region {name edge span patterns} {
-    global block dbu core_lx core_ly core_width core_height port_density row_height site_width
-    set members {}
-    set area 0.0
-    set widest 0.0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend members $inst
-                set master [$inst getMaster]
-                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-                set widest [expr {max($widest, [$master getWidth] / double($dbu))}]
-                break
-            }
-        }
-    }
-    if {$members eq {}} { error "region $name: no register matches $patterns" }
-    lassign $span from to
-    set length [expr {$to - $from}]
-    set depth [expr {$area / ($port_density * $length)}]
-    switch $edge {
-        west {
-            set depth [expr {ceil(max($depth, 2 * $widest) / $site_width) * $site_width}]
-            set box [list $core_lx $from [expr {$core_lx + $depth}] $to]
-        }
-        east {
-            set depth [expr {ceil(max($depth, 2 * $widest) / $site_width) * $site_width}]
-            set ux [expr {$core_lx + $core_width}]
-            set box [list [expr {$ux - $depth}] $from $ux $to]
-        }
-        south {
-            set depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
-            set box [list $from $core_ly $to [expr {$core_ly + $depth}]]
-        }
-        north {
-            set depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
-            set uy [expr {$core_ly + $core_height}]
-            set box [list $from [expr {$uy - $depth}] $to $uy]
-        }
-    }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign $box lx ly ux uy
-    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
-        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members { $group addInst $inst }
-    puts [format "floorplan: %d port registers (%.0f um2) held to %s, %.2f um deep" [llength $members] $area $name $depth]
-}
-port_region west_ports west [list $core_ly [expr {$core_ly + $core_height}]] $west_port_registers
-port_region east_ports east [list $core_ly [expr {$core_ly + $core_height}]] $east_port_registers
-port_region north_ports north [list [expr {$core_lx + $west_width}] [expr {$core_lx + $kept_edge - $pin_margin}]] $north_port_registers
-port_region south_ports south [list [expr {$core_lx + $pin_margin}] [expr {$core_lx + $kept_edge - $pin_margin}]] $south_port_registers
-
 # Taps and rows
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo -halo_width_y $halo
 
 source flow/pins.tcl
-source flow/pdn.tcl
+
+# South port registers
+# The register port's capture registers and the reset synchronizers are held to a strip along the
+# south edge. The router's placer closes a region to all other cells, so the strip is only as deep
+# as its registers need at the port density, in whole rows. The scan twins replace the plain flops
+# under the same names, so they are swapped in before the strip collects them.
+# Strips for the west, north and east registers as well overflowed global routing by 3,323
+# (run 42); the placer keeps those registers at their pins for timing.
 scan_replace
+
+set reset_stage_names {}
+foreach inst [$block getInsts] {
+    foreach {port pattern} $reset_first_stages {
+        if {[string match $pattern [$inst getName]]} { lappend reset_stage_names [$inst getName] }
+    }
+}
+set members {}
+set area 0.0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $reset_stage_names [$inst getName]] >= 0} continue
+    foreach pattern $south_port_registers {
+        if {[string match $pattern [$inst getName]]} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            break
+        }
+    }
+}
+if {$members eq {}} { error "no register matches $south_port_registers" }
+set strip_lx [expr {$core_lx + $pin_margin}]
+set strip_ux [expr {$core_lx + $kept_edge - $pin_margin}]
+set depth [expr {$area / ($port_density * ($strip_ux - $strip_lx))}]
+set strip_depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
+set region [odb::dbRegion_create $block south_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($strip_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round($strip_ux * $dbu)}] [expr {round(($core_ly + $strip_depth) * $dbu)}]
+set group [odb::dbGroup_create $region south_ports]
+foreach inst $members { $group addInst $inst }
+puts [format "floorplan: %d port registers (%.0f um2) held to the south strip, %.2f um deep" [llength $members] $area $strip_depth]
+
+# First stages of the reset synchronizers, beside their reset pins
+# An asynchronous reset must reach its first stage within the core period less its 40% input
+# delay and the clock latency at the registers, about 60 ps at SS with the gated tree. The first
+# stages therefore stand within reset_stage_reach of their pins, in the two rows above the strip.
+# Both reset pins lie within a few um, so one region holds both stages.
+set stages {}
+set pins_x {}
+foreach {port pattern} $reset_first_stages {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend pins_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set stage ""
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} { set stage $inst }
+    }
+    if {$stage eq ""} { error "no register matches $pattern" }
+    lappend stages $stage
+}
+set region [odb::dbRegion_create $block reset_stages]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$pins_x] - round($reset_stage_reach * $dbu)}] \
+    [expr {round(($core_ly + $strip_depth) * $dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$pins_x] + round($reset_stage_reach * $dbu)}] \
+    [expr {round(($core_ly + $strip_depth + 2 * $row_height) * $dbu)}]
+set group [odb::dbGroup_create $region reset_stages]
+foreach stage $stages { $group addInst $stage }
+puts [format "floorplan: %s held within %.1f um of their reset pins" [join [lmap stage $stages { $stage getName }] " and "] $reset_stage_reach]
+
+source flow/pdn.tcl
 global_connect
 
 # Constraints, read once the scan flops carry the registers' names

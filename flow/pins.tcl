@@ -1,46 +1,35 @@
-# Pins by edge and interface
+# Pins
 
-# North and south pins stay west of the narrow outline's east edge, so they keep their places when
-# the strip is removed.
-set kept_west [expr {$core_lx + $pin_margin}]
-set kept_east [expr {$core_lx + $kept_edge - $pin_margin}]
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    return $names
-}
-
-# Header input
-set_io_pin_constraint -pin_names [port_names {hdr_*}] -region left:*
-
-# Result output
-set_io_pin_constraint -pin_names [port_names {res_*}] -region [format "top:%.3f-%.3f" $kept_west $kept_east]
-
-# Misses and inserts, in a fixed order so that the narrow outline keeps it
-set_io_pin_constraint -pin_names [port_names {ins_valid ins_ready ins_data[*] miss_valid miss_ready miss_data[*]}] \
-    -region right:* -group -order
-
-# Register port, scan, clocks and resets
-set_io_pin_constraint -pin_names [port_names {reg_* scan_* clk rst_n}] -region [format "bottom:%.3f-%.3f" $kept_west $kept_east]
-
-# Each M5 strap pair has via stacks down to the M2 rails of the edge rows, so M3 pins on the north
-# and south edges keep clear of the pairs.
-set exclusions {}
-set pair_width [expr {2 * $m5_width + $m5_spacing}]
-for {set x [expr {$core_lx + $m5_offset}]} {$x < $core_lx + $core_width} {set x [expr {$x + $supply_pitch / 2}]} {
-    set from [expr {$x - $strap_clearance}]
-    set to [expr {$x + $pair_width + $strap_clearance}]
-    foreach edge {top bottom} {
-        lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $from $to]
-    }
-}
-
-# The narrow outline takes its pins from the base layout.
+# The narrow outline takes its pins from the base layout. The base keeps release 1.0's pins exactly,
+# whatever the netlist, so each signal pin takes its shape from release 1.0's pin list; the supply
+# pins are the grid's own.
 if {$outline eq "narrow"} {
     source flow/pins_narrow.tcl
 } else {
-    place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers -corner_avoidance 2 {*}$exclusions
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set list [open $release_pins]
+    set placed 0
+    while {[gets $list line] >= 0} {
+        if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+        if {[llength $line] != 8} { error "$release_pins: cannot read '$line'" }
+        lassign $line name direction edge layer lx ly ux uy
+        if {$name in {VDD VSS}} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "$release_pins has a pin $name that the design lacks" }
+        if {[llength [$bterm getBPins]]} { error "$release_pins gives $name more than one shape" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {[$die xMin] + round($lx * $dbu)}] [expr {[$die yMin] + round($ly * $dbu)}] \
+            [expr {[$die xMin] + round($ux * $dbu)}] [expr {[$die yMin] + round($uy * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $list
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "$release_pins has no place for [$bterm getName]"
+        }
+    }
+    puts "floorplan: $placed pins from $release_pins"
 }

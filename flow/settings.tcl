@@ -45,11 +45,11 @@ set gate_cell ICGx2_ASAP7_75t_L
 
 # Registers on the free-running clock: the west capture registers and hdr_ready, which load every
 # cycle, the synchronizers and reset synchronizers, and the register-port handshake. The registers
-# on which release 1.0 closed timing are listed in the file below.
+# on which release 1.0 closed timing, in either outline, are listed in the files below.
 set free_running_registers {u_hdr_rx.cap_* u_hdr_rx.hdr_ready* u_core_reset.* u_regp_reset.*
     u_regport.u_ack_sync.* u_regport.u_req_sync.* u_regport.xreq* u_regport.xack*
     u_regport.core_up* u_regport.armed*}
-set free_running_list flow/free_running_registers.txt
+set free_running_lists {flow/free_running_registers.txt flow/free_running_registers_narrow.txt}
 
 # Cells that repair and placement may not add; the RVT library serves only the instantiated
 # clock gates.
@@ -90,18 +90,20 @@ set band_minimum 8.0
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_L
 
-# Port registers, held to a strip along their edge at this density
+# South port registers, held to a strip along the edge at this density
 set port_density 0.5
-set west_port_registers {u_hdr_rx.cap_* u_hdr_rx.hdr_ready*}
-set north_port_registers {u_result.out_* u_result.res_valid* u_result.credit_return*}
-set east_port_registers {u_flow_table.u_insert.port_* u_flow_table.u_insert.ins_ready* u_miss.port_desc* u_miss.miss_valid*}
+
+# Reset inputs and the first stages of their synchronizers, which stand within this many um of the
+# pin
+set reset_first_stages {rst_n u_core_reset.stage1* reg_rst_n u_regp_reset.stage1*}
+set reset_stage_reach 5.0
 set south_port_registers {u_regport.*_in* u_regport.reg_ack* u_regport.reg_rdata* u_core_reset.* u_regp_reset.*}
 
 # Pins
+# Release 1.0's pins, name, layer and shape, which the base outline keeps exactly and the hand-off
+# check holds both abstracts to
+set release_pins tests/cases/pins_release_1_0_base.txt
 set pin_margin 5.0
-# M5 and M6 carry the supply straps up to the core edge, so pins keep to M3 and M4.
-set hor_pin_layers {M4}
-set ver_pin_layers {M3}
 
 # Power grid
 set supply_pitch 10.8
