@@ -183,7 +183,7 @@ source flow/pins.tcl
 # as its registers need at the port density, in whole rows. The scan twins replace the plain flops
 # under the same names, so they are swapped in before the strip collects them.
 # Strips for the west, north and east registers as well overflowed global routing by 3,323
-# (run 42); the placer keeps those registers at their pins for timing.
+# (run 43); the placer keeps those registers at their pins for timing.
 scan_replace
 
 set reset_stage_names {}
