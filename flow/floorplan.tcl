@@ -177,52 +177,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 source flow/pins.tcl
 
-# South port registers
-# The register port's capture registers and the reset synchronizers are held to a strip along the
-# south edge. The router's placer closes a region to all other cells, so the strip is only as deep
-# as its registers need at the port density, in whole rows. The scan twins replace the plain flops
-# under the same names, so they are swapped in before the strip collects them.
-# Strips for the west, north and east registers as well overflowed global routing by 3,323
-# (run 43); the placer keeps those registers at their pins for timing.
+# Scan flops
+# The scan twins replace the plain flops under the same names. Port registers are left to the
+# placer, which keeps them at their pins for timing. Strips along their edges overflowed global
+# routing by 3,323 on four edges (run 43) and 3,600 on the south edge alone (run 46).
 scan_replace
-
-set reset_stage_names {}
-foreach inst [$block getInsts] {
-    foreach {port pattern} $reset_first_stages {
-        if {[string match $pattern [$inst getName]]} { lappend reset_stage_names [$inst getName] }
-    }
-}
-set members {}
-set area 0.0
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $reset_stage_names [$inst getName]] >= 0} continue
-    foreach pattern $south_port_registers {
-        if {[string match $pattern [$inst getName]]} {
-            lappend members $inst
-            set master [$inst getMaster]
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-            break
-        }
-    }
-}
-if {$members eq {}} { error "no register matches $south_port_registers" }
-set strip_lx [expr {$core_lx + $pin_margin}]
-set strip_ux [expr {$core_lx + $kept_edge - $pin_margin}]
-set depth [expr {$area / ($port_density * ($strip_ux - $strip_lx))}]
-set strip_depth [expr {ceil(max($depth, 2 * $row_height) / $row_height) * $row_height}]
-set region [odb::dbRegion_create $block south_ports]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($strip_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    [expr {round($strip_ux * $dbu)}] [expr {round(($core_ly + $strip_depth) * $dbu)}]
-set group [odb::dbGroup_create $region south_ports]
-foreach inst $members { $group addInst $inst }
-puts [format "floorplan: %d port registers (%.0f um2) held to the south strip, %.2f um deep" [llength $members] $area $strip_depth]
 
 # First stages of the reset synchronizers, beside their reset pins
 # An asynchronous reset must reach its first stage within the core period less its 40% input
 # delay and the clock latency at the registers, about 60 ps at SS with the gated tree. The first
-# stages therefore stand within reset_stage_reach of their pins, in the two rows above the strip.
-# Both reset pins lie within a few um, so one region holds both stages.
+# stages therefore stand within reset_stage_reach of their pins, in the two rows at the edge. Both
+# reset pins lie within a few um, so one region holds both stages.
 set stages {}
 set pins_x {}
 foreach {port pattern} $reset_first_stages {
@@ -238,9 +203,9 @@ foreach {port pattern} $reset_first_stages {
 set region [odb::dbRegion_create $block reset_stages]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$pins_x] - round($reset_stage_reach * $dbu)}] \
-    [expr {round(($core_ly + $strip_depth) * $dbu)}] \
+    [expr {round($core_ly * $dbu)}] \
     [expr {[tcl::mathfunc::max {*}$pins_x] + round($reset_stage_reach * $dbu)}] \
-    [expr {round(($core_ly + $strip_depth + 2 * $row_height) * $dbu)}]
+    [expr {round(($core_ly + 2 * $row_height) * $dbu)}]
 set group [odb::dbGroup_create $region reset_stages]
 foreach stage $stages { $group addInst $stage }
 puts [format "floorplan: %s held within %.1f um of their reset pins" [join [lmap stage $stages { $stage getName }] " and "] $reset_stage_reach]

@@ -66,7 +66,7 @@ set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : "build/flow/final.def"}]
 
 # Outline and bands, fixed at RTL freeze from run 12's routed cell area (specification, Outline),
-# in um. Pins, macros and port strips stand west of the kept edge in both outlines.
+# in um. Pins and macros stand west of the kept edge in both outlines.
 set base_core_width 314.010
 set narrow_core_width 294.516
 set core_height 209.250
@@ -90,14 +90,10 @@ set band_minimum 8.0
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_L
 
-# South port registers, held to a strip along the edge at this density
-set port_density 0.5
-
 # Reset inputs and the first stages of their synchronizers, which stand within this many um of the
 # pin
 set reset_first_stages {rst_n u_core_reset.stage1* reg_rst_n u_regp_reset.stage1*}
 set reset_stage_reach 5.0
-set south_port_registers {u_regport.*_in* u_regport.reg_ack* u_regport.reg_rdata* u_core_reset.* u_regp_reset.*}
 
 # Pins
 # Release 1.0's pins, name, layer and shape, which the base outline keeps exactly and the hand-off
