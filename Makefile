@@ -340,10 +340,26 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 UNIT_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*) \
     $(foreach master,fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(master).lib)
 
-.PHONY: cells-by-unit ir-map
+.PHONY: cells-by-unit test-cells-by-unit ir-map
 cells-by-unit: $(NETLIST)
 	@$(PIN) python3 scripts/cells_by_unit.py $(NETLIST) $(UNIT_LIBS) > $(SYNTH_DIR)/cells_by_unit.rpt; \
 	status=$$?; cat $(SYNTH_DIR)/cells_by_unit.rpt; exit $$status
+
+# The same netlist with its first register written on one line, which the script can't read,
+# must fail.
+CELLS_BAD_DIR := $(SYNTH_DIR)/cells_by_unit_bad
+test-cells-by-unit: $(NETLIST)
+	@rm -rf $(CELLS_BAD_DIR) && mkdir -p $(CELLS_BAD_DIR)
+	@awk '!joined && /^ +DFF/ { open = 1 } \
+	    open { sub(/^ +/, line == "" ? "  " : " "); line = line $$0; if (/\);$$/) { print line; open = 0; joined = 1 } next } \
+	    { print }' $(NETLIST) > $(CELLS_BAD_DIR)/netlist.v
+	@$(PIN) python3 scripts/cells_by_unit.py $(CELLS_BAD_DIR)/netlist.v $(UNIT_LIBS) > $(CELLS_BAD_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^ERROR: .* has [0-9]* instances and [0-9]* were read" $(CELLS_BAD_DIR)/run.log; then \
+	    echo "PASS one_line_register: the netlist with a register on one line failed"; \
+	else \
+	    echo "FAIL one_line_register: exit $$status, see $(CELLS_BAD_DIR)/run.log"; exit 1; \
+	fi
 
 # Workload power of a sign-off run by unit (specification, Power), with the clock gating estimate
 # when LOAD_RATES names the rates that load-rates writes

@@ -207,6 +207,94 @@ them.
        Murphi models and
        ``+test=aging_handover``
 
+Release 1.1 review
+------------------
+
+Release 1.1 puts register banks behind clock gates that synthesis makes
+from the frozen RTL's load enables, and adds an M5 strap pair in channel
+C. That plan was reviewed in the same way before synthesis changed. Each
+fault below was fixed in the plan before the gated netlist was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-16
+     - The tree builder balances a gate's clock pin, not the registers
+       behind it. Handled as a plain sink, a bank behind a gate whose
+       subtree takes 120 ps arrives 120 ps late at SS and about 72 ps late
+       at FF, and a short path into it misses hold by about 63 ps. With one
+       fixed offset for every gate, a 16-bit bank whose subtree takes 50 ps
+       arrives 70 ps early and its short outgoing paths miss hold by about
+       33 ps at FF. Subtrees span about 50 to 150 ps, more than the 56.6 ps
+       skew of release 1.0.
+     - high
+     - The delay of each gate's subtree counts as the insertion delay of
+       the gate's clock pin, and the tree above is balanced to the
+       registers. Skew and latency are measured at the registers behind the
+       gates, never at the gate pins.
+     - The clock-tree stage's table of subtree delays at SS and FF and its
+       split of latency and skew between gated and free-running registers
+       at both corners; sign-off hold at FF in both modes (run record
+       Register clock gating)
+   * - DR-17
+     - Release 1.0 closed setup at +1.1 ps with useful skew on some
+       launching registers. Behind gates at the common mean, those
+       registers lose their skew, and splitting neighbours' clock paths
+       120 ps above the registers instead of about 40 ps adds about
+       0.05 x 2 x 80 = 8 ps of variation at SS and 5 ps at FF, more than
+       the slack. An enable launched by a delayed register loses up to
+       125 ps.
+     - high
+     - Release 1.0's sign-off timing lists the registers that the ECO
+       delayed for useful skew and the start and end points of paths under
+       15 ps of setup or 10 ps of hold slack, in both outlines (71 and 18
+       registers, 86 names). These registers stay on the free-running
+       clock. The enable budget counts the split-path variation.
+     - The lists of both outlines, written from release 1.0's sign-off
+       timing by their generator (specification, Register clock gating);
+       sign-off setup and hold in both modes at SS and FF (run record
+       Register clock gating)
+   * - DR-18
+     - A 32-bit counter in the register port is cleared by a register
+       write. A gate enable written by hand as event or reset, without the
+       clear strobe, gives a netlist equal to new RTL that lost the clear.
+       The mutants come from that RTL and the locked testbench never
+       clears the counter and reads it back, so every check passes while
+       software's clear is lost.
+     - medium
+     - The RTL stays frozen. Synthesis makes the gates from the RTL's own
+       load conditions, and the equivalence check proves the gated netlist
+       equal to the frozen RTL with synthesis' hints, so a missing term
+       fails the proof.
+     - ``make equiv`` on the placed netlist in CI and on the routed one in
+       ``make signoff``; ``make test-equiv``, a copy with one gate enable
+       tied low, which the proof must not pass
+   * - DR-19
+     - The plan tied the 108.6 mW workload figure to register clocking, but
+       52.5 mW of it is the fixed figure that sign-off adds for the macros,
+       and the header capture registers and the ways stay ungated, so at
+       most about 61% of the register clock loads can go. A target scaled
+       from 108.6 mW would be about twice what can be met.
+     - low
+     - The saving is counted against the register clock pins and the tree
+       within the 56 mW that can change. Each bank's saving is its clock
+       power times one less its load rate, less the gate's own power.
+     - The specification's section Power, with release 1.0's account and
+       the estimate by unit, written before synthesis changed
+
+Cases worked through for release 1.1 and found sound: the enable budget at
+SS (about 700 ps) and its hold at FF, an east-edge enable from
+``ins_valid``, each reset alone in mid-traffic, the register-port crossing
+and its constraints, the first cycle after reset with the credit counter
+ungated, the clearing sweep (macros only), a miss queue full or empty,
+scan shift and capture, utilization in both outlines, and the IR drop.
+
 Cases found sound
 -----------------
 

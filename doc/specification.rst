@@ -9,9 +9,10 @@ hashed table of 3,072 entries and send DSCP and user priority north to the
 ingress pipeline. Misses go east to the slow path, which installs flows
 through the insert port, often before a flow's first packet because call
 setup announces the media five-tuple. The slice is one flat level,
-``kluang_ifc``, in ASAP7 at 1.0625 GHz (941 ps), with 61,716 standard
-cells after synthesis and 15 SRAM macros. What is seen at the ports and
-registers is in the Kluang-IFC interface.
+``kluang_ifc``, in ASAP7 at 1.0625 GHz (941 ps), with 44,960 standard
+cells after synthesis (61,716 in release 1.0, before register clock
+gating) and 15 SRAM macros. What is seen at the ports and registers is in
+the Kluang-IFC interface.
 
 The size parameter is ``WAYS`` (6, and 7 is allowed after trial
 synthesis with the rate unchanged). Every figure below is for six ways.
@@ -19,35 +20,47 @@ synthesis with the rate unchanged). Every figure below is for six ways.
 Size
 ----
 
-At six ways synthesis gives 61,716 standard cells, 14,960 of them
-registers, and 9,143 um2 of cell area beside the 15 macros. That is well
-under the ceiling of 106,000 cells in the sign-off limits. The table
-splits the netlist of run 13, the signed-off base layout, by unit. It
-comes from ``make cells-by-unit`` (scripts/cells_by_unit.py), which
-reads the synthesized netlist and the Liberty views. Synthesis of the
-frozen RTL (commit 046c504) gives that netlist byte for byte.
+At six ways the slice has 14,960 registers and 15 macros. Release 1.0's
+netlist has 61,716 standard cells and 9,143 um2 of cell area. It is the
+netlist of run 13, the signed-off base layout, and synthesis of the
+frozen RTL (commit 046c504) gives it byte for byte. Release 1.1
+synthesizes the same RTL with register clock gating. Its netlist, the
+netlist of runs 47 and 48, has 44,960 standard cells, 208 of them clock
+gates, and 7,648 um2. Both are well under the ceiling of 106,000 cells in
+the sign-off limits. The registers are the same in both. The 16,756
+cells that went are mostly the enable multiplexers of the 11,639
+registers that now sit behind gates, which synthesis builds from AND-OR
+cells and inverters (6,640 fewer ``AO32`` and 6,550 fewer inverters, for
+example). Register clock gating has the details.
 
-==========================  ==================================  ======  =========  ======  ==========
-Unit                        Instance                            Cells   Registers  Share   Area (um2)
-==========================  ==================================  ======  =========  ======  ==========
-Header capture              ``u_hdr_rx``                        3,877   1,438      6.3%    605
-802.11 conversion           ``u_convert``                       4,339   790        7.0%    652
-Parser                      ``u_parse``                         1,438   370        2.3%    205
-Hash                        ``u_hash``                          929     216        1.5%    145
-Context buffer              ``u_ctx``                           3,970   1,352      6.4%    612
-Slot arbiter                ``u_flow_table.u_arbiter``          3,645   1,230      5.9%    579
-Six ways, 12 macros         ``u_flow_table.g_way[0..5]``        16,334  3,102      26.5%   2,413
-Hit select                  ``u_flow_table.u_hit_select``       3,305   290        5.4%    476
-Insert engine, 1 macro      ``u_flow_table.u_insert``           7,695   1,945      12.5%   1,134
-Aging                       ``u_flow_table.u_aging``            1,186   319        1.9%    167
-Marker, 2 macros            ``u_marker``                        489     88         0.8%    64
-Result                      ``u_result``                        3,328   861        5.4%    490
-Miss port                   ``u_miss``                          4,150   1,185      6.7%    615
-Register port               ``u_regport``                       6,746   1,768      10.9%   959
-Reset synchronizers         ``u_core_reset``, ``u_regp_reset``  18      6          0.0%    4
-Shared                                                          267     0          0.4%    25
-Total                                                           61,716  14,960     100%    9,143
-==========================  ==================================  ======  =========  ======  ==========
+The table splits both netlists by unit. It comes from ``make
+cells-by-unit`` (scripts/cells_by_unit.py), which reads the synthesized
+netlist and the Liberty views. Gates are the clock gates in front of
+register banks, and Gated counts the registers behind them. Area is in
+um2.
+
+==========================  ==================================  ======  ======  =========  =====  ======  =====  =====
+Unit                        Instance                            Cells   Cells   Registers  Gates  Gated   Area   Area
+                                                                1.0     1.1                               1.0    1.1
+==========================  ==================================  ======  ======  =========  =====  ======  =====  =====
+Header capture              ``u_hdr_rx``                        3,877   2,516   1,438      14     885     605    516
+802.11 conversion           ``u_convert``                       4,339   3,359   790        13     788     652    547
+Parser                      ``u_parse``                         1,438   974     370        6      369     205    166
+Hash                        ``u_hash``                          929     695     216        4      212     145    118
+Context buffer              ``u_ctx``                           3,970   1,549   1,352      24     1,352   612    409
+Slot arbiter                ``u_flow_table.u_arbiter``          3,645   2,636   1,230      13     673     579    484
+Six ways, 12 macros         ``u_flow_table.g_way[0..5]``        16,334  11,449  3,102      52     3,068   2,413  1,974
+Hit select                  ``u_flow_table.u_hit_select``       3,305   3,563   290        0      0       476    493
+Insert engine, 1 macro      ``u_flow_table.u_insert``           7,695   5,986   1,945      23     1,170   1,134  988
+Aging                       ``u_flow_table.u_aging``            1,186   899     319        5      278     167    147
+Marker, 2 macros            ``u_marker``                        489     415     88         1      37      64     59
+Result                      ``u_result``                        3,328   2,513   861        15     857     490    400
+Miss port                   ``u_miss``                          4,150   2,463   1,185      21     1,176   615    461
+Register port               ``u_regport``                       6,746   5,658   1,768      17     774     959    859
+Reset synchronizers         ``u_core_reset``, ``u_regp_reset``  18      15      6          0      0       4      3
+Shared                                                          267     270     0          0      0       25     25
+Total                                                           61,716  44,960  14,960     208    11,639  9,143  7,648
+==========================  ==================================  ======  ======  =========  =====  ======  =====  =====
 
 Synthesis flattens the design, so only registers, clock gates and macros
 keep their instance paths. Every other cell is counted with the unit whose
@@ -55,11 +68,20 @@ registers, clock gates or macros it drives through other unnamed cells,
 and where that is more than one unit, with the unit whose registers feed
 it. Logic that one module computes for the registers of another therefore
 counts with the latter. The key compare of each way, for example, is
-registered in hit select and counts there. The 267 shared cells are 142
-that serve several units and 125 buffers that drive constant output bits
-(reserved bits of the result and miss words, and the scan outputs before
-the chains are stitched). Area is the Liberty area at the slow corner,
-before scan registers replace the plain ones.
+registered in hit select and counts there. The 267 shared cells of
+release 1.0 are 142 that serve several units and 125 buffers that drive
+constant output bits (reserved bits of the result and miss words, and the
+scan outputs before the chains are stitched). Area is the Liberty area at
+the slow corner, before scan registers replace the plain ones.
+
+The clock gates that synthesis adds have made-up names
+(``clockgate$_N``). Each counts with the unit that holds most of the
+registers behind it, and each of those registers counts as gated in its
+own unit. Five gates serve registers of two or three units (header
+capture with conversion, and the marker, result and miss port), so a
+unit's registers can sit behind another unit's gate. The marker's own
+gate has 32 registers, for example, and 5 more of its registers sit
+behind gates of the result stage and the miss port.
 
 The first estimate
 ~~~~~~~~~~~~~~~~~~
@@ -97,7 +119,10 @@ first sized for 8,500 um2 of cells after scan, clock trees and repair
 registers add 1,091 um2, and clock trees, repair and hold buffers add
 about 18,000 cells (80,040 placed), so run 13 routed 12,241 um2 of cells
 and taps. The design was neither padded nor cut to meet the estimate, and
-the measured count stands as its size.
+the measured count stands as its size. The figures of this section are
+release 1.0's. Release 1.1 puts 11,639 registers behind clock gates and
+drops their enable multiplexers, which brings the netlist to 44,960
+cells, under the first estimate, with the same registers.
 
 Pipeline
 --------
@@ -690,10 +715,276 @@ at RTL freeze. ASAP7 scan flops have no reset, and no register needs one,
 because every reset in the design is synchronous and reaches its registers
 through their D inputs. The reset synchronizers are scan flops like the
 rest, so test patterns control both resets. The tester holds both reset
-inputs high during shift. Clock gates are ASAP7 ICG cells
-behind ``kl_clock_gate`` with the test enable on ``scan_en``. Each
-macro's clock is gated by its chip enable, because the macro Liberty
-charges clock power on every edge.
+inputs high during shift.
+
+Every clock gate is an ASAP7 ICG cell with its test enable on
+``scan_en``. The RTL instantiates only the 15 macro gates, behind
+``kl_clock_gate`` (``ICGx1_ASAP7_75t_R``), each enabled by its macro's
+chip enable, because the macro Liberty charges clock power on every edge.
+From release 1.1 on, synthesis adds 208 ``ICGx2_ASAP7_75t_L`` gates in
+front of register banks (see Register clock gating). Synthesis ties their
+test enable low. When the layout flow swaps the flops for scan flops, it
+connects the test enable of every gate to ``scan_en`` and removes the
+tie cells, so every register shifts while ``scan_en`` is high, and in
+capture the gates follow their functional enables. The floorplan check's
+rule gate-test-enables fails a layout in which any gate takes its test
+enable from anything but ``scan_en`` through buffers, and its bad input
+(gate_no_se) unhooks one gate's test enable.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 gates only the 15 macro clocks, so its 14,960 registers take
+every edge of their clock, although most of them load only when their
+unit has work. Release 1.1 puts register banks behind clock gates to save
+that clock power. Function, rate, latency, ports, pins and outlines stay
+as they are, and nothing seen at the ports or in the registers of the
+Kluang-IFC interface changes.
+
+The RTL stays frozen at commit 046c504, and synthesis makes the gates from
+the RTL's own load conditions. Where 16 or more register bits of one clock
+share a load enable, synthesis drops their enable multiplexers and clocks
+them through an ``ICGx2_ASAP7_75t_L`` whose enable is that load condition,
+with at most 64 bits behind one gate. The enable is thus what the RTL
+writes, with resets, register-write clears and the clearing sweep
+included, and the testbench, coverage and mutants of release 1.0 apply
+unchanged. A hand-written enable could lose a term that the testbench
+never exercises (a counter clear by register write, say) and every
+simulation would still pass. Synthesis also writes hints, its record of
+the steps from the RTL to the netlist, and with them the equivalence check
+proves the gated netlist equal to the frozen RTL, so a lost term fails the
+proof. We use the LVT gate of twice the smallest drive so that a bank of
+16 registers needs no buffer below its gate and the tree above stays as
+deep as release 1.0's.
+
+The netlist of runs 47 and 48 has 208 gates in front of 11,639 of the
+14,960 registers: 197 gates on ``clk`` for 11,184 registers and 11 on
+``reg_clk`` for 455. A gate has 16 to 64 registers behind it, 56 on
+average, and synthesis kept no enable multiplexer behind a gate. The
+macro gates are as in release 1.0.
+
+Gated registers
+^^^^^^^^^^^^^^^
+
+The table gives the gates and gated registers of each unit, counted as in
+Size, with their load rate and estimated saving. The load rate is the
+share of clock edges at which a gate is open in the workload run on this
+netlist (``make load-rates``), weighted by the registers behind each
+gate. The saving is computed as in Clock gating estimate, from run 32's
+power table of the base outline.
+
+======================  =====  ==========  =====  ===========
+Unit                    Gates  Registers   Load   Saving (mW)
+                               gated       rate
+======================  =====  ==========  =====  ===========
+Header capture          14     885         0.410  0.94
+802.11 conversion       13     788         0.410  0.84
+Parser                  6      369         0.410  0.39
+Hash                    4      212         0.410  0.23
+Context buffer          24     1,352       0.051  2.34
+Slot arbiter            13     673         0.129  1.08
+Six ways                52     3,068       0.475  2.97
+Hit select              0      0
+Insert engine           23     1,170       0.002  2.14
+Aging                   5      278         0.117  0.45
+Marker                  1      37          0.058  0.06
+Result                  15     857         0.410  0.91
+Miss port               21     1,176       0.273  1.55
+Register port           17     774         0.005  0.81
+Reset synchronizers     0      0
+Total                   208    11,639      0.279  14.71
+======================  =====  ==========  =====  ===========
+
+The saving comes to 14.71 mW in the base outline (10.73 mW of register
+clock pins and 4.17 mW of leaf clock tree, less 0.19 mW for the gates)
+and 14.85 mW in the narrow one. The sign-off limit of 101.0 mW needs
+7.64 mW and 7.75 mW from run 32's 108.6 mW and 108.8 mW. Against the
+trial netlist of Clock gating estimate, the gated registers are nearly
+the same (11,639 against 11,644), but they sit behind 208 gates of at
+most 64 registers instead of 748, which draw 0.19 mW instead of about
+0.7 mW. The enable multiplexers of the gated registers and the buffers
+that serve only them drew about 1.7 mW in run 32, and that is not in the
+saving. A first sign-off power check of a gated base layout (run 41, on
+an earlier gated netlist) read about 94.8 mW (run record Register clock
+gating).
+
+The rates come from the simulator's workload run on the gate-level
+netlist (29,311 cycles of ``clk``, 129 new background flows), so from
+slightly different traffic than run 32's activity, as noted in Clock
+gating estimate. Hit select has no gate, because its registers load at
+every edge. The miss port's descriptor register (``u_miss.port_desc``,
+four gates) is open at 99.2% of the edges and saves next to nothing.
+The gate of the aging engine's interval timer
+(``u_flow_table.u_aging.timer_q``, 24 registers) saves nothing either,
+because the timer counts at all but 3 of the 29,311 edges.
+
+Registers on the free-running clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Of the 14,960 registers, 3,321 have no gate. A register counts as gated
+when its clock pin is driven by one of the gates that synthesis added,
+through buffers. The synthesis settings keep some registers on the
+free-running clock by name, together with the registers of two lists
+that release 1.0's sign-off timing (run 32) gave, one for each outline.
+Both lists apply to the one netlist, because both outlines are built from
+it. The base outline's list has 3 registers whose clock the ECO delayed
+for useful skew, 65 at either end of a path with less than 15 ps of
+setup slack and 6 with less than 10 ps of hold slack, 71 in all, since a
+few are in two of these groups. The narrow outline's list has 10 for
+setup and 8 for hold, 18 in all, and none for skew. Three registers are
+on both lists, so the lists name 86 registers. With the ten name
+patterns of the settings, synthesis keeps 96 names on the free-running
+clock. Putting those registers behind a gate
+would take their skew away or add variation to a path that closed with
+less than that to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Group
+     - Registers
+     - Why no gate
+   * - West capture registers (``u_hdr_rx.cap_*``) and ``hdr_ready``
+     - 545
+     - Named. They load at every edge by design (see Port budgets).
+   * - Synchronizers (``u_req_sync``, ``u_ack_sync``)
+     - 10
+     - Named
+   * - Reset synchronizers
+     - 6
+     - Named
+   * - Register-port handshake (``xreq``, ``xack``, ``core_up``,
+       ``armed``)
+     - 4
+     - Named
+   * - Release 1.0's timing lists
+     - 84
+     - Listed: slot arbiter 30, hit select 25, way 3 9, way 4 6, way 5 1,
+       insert engine 9, aging 2, register port 2. The other 2 of the 86
+       are west capture registers.
+   * - Register port's access copy (``write_core``, ``addr_core``,
+       ``wdata_core``, ``key_core``, ``app_core``) and read data
+       (``reg_rdata``)
+     - 270
+     - Their D pins end the crossing's ``set_max_delay`` paths, and
+       synthesis keeps the multiplexer of an enable on a path with a
+       timing exception.
+   * - Load enables of fewer than 16 bits
+     - 384
+     - Too few bits to pay for a gate
+   * - Late or untimed load enables
+     - 0
+     - Kept on their multiplexer. This netlist has none.
+   * - Every other register
+     - 2,018
+     - No load enable that synthesis could use: pipeline registers that
+       load at every edge, counters, masks
+   * - Total
+     - 3,321
+     -
+
+The first six groups are counted register by register from the netlist.
+The last three together are the 2,402 ungated registers left. Their split
+is synthesis' own count, from its log, because a mapped netlist no longer
+shows which load enable a register had. By unit those 2,402 are: insert
+engine 766, register port 708, slot arbiter 527, hit select 265, marker
+51, aging 39, six ways 18, miss port 9, header capture 8, hash 4, result
+4, conversion 2 and parser 1. The largest are the event counters of the
+register port (561), the insert engine's write word and error-injection
+mask, the east port registers of the insert engine, and the response and
+compare keys of the arbiter.
+
+Only 29 of the 86 listed registers have a load enable at all (22 of the
+base list and 7 of the narrow one), so the timing lists cost few gated
+registers.
+
+Clock tree
+^^^^^^^^^^
+
+A gate's clock pin is not a sink like a register's, because the
+registers behind it see the clock later by the gate's delay and the
+subtree below it. Handled as a plain sink, a bank behind a 120 ps subtree
+would arrive 120 ps late at SS and about 72 ps late at FF, and a short
+path into it would miss hold by about 63 ps. So one call of the tree
+builder builds the subtree behind each gate together with the tree
+above, counts the subtree's delay as the insertion delay of the gate's
+clock pin, and balances the registers behind gates with the free-running
+ones. Skew and latency are measured at the registers, behind the gates,
+never at the gate pins. After the tree, the clock-tree stage writes each
+gate's subtree delay at SS and FF (reports/cts_subtrees.tsv), and the
+stage reports split latency and skew between gated and ungated registers
+at each corner. The macro branches and their lead are built as in release
+1.0.
+
+Placement puts each gate where its nets pull it, between its enable logic
+and its bank. Two other ways were tried and dropped (run record Register
+clock gating). Building the subtrees first and the tree above in a second
+call (run 39) gave 18 levels, 524 ps of mean latency and −127 ps of setup
+slack at the clock-tree stage, against 13 levels, 412 ps and −1.5 ps for
+the single call (run 38). Moving each gate to the centroid of its bank
+(run 40) cost 45 ps of latency and 63 ps of setup slack.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The latch of a gate closes at the rising edge of the gate's own clock
+pin, which comes earlier than its bank's clock by the gate and the
+subtree below it. An enable launched by a register at the common clock
+arrival therefore has the period less the following:
+
+===================================================  ============
+Item                                                 ps
+===================================================  ============
+Period                                               941
+Gate clock ahead of its bank (gate and subtree)      −120
+Launching register clock to output                   −55
+Variation on the 120 ps after the clock paths part   −6
+Gate setup                                           −30
+Setup uncertainty                                    −30
+Left for the enable logic and wire                   700
+===================================================  ============
+
+The 120 ps is the plan's allowance for a gate and its subtree. The
+subtree table of the clock-tree stage gives each gate's own figure, and
+sign-off times each enable with its real clock arrivals. The variation is
+5% OCV on the unshared 120 ps. Where a gate splits the clock paths of two
+neighbouring registers higher up the tree than in release 1.0, their data
+path gets the same kind of variation (about 0.05 x 2 x the extra unshared
+delay), which closure pays like any other. Hold on an enable is easy,
+because the gate's early clock works in its favour. Synthesis keeps the
+multiplexer of an enable that is clearly late or untimed, and sign-off
+times every enable as a clock-gating check.
+
+The layout constraints do not repair setup from ``scan_en`` to the gates'
+test enables. Both sign-off modes hold ``scan_en`` constant (0 in
+``func``, 1 in ``shift``), so the pins never switch in either mode, while
+in the layout's merged constraints they would be timed as gating checks
+against the gates' early clock. Their hold stays timed.
+
+Register port
+^^^^^^^^^^^^^
+
+Banks in the ``reg_clk`` domain are gated on ``reg_clk``: the register
+side's copy of a request (key, address, application ID, write data and
+write flag), the key value and the scratch word, 455 registers behind 11
+gates. The core-side access copy and the register side's read data stay
+on the free-running clock, as above, and the crossing constraints and the
+sign-off configuration keep their endpoints, the D pins of the same
+registers.
+
+Equivalence
+^^^^^^^^^^^
+
+``make equiv`` proves the placed netlist of the CI flow, gates and scan
+included, equal to the frozen RTL with synthesis' hints. ``make
+test-equiv`` ties low, in a copy, the enable of the gate in front of the
+core's read data (``u_regport.rdata_core[0]``), and the same proof must
+not pass. It runs outside CI. On the placed netlist of run 41, an earlier
+gated netlist than that of runs 47 and 48, the proof passed in 97 s, and
+on its cut copy it ended without a proof within its time budget after 544
+s, so it did not pass (run record Register clock gating). The cut copy has
+not been tried on the netlist of runs 47 and 48.
 
 Floorplan
 ---------
@@ -890,11 +1181,46 @@ clear of the north and south pins (x = 282.258 um).
 Signals use M2 to M7, and the strap pitch over the north row leaves
 enough M5 and M7 tracks for the read data.
 
+Channel C's rails had the same kind of end. They start at way 4's halo
+(x = 238.46 um), and the regular pair nearest to that end stands over the
+halo and stops 0.3 um short of them, so their west ends were fed only
+from the pair 5 um east. In run 32 that end of one row held the base's
+VDD peak, 1.88%, and the narrow outline's two peaks sat at the same end
+of other rows. Release 1.1 adds one more M5 pair at channel C's west end
+in both outlines. The power grid script finds the channels from the
+placed flow-table macros, and puts the pair at the first site 0.15 um
+east of the rails' end where its via stacks keep clear of the north and
+south pins, within half the pair pitch of that end (VSS at 238.626 um
+and VDD at 238.818 um). The narrow outline's east band pair uses the
+same search.
+
 The static IR drop must stay under 2% on each rail, measured from the
 slice's M7 and M8 pins. The chip grid's own drop adds to it and is
 budgeted in the Kluang-IFC integration notes. Sign-off adds 4 mW for each
 flow-table macro and 1.5 mW for each other macro to the macros' Liberty
 power, 52.5 mW in all, so the drop it reports is somewhat pessimistic.
+
+Runs 33 (base) and 34 (narrow) built the new pair on release 1.0's
+netlist, so that its effect is recorded apart from the clock gates (run
+record "One more M5 pair at channel C's west end"). The sign-off
+command's IR check gives the worst drop of each rail:
+
+=======  ====  ====================  ======================
+Outline  Rail  Run 32, release 1.0   Runs 33 and 34, pair
+=======  ====  ====================  ======================
+Base     VDD   1.88% (13.1 mV)       1.20% (8.4 mV)
+Base     VSS   1.27% (8.9 mV)        1.04% (7.3 mV)
+Narrow   VDD   1.51% (10.6 mV)       1.01% (7.1 mV)
+Narrow   VSS   1.24% (8.7 mV)        1.04% (7.3 mV)
+=======  ====  ====================  ======================
+
+The worst drop is now 1.20% in the base and 1.04% in the narrow outline,
+against 1.88% and 1.51%, which leaves 0.80 and 0.96 points of margin under
+the 2% limit instead of 0.12 and 0.49. Over the first micrometre of
+channel C's rows the base's VDD drop fell from 13.1 mV to 3.0 mV. The new
+peaks sit at other rail ends that hold clock buffers, and the channel A
+west end and the rail ends at the small macros' halos keep their one-sided
+feeds. Only the grid, power and IR checks ran on these two layouts.
 
 The macro Liberty charges 1.345 pJ on each clock edge plus 0.129 mW of
 leakage. An ungated macro would thus draw about 3.0 mW at 1.0625 GHz,
@@ -1023,6 +1349,9 @@ mW, and the buffers and inverters that serve nothing but them draw 1.42
 mW, about 1.7 mW in all (2.1 mW in the narrow outline). Some of those
 buffers carry data that must still reach the registers, so the real
 saving will be smaller.
+
+The same estimate for the netlist of release 1.1 is in Register clock
+gating, Gated registers.
 
 Verification and sign-off
 -------------------------

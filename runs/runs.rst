@@ -54,6 +54,21 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                             and IR PASS
 34   2026-12-21  4c50668    narrow, grid,       +8.9     0       +10.0   0         0      12,290   grid_pair.rst
                             power and IR PASS
+35   2026-12-21  trial      clock tree          -73.2    -1,854  n/r     n/r       n/a    n/r      register_clock_gating.rst
+36   2026-12-21  trial      clock tree          -28.5    -196    n/r     n/r       n/a    n/r      register_clock_gating.rst
+37   2026-12-21  trial      clock tree          -94.0    -2,624  n/r     n/r       n/a    n/r      register_clock_gating.rst
+38   2026-12-21  trial      clock tree          -1.5     -1.5    n/r     n/r       n/a    n/r      register_clock_gating.rst
+39   2026-12-21  trial      clock tree          -126.6   -6,112  n/r     n/r       n/a    n/r      register_clock_gating.rst
+40   2026-12-21  trial      clock tree          -64.4    -1,681  +5.3    n/r       n/a    n/r      register_clock_gating.rst
+41   2026-12-21  28c1fb3    GDS, sign-off       +20.8    0       +9.9    n/r       0      n/r      register_clock_gating.rst
+                            parts PASS
+42   2026-12-21  trial      global route,       -97.3    n/r     +5.4    n/r       n/a    n/r      register_clock_gating.rst
+                            stopped
+43   2026-12-21  trial      routed, stopped     n/r      n/r     n/r     n/r       3,239  n/r      register_clock_gating.rst
+44   2026-12-21  trial      clock tree          -1.1     -1.1    n/r     n/r       n/a    n/r      register_clock_gating.rst
+45   2026-12-21  trial      clock tree          +2.5     0       +5.1    n/r       n/a    n/r      register_clock_gating.rst
+46   2026-12-21  trial      ECO, stopped        n/r      n/r     n/r     n/r       2,237  n/r      register_clock_gating.rst
+47   2026-12-21  e96fc38    GDS                 +7.0     0       +8.6    0         0      n/r      register_clock_gating.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -91,6 +106,14 @@ because a release may not write the record. Run 31 wrote the narrow
 outline's record in run 30's clone. Run 32 is release 1.0, both outlines
 from one empty clone of commit 0bb3320 under the release bars, and its
 figures are sign-off's.
+
+Runs 35 to 40 are trials of the clock gating at the clock-tree stage of
+the base outline, and their figures come from that stage's reports.
+Run 41 took run 38's netlist to GDS and through parts of sign-off. Run 42
+was a record run of an uncommitted state with the base timing list
+alone, stopped at global routing. Runs 43 to 46 tried port strips and the reset synchronizers'
+first stages, and run 47 is the base layout of the final netlist. Hold is
+at FF throughout.
 
 Runs 33 and 34 built both outlines from run 32's synthesized netlist
 (release 1.0's) with the layout scripts of commit 4c50668 and one more M5

@@ -31,10 +31,11 @@ def unit_of(name):
     return None
 
 
-# Liberty: area and output pins of every cell
+# Liberty: area, output pins and clock gates
 def read_liberty(paths):
     areas = {}
     outputs = defaultdict(set)
+    gates = set()
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as lib:
@@ -55,12 +56,14 @@ def read_liberty(paths):
                     areas[cell] = float(match.group(1))
                 if re.match(r"\s*direction\s*:\s*output", line) and cell and pins:
                     outputs[cell].add(pins[-1][1])
+                if re.match(r"\s*clock_gating_integrated_cell\s*:", line) and cell:
+                    gates.add(cell)
                 depth += line.count("{") - line.count("}")
                 while pins and depth <= pins[-1][0]:
                     pins.pop()
                 if cell and depth <= cell_depth:
                     cell = None
-    return areas, outputs
+    return areas, outputs, gates
 
 
 # Netlist: one flat module, pins connected by name
@@ -78,7 +81,8 @@ def read_netlist(path):
         else:
             output_ports.add(match.group(4))
     cells = []
-    pattern = re.compile(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\n\s*\);", re.M | re.S)
+    identifier = r"(\\\S+|[A-Za-z_][\w$]*)"
+    pattern = re.compile(r"^\s+" + identifier + r"\s+" + identifier + r"\s+\((.*?)\n\s*\);", re.M | re.S)
     for match in pattern.finditer(text):
         master, name, body = match.groups()
         if master in ("module", "input", "output", "wire"):
@@ -87,13 +91,21 @@ def read_netlist(path):
         for pin, nets in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", body, re.S):
             pins[pin] = [net.strip() for net in nets.strip("{} ").split(",") if net.strip()]
         cells.append((master, name, pins))
+
+    # Every statement that is not a declaration is an instance, and each must have been read.
+    keywords = ("module", "input", "output", "inout", "wire", "assign", "endmodule")
+    first_words = [statement.split()[0] for statement in
+                   re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.S).split(";") if statement.split()]
+    instances = sum(1 for word in first_words if word not in keywords)
+    if instances != len(cells):
+        fail("%s has %d instances and %d were read" % (path, instances, len(cells)))
     return cells, output_ports
 
 
 def main():
     if len(sys.argv) < 3:
         fail("usage: cells_by_unit.py NETLIST LIBERTY..")
-    areas, outputs = read_liberty(sys.argv[2:])
+    areas, outputs, gate_masters = read_liberty(sys.argv[2:])
     cells, output_ports = read_netlist(sys.argv[1])
     if not cells:
         fail("no cells in %s" % sys.argv[1])
@@ -111,11 +123,45 @@ def main():
                 else:
                     readers[net].append(index)
 
-    # Registers, clock gates and macros keep their paths; every other cell has a made-up name.
+    def is_register(master):
+        return master.startswith(("DFF", "SDF"))
+
+    # Registers behind each clock gate, through buffers and inverters
+    def gated_registers(index):
+        found = []
+        master, name, pins = cells[index]
+        nets = [net for pin in outputs[master] & set(pins) for net in pins[pin]]
+        while nets:
+            for reader in readers[nets.pop()]:
+                master, name, pins = cells[reader]
+                if is_register(master):
+                    found.append(reader)
+                elif master not in gate_masters and len(pins) == 2:
+                    nets += [net for pin in outputs[master] & set(pins) for net in pins[pin]]
+        return found
+
+    # Registers, clock gates and macros keep their paths; every other cell has a made-up name. A
+    # clock gate that synthesis inferred has a made-up name too, and counts with the unit that holds
+    # most of its registers, while each register counts as gated in its own unit.
     bit = {unit: 1 << position for position, unit in enumerate(UNITS)}
     named = {}
+    gates = defaultdict(int)
+    gated = defaultdict(int)
     for index, (master, name, pins) in enumerate(cells):
-        if not re.match(r"\\?_\d+_$", name):
+        if master in gate_masters:
+            registers_below = [unit_of(cells[reader][1]) for reader in gated_registers(index)]
+            if None in registers_below:
+                fail("a register behind %s belongs to no unit" % name)
+            for unit in registers_below:
+                gated[unit] += 1
+            unit = unit_of(name)
+            if registers_below:
+                unit = unit or max(sorted(set(registers_below)), key=registers_below.count)
+                gates[unit] += 1
+            if unit is None:
+                fail("clock gate %s drives no register and belongs to no unit" % name)
+            named[index] = bit[unit]
+        elif not re.match(r"\\?_\d+_$", name):
             unit = unit_of(name)
             if unit is None:
                 fail("%s belongs to no unit" % name)
@@ -174,18 +220,21 @@ def main():
             continue
         counts[unit] += 1
         area[unit] += areas[master]
-        if master.startswith(("DFF", "SDF")):
+        if is_register(master):
             registers[unit] += 1
 
     total = sum(counts.values())
     total_area = sum(area.values())
-    print("%-28s %8s %10s %7s %10s %7s" % ("unit", "cells", "registers", "share", "area_um2", "macros"))
+    print("%-28s %8s %10s %7s %10s %7s %6s %7s" % ("unit", "cells", "registers", "share", "area_um2",
+          "macros", "gates", "gated"))
     for unit in UNITS + [SHARED]:
         if counts[unit] or macro_count[unit]:
-            print("%-28s %8d %10d %6.1f%% %10.1f %7d" % (unit, counts[unit], registers[unit],
-                  100.0 * counts[unit] / total, area[unit], macro_count[unit]))
-    print("%-28s %8d %10d %6.1f%% %10.1f %7d" % ("total", total, sum(registers.values()), 100.0,
-          total_area, sum(macro_count.values())))
+            print("%-28s %8d %10d %6.1f%% %10.1f %7d %6d %7d" % (unit, counts[unit], registers[unit],
+                  100.0 * counts[unit] / total, area[unit], macro_count[unit], gates[unit], gated[unit]))
+    print("%-28s %8d %10d %6.1f%% %10.1f %7d %6d %7d" % ("total", total, sum(registers.values()), 100.0,
+          total_area, sum(macro_count.values()), sum(gates.values()), sum(gated.values())))
+    print("gates: clock gates of registers, by the unit that holds most of their registers; "
+          "gated: registers behind them")
 
 
 if __name__ == "__main__":
