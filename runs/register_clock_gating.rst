@@ -157,11 +157,30 @@ levels and 755), with 52 mm of wire against 20 mm.
 Run 48 is ``make signoff SIGNOFF_FLAGS=--record`` on that layout. Its
 figures are added below when it ends.
 
+Run 49: the narrow outline
+--------------------------
+
+Run 49 built the narrow outline of the same netlist, with its pins
+copied from run 47's DEF (release 1.0's west, north and south pins, and
+the east pins in release 1.0's order). It did not close. The global
+router found 22% of the die asking for more than detailed routing can
+fill, up to 149% at (156.2, 65.0) um, the south end of channel B. The
+route stage left 3,645 violations after three calls, and the ECO stage's
+routing, recovery and skew calls took them down to 110. Its flow reports
+read setup -22.7 ps at SS (TNS -2,509 ps) and hold -9.4 ps at SS and
++9.1 ps at FF. The same netlist routed clean in the base outline, and an
+earlier gated netlist (run 41's), whose pins came from pin placement,
+routed clean in the narrow one. The clock tree of the gated netlist has
+52 to 54 mm of wire against 20 mm in release 1.0, and its upper levels
+carry the double-spacing rule, so the narrow outline's channels have less
+room for signals than before. The narrow tree also has 2,182 buffers on
+``clk`` against the base's 1,367. That is the first lead for the next run; no fix was
+tried in this series.
+
 What was not checked
 --------------------
 
 The trial runs 35 to 40 were judged at the clock-tree stage only. The
-cut-enable proof was run on run 41's netlist, not on the final one.
-Run 49 built the narrow outline of the final netlist; the narrow
-outline's sign-off, its record and the release run from an empty clone
-were not run in this series.
+cut-enable proof was run on run 41's netlist, not on the final one. The
+narrow outline's sign-off, its record and the release run from an empty
+clone were not run in this series.

@@ -69,6 +69,7 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 45   2026-12-21  trial      clock tree          +2.5     0       +5.1    n/r       n/a    n/r      register_clock_gating.rst
 46   2026-12-21  trial      ECO, stopped        n/r      n/r     n/r     n/r       2,237  n/r      register_clock_gating.rst
 47   2026-12-21  e96fc38    GDS                 +7.0     0       +8.6    0         0      n/r      register_clock_gating.rst
+49   2026-12-21  e96fc38    narrow, GDS         -22.7    -2,509  +9.1    n/r       110    n/r      register_clock_gating.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
