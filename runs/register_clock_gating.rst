@@ -154,8 +154,56 @@ Gate subtrees, mean (range at SS)          78.8 ps       45.3 ps
 The tree has 13 levels and 1,367 buffers on ``clk`` (release 1.0: 9
 levels and 755), with 52 mm of wire against 20 mm.
 
-Run 48 is ``make signoff SIGNOFF_FLAGS=--record`` on that layout. Its
-figures are added below when it ends.
+Run 48 is ``make signoff SIGNOFF_FLAGS=--record`` on that layout, at
+commit e96fc38. It ended SIGNOFF PASS with 28 checks and the power goal
+in, wrote the base outline's rows of runs/signoff.csv, and the project's
+own checks passed 9 of 9 (floorplan rules placed and routed, scan shift
+through all 16 chains, the four-state reset check, the SLVT share, each
+with its bad input). It took 66.5 minutes.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 516 s
+    PASS  slack        36 of 36 items passed, 1066 s
+    PASS  power        4 of 4 items passed, 1069 s
+    PASS  routing      5 of 5 items passed, 1247 s
+    PASS  ir           2 of 2 items passed, 1467 s
+    PASS  gatesim      24 of 24 items passed, 1721 s
+    PASS  drc          3 of 3 items passed, 2127 s
+    PASS  clocks       16 of 16 items passed, 3802 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kluang_ifc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================  ============  ============
+Figure (sign-off, base outline)            Run 32 (1.0)  Run 48 (1.1)
+=========================================  ============  ============
+Workload power                             108.6 mW      94.5 mW
+Registers                                  21.5 mW       11.7 mW
+Clock tree and gates                       9.3 mW        7.8 mW
+Other logic                                12.1 mW       9.3 mW
+Macros, with the figure sign-off adds      65.7 mW       65.7 mW
+Setup slack, SS                            +1.1 ps       +4.0 ps
+Hold slack, FF                             +8.8 ps       +8.8 ps
+Clock latency (mean at SS)                 328 ps        394 ps
+Clock skew                                 56.6 ps       46.3 ps
+Port skew                                  33.9 ps       22.7 ps
+Static IR drop, worst rail                 1.88% VDD     1.54% VDD
+Utilization, routed (floorplan check)      46.5%         45.2%
+Cells after synthesis                      61,716        44,960
+Latency, first beat to result              14 cycles     14 cycles
+Header rate                                500 / 1,000   500 / 1,000
+=========================================  ============  ============
+
+The power fell by 14.1 mW, against the estimate's 14.7 mW before the
+tree above the gates and the removed multiplexers are counted, and meets
+the 101.0 mW goal with 6.5 mW to spare. The worst drop moved to the
+west end of the east band, at (281.9, 149.8) um, where the base outline
+has no extra pair.
+
+.. image:: images/base_routed_run47.png
+
+.. image:: images/ir_drop_base_run48.png
 
 Run 49: the narrow outline
 --------------------------

@@ -69,6 +69,8 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 45   2026-12-21  trial      clock tree          +2.5     0       +5.1    n/r       n/a    n/r      register_clock_gating.rst
 46   2026-12-21  trial      ECO, stopped        n/r      n/r     n/r     n/r       2,237  n/r      register_clock_gating.rst
 47   2026-12-21  e96fc38    GDS                 +7.0     0       +8.6    0         0      n/r      register_clock_gating.rst
+48   2026-12-21  e96fc38    sign-off, PASS,     +4.0     0       +8.8    0         0, 0   11,658   register_clock_gating.rst
+                            record
 49   2026-12-21  e96fc38    narrow, GDS         -22.7    -2,509  +9.1    n/r       110    n/r      register_clock_gating.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
@@ -113,7 +115,9 @@ the base outline, and their figures come from that stage's reports.
 Run 41 took run 38's netlist to GDS and through parts of sign-off. Run 42
 was a record run of an uncommitted state with the base timing list
 alone, stopped at global routing. Runs 43 to 46 tried port strips and the reset synchronizers'
-first stages, and run 47 is the base layout of the final netlist. Hold is
+first stages, run 47 is the base layout of the final netlist, run 48 its
+sign-off with ``--record``, and run 49 the narrow outline of the same
+netlist. Hold is
 at FF throughout.
 
 Runs 33 and 34 built both outlines from run 32's synthesized netlist

@@ -1,19 +1,19 @@
 name,figure,value
 kluang_ifc,bench_headers_per_kcycle,500
 kluang_ifc,bench_latency_cycles,14
-kluang_ifc,cell_area_um2,11992.4
+kluang_ifc,cell_area_um2,11658.1
 kluang_ifc,core_area_um2,65706.6
 kluang_ifc,die_area_um2,65706.6
 kluang_ifc,excepted_endpoints,1108
 kluang_ifc,exceptions,14
-kluang_ifc,hold_slack_ns,0.008768
+kluang_ifc,hold_slack_ns,0.008754
 kluang_ifc,max_delays_ns,0.941
 kluang_ifc,period_ns,0.941
-kluang_ifc,power_mw,108.636
-kluang_ifc,setup_slack_ns,0.001098
-kluang_ifc,synth_cells,61716
-kluang_ifc,timed_endpoints,68301
-kluang_ifc,wire_length_um,1.33285e+06
+kluang_ifc,power_mw,94.5369
+kluang_ifc,setup_slack_ns,0.00399
+kluang_ifc,synth_cells,44960
+kluang_ifc,timed_endpoints,68621
+kluang_ifc,wire_length_um,1.29983e+06
 kluang_ifc_narrow,bench_headers_per_kcycle,500
 kluang_ifc_narrow,bench_latency_cycles,14
 kluang_ifc_narrow,cell_area_um2,11981.3

@@ -7,16 +7,46 @@ the TCP or UDP ports, looks the flow up in a six-way hashed table of 3,072
 entries with SEC-DED, and sends DSCP and user priority to the ingress
 pipeline over a credit link. Misses go to the slow path, which installs
 flows through an insert queue. The slice is one flat level, `kluang_ifc`,
-in ASAP7 at 1.0625 GHz (941 ps), with 61,716 standard cells after synthesis
-and 15 SRAM macros.
+in ASAP7 at 1.0625 GHz (941 ps), with 15 SRAM macros and, in release 1.1,
+44,960 standard cells after synthesis, 208 of them register clock gates
+(release 1.0: 61,716 and no register gates).
 
 ![Routed base layout](doc/images/kluang_ifc_routed.png)
 
-The picture is the signed-off routed base layout of the release run (run
-32), drawn by flow/final_picture.tcl and reduced in size. The twelve
+The picture is the routed base layout of release 1.1's netlist (run 47,
+signed off in run 48), drawn by flow/final_picture.tcl and reduced in
+size. The twelve
 flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up.
+
+## Release 1.1, in progress
+
+Release 1.1 recovers the power of the register clocks at the same
+function, rate, latency, ports, pins and outlines. The RTL stays frozen.
+Synthesis turns the load enables of register banks into 208 LVT clock
+gates for 11,639 of the 14,960 registers, and the equivalence check proves
+the gated netlist equal to the frozen RTL with synthesis' hints. The
+registers that load every cycle, the synchronizers, the register-port
+handshake, and the 86 registers on which release 1.0 closed timing in
+either outline stay on the free-running clock. One more M5 strap pair
+feeds the west end of channel C in both outlines. The base floorplan now
+takes its pins from release 1.0's pin list, and the first stages of the
+two reset synchronizers stand beside their pins. The Kluang-IFC
+specification (sections Power and Register clock gating) and the design
+review (Release 1.1 review, DR-16 to DR-19) give the details, and the run
+records Register clock gating and One more M5 pair at channel C's west
+end give the runs.
+
+Release 1.1 is not released yet. The base outline of its netlist ended
+SIGNOFF PASS with the 101.0 mW power goal in (run 48, `make signoff
+SIGNOFF_FLAGS=--record` at commit e96fc38, 28 checks, own checks 9 of 9),
+and its rows of runs/signoff.csv are renewed. The narrow outline of the
+same netlist (run 49) left 110 router violations after its ECO stage at
+the south end of channel B, with setup -22.7 ps in its flow reports, so
+it is not signed off and its record is still release 1.0's. Those items
+stand in tb/pending. The release run from an empty clone has not been
+made.
 
 ## Release 1.0
 
@@ -28,32 +58,44 @@ hand-off views of both outlines, and `make check-handoff` read them back as
 a top would. The record, with the command's lines and the time each part
 took, is runs/release_1_0.rst.
 
+To build release 1.0 again, clone the repository into an empty folder,
+check out its tag and run the release target there (build/ may be a link
+to a cache folder):
+
+    git clone REPOSITORY kluang-1.0
+    cd kluang-1.0
+    git checkout v1.0
+    make release
+
 ## Targets and results
 
-Figures come from the sign-off command on the extracted layouts of the
-release run (run 32), and from the project's own checks and the hand-off
-check in the same run.
-The RTL and testbench are the same for both outlines. Figures that touch
+Release 1.0's figures come from the sign-off command on the extracted
+layouts of its release run (run 32), and from the project's own checks and
+the hand-off check in the same run. Release 1.1's come from the sign-off
+run of its base outline (run 48) and the own checks of that run; its
+narrow outline is not signed off yet and has no column. The RTL and
+testbench are the same for both outlines and both releases. Figures that touch
 the SRAMs rest on their typical-only Liberty views with a 10% derate, so
 they are estimates.
 
-| Target | Specification | Base outline | Narrow outline |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps |
-| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 |
-| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed |
-| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) |
-| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% |
-| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) |
-| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench |
-| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs |
-| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 |
+| Target | Specification | Release 1.0 base (run 32) | Release 1.0 narrow (run 32) | Release 1.1 base (run 48) |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 | +4.0 ps, TNS 0 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps | +8.8 ps |
+| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles |
+| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 | 14 |
+| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed | 44,960 after synthesis (208 clock gates), 75,367 placed |
+| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) | 65,707 um2, release 1.0's die |
+| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% | 0% (LVT, and 15 RVT macro clock gates) |
+| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) | 45.2% (11,906 um2 on 26,329 um2), at most release 1.0's |
+| Workload power (sign-off, typical corner) | at most 101.0 mW in release 1.1 | 108.6 mW | 108.8 mW | 94.5 mW |
+| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW | 1.54% on VDD, at 94.5 mW |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers | release 1.0's pins, from its pin list |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches |
+| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
+| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | not built yet |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 |
 
 ## Closed and open
 
@@ -65,16 +107,37 @@ every surviving mutant (tb/); constraints by mode (constraints/);
 synthesis, the fixed floorplan, power grid, scan, placement, clock trees,
 routing, the ECO stage, GDS and hand-off views for both outlines (flow/,
 tools/); the hand-off check; CI; `make signoff` and `make release` from a
-clean checkout.
+clean checkout. For release 1.1: release 1.0's power account and the
+gating estimate, the registers kept from release 1.0's timing (DR-17),
+register clock gates by synthesis proved equal to the frozen RTL, the
+test enables on `scan_en` with their check, the channel C pair (runs 33
+and 34), release 1.0's pin lists and their check, and the base outline's
+sign-off with the power goal (run 48).
 
 Open:
 
-- Margins are thin in the base outline: setup +1.1 ps, hold +8.8 ps, and
-  the VDD drop 1.88% against 2%, at (239.2, 105.0) um on the west side of
-  channel C, where two clock-tree buffers stand at the west end of a row
-  whose rails reach their only M5 pair 5 um to the east. One more M5 pair
-  there would take that peak to about 5 mV (run record Static IR drop of
-  both outlines); it was not built.
+- Release 1.1's narrow outline does not close yet (run 49): 110 router
+  violations after the ECO stage at the south end of channel B, setup
+  -22.7 ps in the flow's reports. Its gated clock tree has over twice
+  release 1.0's clock wire (run record Register clock gating). Its
+  sign-off, both outlines' records for the release, the hand-off views of
+  release 1.1 and the release run from an empty clone are still to come,
+  and tb/pending lists the narrow outline's items.
+- Release 1.1 builds the clock tree in one call, in which the builder
+  builds the subtree behind each gate with the tree above and counts its
+  delay as the gate pin's insertion delay. Building the subtrees first,
+  as the plan describes, gave an 18-level tree and -127 ps (run 39), so it
+  was dropped.
+- Margins stay thin in release 1.1's base outline: setup +4.0 ps and hold
+  +8.8 ps. Its worst drop, 1.54% on VDD, is at the west end of the east
+  band, which has an extra M5 pair only in the narrow outline.
+- The proof of a netlist with one gate enable tied low ended without an
+  answer (exit 2) rather than with a counterexample, and it was run on an
+  earlier gated netlist (run 41), not on the final one.
+- Release 1.0's port strips held no register, because the scan swap
+  replaced them after they were collected. Release 1.1 removes the strips
+  (held, they overflowed routing) and holds only the reset synchronizers'
+  first stages beside their pins.
 - The base's routing stage leaves 63 violations at the pin edge of way 5's
   macros, which the ECO stage's routing clears. Way 5's read logic is
   placed in the sparse east band, so its buses cross the macro. Two fixes
@@ -151,13 +214,16 @@ Other targets:
 | `make handoff` | hand-off views in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
 | `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs, the kept edges and release 1.0's pin lists in tests/cases/ (`make test-check-handoff` breaks copies, `make pin-lists PIN_RUN=N` writes the lists from a release run's DEFs) |
 | `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds and the check, timed in build/release.txt |
-| `make cells-by-unit` | standard cells and area of the synthesized netlist by unit |
+| `make cells-by-unit` | standard cells, area, clock gates and gated registers of the synthesized netlist by unit (`make test-cells-by-unit` breaks a copy) |
 | `make ir-map` | a drop map from a sign-off run's IR reports (`IR_MAP` names the picture) |
 | `make readme-picture` | the README's picture from the routed base layout |
 | `make own-checks` | scan shift through every chain, four-state reset check, SLVT share, floorplan rules on the placed and routed design, each with its bad-input test |
 | `make sim` | every bench run and the white-box aging run in the four-state simulator |
 | `make picture` | the placed layout as a PNG |
-| `make equiv` | equivalence of the placed netlist and the RTL |
+| `make equiv` | equivalence of the placed netlist and the RTL, with the hints of synthesis |
+| `make test-equiv` | the same proof on a copy with one clock gate's enable tied low, which must fail (about ten minutes, outside CI) |
+| `make timing-lists` | the registers kept on the free-running clock, from a signed-off layout's timing (`SIGNOFF_DIR`, `TIMING_SOURCE`) |
+| `make load-rates`, `make power-by-unit` | each clock gate's load rate in the workload on a gate netlist, and a sign-off run's power by unit with the gating estimate |
 | `make check-floorplan` | floorplan, pin, macro, scan and layer rules on the placed design |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
