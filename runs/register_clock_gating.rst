@@ -89,17 +89,9 @@ its flow reports.
 
 ``make test-equiv`` ran the same proof on a copy of this placed netlist
 with the enable of the gate in front of ``u_regport.rdata_core[0]`` tied
-low. The proof named the differing points but found no trace in its
-budget and ended with no answer after 544 s:
-
-::
-
-    diagnosis: points that differ, with registers paired by name or behaviour (16626): ...
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ...
-    equiv: FAIL, eqcheck exit 2 (8512 tap cells left out)
-
-so the check fails on the cut enable, as it must, but without a
-counterexample.
+low. The proof named 16,626 points that differ but found no trace in its
+budget, and ended with no answer (exit 2) after 544 s. So the check fails
+on the cut enable, as it must, but without a counterexample.
 
 Runs 42 to 47: the reset input and the floorplan
 ------------------------------------------------
