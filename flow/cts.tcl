@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # behind the gates with the free-running ones. The macro clock gates are sinks like the registers,
 # so the builder puts a buffer behind each gate for its macro's clock pin.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers -apply_ndr $clock_ndr
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

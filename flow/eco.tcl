@@ -24,6 +24,16 @@ file mkdir $reports
 
 # Timing on the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Port budgets refer to the register nearest the mean clock arrival, which the constraints pick
+# when they are read. Read before extraction, they picked it from arrivals without wires: in the
+# narrow outline of the gated netlist that register stood 33 ps after the mean at the fast corner,
+# and hold on the result outputs read 13.4 ps short in the one-corner report of run 51's routes,
+# which the two-corner session here did not show. The narrow outline reads them again on the
+# extracted wires. The base keeps the layout that it signed off with in run 48.
+if {$outline eq "narrow"} {
+    read_sdc $sdc_file
+}
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -55,14 +65,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 
 # Area recovery
-# The narrow outline's higher repair price leaves it with setup slack that was bought with cell
-# area, so cells on paths with slack beyond the margin are sized down again before hold is
-# repaired. The pass only resizes: with buffer removal and pin swaps in it, its last step ended
-# 0.03 ps under the margin on run 23's routes and the whole pass was taken back. The base has no
-# slack to give and keeps the layout it signed off with.
-if {$outline eq "narrow"} {
-    repair_timing -recover_power 100 -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-}
+# Release 1.0's narrow outline sized cells down again here, on paths with slack beyond the margin,
+# and repaired the routes a second time behind it. On the gated netlist, whose cells are fewer,
+# that pass resized 5,869 cells, the hold repair behind it added 3,492 buffers, and the 19,352
+# changed nets still had 4,240 violations when the router's first call was stopped (run 51).
+# Both outlines now go straight to hold repair.
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -112,28 +119,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair on the recovered wires
-# The recovery resizes the cells of some 17,000 nets, whose new wires took up to 33 ps from the
-# paths that it had left at the margin (the SEC-DED correction of way 1, the key compare), so
-# setup and hold are repaired once more on those wires. Its own nets are routed again too, so it
-# keeps the margin of the global routes: at 10 ps, routing 457 nets took 9 ps from the worst end.
-if {$outline eq "narrow"} {
-    set before [net_signatures]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    check_placement
-    puts "eco: [unroute_changed $before] nets to route again after the recovery"
-    global_route -end_incremental
-    route_changed "recovery routing"
-
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    puts "eco: after the second repair"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
-}
 
 source flow/eco_skew.tcl
 

@@ -26,6 +26,9 @@ if {$stage eq "cts"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
+# The port budgets' reference registers are picked again on the wires, as sign-off picks them.
+read_sdc $signoff_sdc
+
 set reports $flow_dir/reports
 file mkdir $reports
 set prefix $reports/${stage}_$corner

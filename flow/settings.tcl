@@ -123,6 +123,13 @@ set threads 8
 # period of the mean arrival.
 set clock_skew_limit 30
 
+# Levels of the clock tree whose wires take the double-spacing rule: half of them in the base
+# outline, as the tree builder does by default, and none in the narrow one. The gated tree has 52 to
+# 54 mm of wire against release 1.0's 20 mm, and in the narrow outline's channels its ruled upper
+# levels left the router 3,645 violations (run 49); with no rule, the same placement routed clean
+# and global routing met the clock by 23 ps where it had missed by 6 (run 51).
+set clock_ndr [expr {$outline eq "narrow" ? "none" : "half"}]
+
 # Buffers only, no inverters, so that a macro clock gate can be moved up its branch by whole levels.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
