@@ -62,6 +62,16 @@ set before [net_signatures]
 # taken by useful skew instead.
 set setup_margin 10
 global_route -start_incremental
+
+# Slew on the routed wires
+# Detours in detailed routing took two nets of the narrow outline over the 320 ps slew limit at SS
+# (351 ps at a scan input, 95 um from its driver), which global routing had not shown (run 54).
+# The narrow outline repairs them on the extracted wires; the base keeps the layout that it signed
+# off with in run 48.
+if {$outline eq "narrow"} {
+    repair_design -slew_margin $slew_margin
+}
+
 repair_timing -setup -setup_margin $setup_margin
 
 # Area recovery
