@@ -925,6 +925,15 @@ slack at the clock-tree stage, against 13 levels, 412 ps and −1.5 ps for
 the single call (run 38). Moving each gate to the centroid of its bank
 (run 40) cost 45 ps of latency and 63 ps of setup slack.
 
+The banks of one enable spread over the die (44 x 50 um on average, 68
+of the 208 over 100 um of half-perimeter), so most of the gated tree's
+wire lies below the gates: 41.5 mm of its 51.7 mm of clock-net
+half-perimeter in the narrow outline. The base outline's tree keeps the
+tree builder's double-spacing rule on half of its levels. The narrow
+outline's tree has no such rule, since with it the channels between the
+macro pairs had no room left for signals (runs 49 and 51, run record
+Release 1.1's narrow outline).
+
 Enable timing
 ^^^^^^^^^^^^^
 

@@ -214,13 +214,17 @@ routed clean in the narrow one. The clock tree of the gated netlist has
 52 to 54 mm of wire against 20 mm in release 1.0, and its upper levels
 carry the double-spacing rule, so the narrow outline's channels have less
 room for signals than before. The narrow tree also has 2,182 buffers on
-``clk`` against the base's 1,367. That is the first lead for the next run; no fix was
-tried in this series.
+``clk`` against the base's 1,367. That was the first lead for the next
+runs; the run record Release 1.1's narrow outline follows them.
 
 What was not checked
 --------------------
 
 The trial runs 35 to 40 were judged at the clock-tree stage only. The
-cut-enable proof was run on run 41's netlist, not on the final one. The
-narrow outline's sign-off, its record and the release run from an empty
-clone were not run in this series.
+cut-enable proof of this series was run on run 41's netlist and ended
+without an answer (exit 2). Run again at commit 344c3d6 on the final
+netlist's base placement (``make test-equiv``, gate clockgate$_13 of
+``u_regport.rdata_core[0]`` with its enable tied low), it ended
+NOT-EQUIVALENT (exit 1) in 2 minutes 12 seconds, so the check fails on
+this bad input. The narrow outline's sign-off, its record and the release
+run from an empty clone were not run in this series.

@@ -72,6 +72,15 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 48   2026-12-21  e96fc38    sign-off, PASS,     +4.0     0       +8.8    0         0, 0   11,658   register_clock_gating.rst
                             record
 49   2026-12-21  e96fc38    narrow, GDS         -22.7    -2,509  +9.1    n/r       110    n/r      register_clock_gating.rst
+50   2026-12-21  trial      narrow, global      -5.8     n/r     n/r     0         n/a    n/r      narrow_closure.rst
+                            route
+51   2026-12-21  trial      narrow, routed,     +23.1    0       n/r     0         0      n/r      narrow_closure.rst
+                            ECO stopped
+52   2026-12-21  trial      narrow, global      -85.6    n/r     n/r     0         n/a    n/r      narrow_closure.rst
+                            route
+53   2026-12-21  trial      narrow, ECO         +14.0    0       n/r     n/r       0      n/r      narrow_closure.rst
+54   2026-12-21  eb87ed8    narrow, sign-off    +13.9    0       +9.2    0         0      n/r      narrow_closure.rst
+                            FAIL, stopped
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
