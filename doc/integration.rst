@@ -274,7 +274,20 @@ Port             Corner  Bound's slack,     Added by the model's setup
 ===============  ======  =================  ===========================
 
 ``reg_rst_n`` adds most because the model times it against the 4 ns
-period of ``reg_clk``. No view was changed. The GDS and netlist views are
+period of ``reg_clk``. No view was changed.
+
+The view's SDC is written under the signed-off constraints, which set
+drivers on the inputs, and the check times the block under the model's
+constraints, which set none. With release 1.1's gated tree many
+registers stand within a hundredth of a picosecond of the mean arrival,
+and the two sets of constraints can then pick different reference
+registers: the narrow outline's slow SDC of run 55's layout counts from
+``u_miss.ring[2][211]`` where the model's constraints pick
+``u_miss.port_desc[89]``. The check takes the view's register's arrivals
+from the block and fails if it stands more than 1 ps, midway between early
+and late, from the block's own register (here -0.00 ps); a copy of the
+base SDC that counts from the first reset synchronizer stage fails it at
++15.63 ps (``make test-check-handoff``). The GDS and netlist views are
 only checked for presence.
 
 Release 1.0

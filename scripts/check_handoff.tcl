@@ -420,7 +420,31 @@ if {$step eq "block"} {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
     set out [open $block_figures w]
-    foreach reference [reference_arrivals] { puts $out [concat reference $reference] }
+    set block_references [reference_arrivals]
+    foreach reference $block_references { puts $out [concat reference $reference] }
+
+    # A register that the view's SDC counts budgets from, where the model's constraints pick another
+    # one here: with many registers near the mean, the SDC's drivers can tip the choice. Its
+    # arrivals are written beside the block's own register of the same clock.
+    set block_by_clock {}
+    foreach clock [all_clocks] {
+        set words [at_mean_arrival [get_name $clock]]
+        set index [lsearch -exact $words -reference_pin]
+        if {$index >= 0} { dict set block_by_clock [get_name $clock] [get_full_name [lindex $words $index+1]] }
+    }
+    set named [lmap reference $block_references { lindex $reference 0 }]
+    foreach entry $view_commands {
+        set clock_index [lsearch -exact $entry -clock]
+        set pin_index [lsearch -exact $entry -reference_pin]
+        if {$clock_index < 0 || $pin_index < 0} continue
+        regsub {^\w+:} [lindex $entry $pin_index+1 0] {} name
+        regsub {^\w+:} [lindex $entry $clock_index+1 0] {} clock
+        if {$name in $named || ![dict exists $block_by_clock $clock]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        puts $out [list view_reference $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [dict get $block_by_clock $clock]]
+        lappend named $name
+    }
     foreach port [get_ports *] {
         set name [get_full_name $port]
         set terminal [[ord::get_db_block] findBTerm $name]
@@ -463,12 +487,17 @@ require $block_figures
 
 # Block figures
 set references {}
+set view_references {}
 set block_ports {}
 set clocked_ports {}
 set handle [open $block_figures]
 while {[gets $handle line] >= 0} {
     switch [lindex $line 0] {
         reference { dict set references [lindex $line 1] [lrange $line 2 3] }
+        view_reference {
+            dict set references [lindex $line 1] [lrange $line 2 3]
+            dict set view_references [lindex $line 1] [lindex $line 4]
+        }
         port { dict set block_ports [lindex $line 1] [lrange $line 2 end] }
         clocked { dict set clocked_ports [lindex $line 1] [lrange $line 2 end] }
     }
@@ -636,6 +665,18 @@ proc input_arc {side slack port clock} {
 puts "handoff check of $model against $flow_dir/final.odb at the $corner corner"
 foreach {reference arrivals} $references {
     puts [format "reference register %s, clock arrival %.2f ps early, %.2f ps late" $reference {*}$arrivals]
+}
+# The view's own reference registers may stand at most 1 ps, midway between early and late, from
+# the block's, since the block's port figures count from the block's register.
+set reference_limit 1.0
+dict for {reference block_reference} $view_references {
+    if {![dict exists $references $block_reference]} { stop "$block_figures names $block_reference without its arrivals" }
+    lassign [dict get $references $reference] early late
+    lassign [dict get $references $block_reference] block_early block_late
+    set gap [expr {($early + $late - $block_early - $block_late) / 2}]
+    set text [format "the view's SDC counts budgets from %s, %+.2f ps from the block's %s" $reference $gap $block_reference]
+    if {abs($gap) > $reference_limit} { stop "$text, over $reference_limit ps" }
+    puts "NOTE $text"
 }
 puts "per port: block, top and their difference in ps; setup and hold slack at an input, clock to output at an output"
 

@@ -228,6 +228,23 @@ set log [file join $work_dir list_missing.log]
 set status [check_step pins $base_views $base_layout [file join $work_dir list_missing] $log [list RELEASE_PINS $list_file]]
 incr passed [expect list_missing $status $log {^handoff check: FAIL, .*list_missing.txt is missing}]
 
+# SDC whose clk budgets count from the first reset synchronizer stage, which stands far from the
+# mean clock arrival
+incr cases
+set text [read_text [file join $base_views ${design}_slow.sdc]]
+if {![regexp {reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{hdr_data} $text -> reference]} {
+    puts "FAIL reference_far: no clk budget with a reference register in the SDC"
+} else {
+    set text [string map [list "\{$reference\}" "\{u_core_reset.stage1\$_DFF_P_/CLK\}"] $text]
+    set views [view_copy reference_far $base_views [list ${design}_slow.sdc $text]]
+    set check_dir [file join $work_dir reference_far]
+    file mkdir $check_dir
+    set log [file join $work_dir reference_far.log]
+    set status [check_step block $views $base_layout $check_dir $log]
+    if {!$status} { set status [check_step top $views $base_layout $check_dir $log] }
+    incr passed [expect reference_far $status $log {^handoff check: FAIL, the view's SDC counts budgets from u_core_reset.stage1.* over 1.0 ps}]
+}
+
 # Fast timing model missing
 incr cases
 set views [view_copy view_missing $base_views [list ${design}_fast.lib ""]]
