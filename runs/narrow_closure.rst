@@ -128,11 +128,72 @@ setup +25.2 ps at SS and hold +27.2 ps at SS and +9.2 ps at FF.
 Run 55: the narrow outline's sign-off
 -------------------------------------
 
-RUN55_RESULTS
+``make signoff OUTLINE=narrow SIGNOFF_FLAGS=--record`` at commit 5bb68ea
+(with tb/pending emptied in the working tree, as committed after it in
+2b95301) rebuilt the base layout (its routed DEF again the same as run
+48's) and the narrow one from the route stage's inputs, and ran the
+sign-off command and the project's own checks. It took 81.5 minutes. The
+command ended SIGNOFF PASS with 28 checks and the power goal in, and
+wrote the narrow outline's rows of runs/signoff.csv; the own checks passed
+9 of 9 (floorplan rules placed and routed, with utilization 54.2%, scan
+shift through all 16 chains, the four-state reset check, the SLVT share,
+each with its bad input).
+
+::
+
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  power        4 of 4 items passed, 969 s
+    PASS  electrical   13 of 13 items passed, 975 s
+    PASS  slack        36 of 36 items passed, 982 s
+    PASS  ir           2 of 2 items passed, 1245 s
+    PASS  routing      5 of 5 items passed, 1516 s
+    PASS  gatesim      24 of 24 items passed, 1538 s
+    PASS  drc          3 of 3 items passed, 2008 s
+    PASS  clocks       16 of 16 items passed, 4337 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kluang_ifc_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routed layout and its drop map (``make ir-map OUTLINE=narrow``):
+
+.. image:: images/narrow_routed_run55.png
+
+.. image:: images/ir_drop_narrow_run55.png
+
+=========================================  ============  ============
+Figure (sign-off, narrow outline)          Run 32 (1.0)  Run 55 (1.1)
+=========================================  ============  ============
+Workload power                             108.8 mW      94.5 mW
+Registers                                  21.6 mW       11.5 mW
+Clock tree and gates                       9.5 mW        8.3 mW
+Other logic                                12.0 mW       9.0 mW
+Macros, with the figure sign-off adds      65.7 mW       65.7 mW
+Setup slack, SS                            +6.6 ps       +31.4 ps
+Hold slack, FF                             +9.6 ps       +9.0 ps
+Clock latency (mean at SS)                 317 ps        388 ps
+Clock skew                                 39.8 ps       57.9 ps
+Port skew                                  18.6 ps       22.7 ps
+Static IR drop, worst rail                 1.51% VDD     1.05% VDD
+Utilization, routed (floorplan check)      54.9%         54.2%
+Cells placed                               81,352        77,942
+Latency, first beat to result              14 cycles     14 cycles
+Header rate                                500 / 1,000   500 / 1,000
+=========================================  ============  ============
+
+The power parts are summed from the power check's instance table by cell
+kind (macros, registers, clock gates and tree buffers, the rest); release
+1.0's from run 32's table in the same way. The other figures are the
+sign-off reports' own. The narrow outline's clock tree draws 0.4 mW more than the base's (8.3 mW
+against 7.8 mW), with 2,182 buffers on ``clk`` against 1,367, and the
+workload's power is the base's to within 0.1 mW. The worst drop stands at
+(246.1, 127.7) um in channel C, 1.05% on both rails.
 
 What was not checked
 --------------------
 
 Runs 50 to 52 were judged at global route only, and the flow reports of
 run 51 were read before its ECO was replaced. The density of 0.50 was
-tried with one setting only.
+tried with one setting only. The base outline's ECO still reads the port
+budgets before extraction and has no slew repair on the extracted wires;
+it signed off in run 48 as it stands, and its layout was kept unchanged.
+Run 54's ir, drc and clocks checks were not run to their end.

@@ -81,6 +81,8 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 53   2026-12-21  trial      narrow, ECO         +14.0    0       n/r     n/r       0      n/r      narrow_closure.rst
 54   2026-12-21  eb87ed8    narrow, sign-off    +13.9    0       +9.2    0         0      n/r      narrow_closure.rst
                             FAIL, stopped
+55   2026-12-21  5bb68ea    narrow, sign-off    +31.4    0       +9.0    0         0, 0   11,833   narrow_closure.rst
+                            PASS, record
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of

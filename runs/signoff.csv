@@ -16,16 +16,16 @@ kluang_ifc,timed_endpoints,68621
 kluang_ifc,wire_length_um,1.29983e+06
 kluang_ifc_narrow,bench_headers_per_kcycle,500
 kluang_ifc_narrow,bench_latency_cycles,14
-kluang_ifc_narrow,cell_area_um2,11981.3
+kluang_ifc_narrow,cell_area_um2,11832.6
 kluang_ifc_narrow,core_area_um2,61627.5
 kluang_ifc_narrow,die_area_um2,61627.5
 kluang_ifc_narrow,excepted_endpoints,1108
 kluang_ifc_narrow,exceptions,14
-kluang_ifc_narrow,hold_slack_ns,0.009557
+kluang_ifc_narrow,hold_slack_ns,0.009007
 kluang_ifc_narrow,max_delays_ns,0.941
 kluang_ifc_narrow,period_ns,0.941
-kluang_ifc_narrow,power_mw,108.752
-kluang_ifc_narrow,setup_slack_ns,0.006645
-kluang_ifc_narrow,synth_cells,61716
-kluang_ifc_narrow,timed_endpoints,68301
-kluang_ifc_narrow,wire_length_um,1.33343e+06
+kluang_ifc_narrow,power_mw,94.4549
+kluang_ifc_narrow,setup_slack_ns,0.03136
+kluang_ifc_narrow,synth_cells,44960
+kluang_ifc_narrow,timed_endpoints,68621
+kluang_ifc_narrow,wire_length_um,1.24474e+06

@@ -38,15 +38,16 @@ review (Release 1.1 review, DR-16 to DR-19) give the details, and the run
 records Register clock gating and One more M5 pair at channel C's west
 end give the runs.
 
-Release 1.1 is not released yet. The base outline of its netlist ended
-SIGNOFF PASS with the 101.0 mW power goal in (run 48, `make signoff
-SIGNOFF_FLAGS=--record` at commit e96fc38, 28 checks, own checks 9 of 9),
-and its rows of runs/signoff.csv are renewed. The narrow outline of the
-same netlist (run 49) left 110 router violations after its ECO stage at
-the south end of channel B, with setup -22.7 ps in its flow reports, so
-it is not signed off and its record is still release 1.0's. Those items
-stand in tb/pending. The release run from an empty clone has not been
-made.
+Release 1.1 is not released yet. Both outlines of its netlist ended
+SIGNOFF PASS with the 101.0 mW power goal in and their records renewed:
+the base in run 48 (`make signoff SIGNOFF_FLAGS=--record` at commit
+e96fc38, 28 checks, own checks 9 of 9) and the narrow outline in run 55
+(`make signoff OUTLINE=narrow SIGNOFF_FLAGS=--record` at commit 5bb68ea,
+28 checks, own checks 9 of 9). The narrow outline closed once its clock
+tree took no double-spacing rule and its ECO stage read the port budgets
+on the extracted wires and repaired slew there (run record Release 1.1's
+narrow outline, runs 49 to 55). tb/pending is empty. The release run from
+an empty clone has not been made.
 
 ## Release 1.0
 
@@ -72,30 +73,33 @@ to a cache folder):
 Release 1.0's figures come from the sign-off command on the extracted
 layouts of its release run (run 32), and from the project's own checks and
 the hand-off check in the same run. Release 1.1's come from the sign-off
-run of its base outline (run 48) and the own checks of that run; its
-narrow outline is not signed off yet and has no column. The RTL and
+runs of its base outline (run 48) and narrow outline (run 55) and the own
+checks of those runs. Release 1.1's hand-off figures come from `make
+check-handoff` at commit dc5a0fe on views built from the layouts of runs
+48 (base, rebuilt to the same DEF) and 55 (narrow), before the release
+run. The RTL and
 testbench are the same for both outlines and both releases. Figures that touch
 the SRAMs rest on their typical-only Liberty views with a 10% derate, so
 they are estimates.
 
-| Target | Specification | Release 1.0 base (run 32) | Release 1.0 narrow (run 32) | Release 1.1 base (run 48) |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 | +4.0 ps, TNS 0 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps | +8.8 ps |
-| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 | 14 |
-| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed | 44,960 after synthesis (208 clock gates), 75,367 placed |
-| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) | 65,707 um2, release 1.0's die |
-| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% | 0% (LVT, and 15 RVT macro clock gates) |
-| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) | 45.2% (11,906 um2 on 26,329 um2), at most release 1.0's |
-| Workload power (sign-off, typical corner) | at most 101.0 mW in release 1.1 | 108.6 mW | 108.8 mW | 94.5 mW |
-| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW | 1.54% on VDD, at 94.5 mW |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers | release 1.0's pins, from its pin list |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches |
-| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
-| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | not built yet |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 |
+| Target | Specification | Release 1.0 base (run 32) | Release 1.0 narrow (run 32) | Release 1.1 base (run 48) | Release 1.1 narrow (run 55) |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 | +4.0 ps, TNS 0 | +31.4 ps, TNS 0 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps | +8.8 ps | +9.0 ps |
+| Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles |
+| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 | 14 | 14 |
+| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed | 44,960 after synthesis (208 clock gates), 75,367 placed | 44,960 after synthesis (208 clock gates), 77,942 placed |
+| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) | 65,707 um2, release 1.0's die | 61,627 um2, release 1.0's narrow die |
+| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% | 0% (LVT, and 15 RVT macro clock gates) | 0% |
+| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) | 45.2% (11,906 um2 on 26,329 um2), at most release 1.0's | 54.2% (12,069 um2 on 22,250 um2), at most release 1.0's |
+| Workload power (sign-off, typical corner) | at most 101.0 mW in release 1.1 | 108.6 mW | 108.8 mW | 94.5 mW | 94.5 mW |
+| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW | 1.54% on VDD, at 94.5 mW | 1.05% on VDD, 1.05% on VSS, at 94.5 mW |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers | release 1.0's pins, 1,693 of 1,693 identical to its list | release 1.0's narrow pins, 1,693 of 1,693 identical to its list |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
+| Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
+| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | 1,518 ports at SS and FF, worst +1.59 ps | 1,518 ports at SS and FF, worst +1.60 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 |
 
 ## Closed and open
 
@@ -112,17 +116,22 @@ gating estimate, the registers kept from release 1.0's timing (DR-17),
 register clock gates by synthesis proved equal to the frozen RTL, the
 test enables on `scan_en` with their check, the channel C pair (runs 33
 and 34), release 1.0's pin lists and their check, and the base outline's
-sign-off with the power goal (run 48).
+sign-off with the power goal (run 48), and the narrow outline's (run
+55), with tb/pending empty.
 
 Open:
 
-- Release 1.1's narrow outline does not close yet (run 49): 110 router
-  violations after the ECO stage at the south end of channel B, setup
-  -22.7 ps in the flow's reports. Its gated clock tree has over twice
-  release 1.0's clock wire (run record Register clock gating). Its
-  sign-off, both outlines' records for the release, the hand-off views of
-  release 1.1 and the release run from an empty clone are still to come,
-  and tb/pending lists the narrow outline's items.
+- The release run of release 1.1 from an empty clone is still to come.
+- The two outlines' layout flows now differ more than in release 1.0. The
+  narrow outline's clock tree has no double-spacing rule, and its ECO
+  reads the port budgets on the extracted wires and repairs slew there
+  (runs 51 to 55). The base keeps the rule and its ECO as they were, since
+  it signed off with them in run 48; its ECO picks the port budgets'
+  reference register before extraction.
+- The gated clock tree has 52 to 54 mm of wire against release 1.0's
+  20 mm, most of it below the gates, because the banks of one enable
+  spread over the die. The tree builder made no gate copies when let
+  (run 50).
 - Release 1.1 builds the clock tree in one call, in which the builder
   builds the subtree behind each gate with the tree above and counts its
   delay as the gate pin's insertion delay. Building the subtrees first,
@@ -131,9 +140,10 @@ Open:
 - Margins stay thin in release 1.1's base outline: setup +4.0 ps and hold
   +8.8 ps. Its worst drop, 1.54% on VDD, is at the west end of the east
   band, which has an extra M5 pair only in the narrow outline.
-- The proof of a netlist with one gate enable tied low ended without an
-  answer (exit 2) rather than with a counterexample, and it was run on an
-  earlier gated netlist (run 41), not on the final one.
+- The proof of a netlist with one gate enable tied low ended
+  not-equivalent (exit 1) on the final netlist's placement at commit
+  344c3d6, in 2 minutes 12 seconds; on run 41's netlist it had ended
+  without an answer (exit 2).
 - Release 1.0's port strips held no register, because the scan swap
   replaced them after they were collected. Release 1.1 removes the strips
   (held, they overflowed routing) and holds only the reset synchronizers'
@@ -143,8 +153,9 @@ Open:
   placed in the sparse east band, so its buses cross the macro. Two fixes
   in placement cost 56 to 79 ps of setup and were dropped (runs 24 and 25,
   run record Way 5's read logic in the east band).
-- The narrow outline buys speed with area at a higher repair price and
-  gives the spare slack back in its ECO, so its setup margin is +6.6 ps.
+- The narrow outline buys speed with area at a higher repair price. In
+  release 1.0 its ECO gave the spare slack back by sizing cells down;
+  release 1.1 drops that pass (run 51), and its setup margin is +31.4 ps.
   Its east pins are spread over 100 um of the edge, so they no longer
   stand at the base's heights.
 - Three surviving mutants of the sign-off draw (17, 92 and 111) that no
