@@ -240,8 +240,9 @@ fault below was fixed in the plan before the gated netlist was built.
        gates, never at the gate pins.
      - The clock-tree stage's table of subtree delays at SS and FF and its
        split of latency and skew between gated and free-running registers
-       at both corners; sign-off hold at FF in both modes (run record
-       Register clock gating)
+       at both corners; sign-off hold at FF in both modes, base in run 48
+       and narrow in run 55 (run records Register clock gating and Release
+       1.1's narrow outline)
    * - DR-17
      - Release 1.0 closed setup at +1.1 ps with useful skew on some
        launching registers. Behind gates at the common mean, those
@@ -258,8 +259,9 @@ fault below was fixed in the plan before the gated netlist was built.
        clock. The enable budget counts the split-path variation.
      - The lists of both outlines, written from release 1.0's sign-off
        timing by their generator (specification, Register clock gating);
-       sign-off setup and hold in both modes at SS and FF (run record
-       Register clock gating)
+       sign-off setup and hold in both modes at SS and FF, base in run 48
+       and narrow in run 55 (run records Register clock gating and Release
+       1.1's narrow outline)
    * - DR-18
      - A 32-bit counter in the register port is cleared by a register
        write. A gate enable written by hand as event or reset, without the

@@ -806,7 +806,9 @@ most 64 registers instead of 748, which draw 0.19 mW instead of about
 that serve only them drew about 1.7 mW in run 32, and that is not in the
 saving. A first sign-off power check of a gated base layout (run 41, on
 an earlier gated netlist) read about 94.8 mW (run record Register clock
-gating).
+gating). The sign-off runs of the final netlist read 94.5 mW in the base
+outline (run 48) and 94.5 mW in the narrow one (run 55), where the
+narrow clock tree's 8.3 mW is 0.4 mW over the base's.
 
 The rates come from the simulator's workload run on the gate-level
 netlist (29,311 cycles of ``clk``, 129 new background flows), so from
@@ -1230,6 +1232,10 @@ channel C's rows the base's VDD drop fell from 13.1 mV to 3.0 mV. The new
 peaks sit at other rail ends that hold clock buffers, and the channel A
 west end and the rail ends at the small macros' halos keep their one-sided
 feeds. Only the grid, power and IR checks ran on these two layouts.
+On release 1.1's gated netlist, whose workload draws 94.5 mW, sign-off
+read 1.54% on VDD in the base (run 48, at the west end of the east band,
+which has no extra pair in the base) and 1.05% on both rails in the
+narrow outline (run 55, in channel C).
 
 The macro Liberty charges 1.345 pJ on each clock edge plus 0.129 mW of
 leakage. An ungated macro would thus draw about 3.0 mW at 1.0625 GHz,
