@@ -356,3 +356,30 @@ The lists guard the pins of later releases.
 The other figures of Checking the views come from the views of runs 13
 and 23. The base's are the same in run 32, and the narrow outline's
 differ by a few picoseconds, since its ECO now recovers area.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3130b13. Its views were written by run 56, ``make
+release`` in an empty clone of that commit, from the databases that the
+same run signed off under the release bars; the base layout is identical
+to run 48's and the narrow one to run 55's. The files and their checks
+are as for release 1.0 above. In run 56 the hand-off check passed for
+both outlines at both corners, every one of 1,518 ports per outline and
+corner within tolerance and 171 timed on neither side, and both abstracts
+matched release 1.0's pin lists (1,693 of 1,693 pins each).
+
+=======  ======  ====================================
+Outline  Corner  Worst difference
+=======  ======  ====================================
+Base     SS      +1.59 ps (``reg_rdata[9]``, latest)
+Base     FF      +0.74 ps (``reg_rdata[11]``, latest)
+Narrow   SS      +1.60 ps (``reg_rdata[1]``, latest)
+Narrow   FF      +0.78 ps (``reg_rdata[2]``, latest)
+=======  ======  ====================================
+
+The narrow slow SDC counts its budgets from ``u_miss.ring[2][211]``,
+-0.00 ps from the register that the model's constraints pick (Checking
+the views). The gated registers put about 65 ps more clock latency into
+the block than release 1.0 (mean 394 ps base and 388 ps narrow at SS,
+against 328 ps and 317 ps), which the models' arcs carry.

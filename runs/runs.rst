@@ -83,6 +83,8 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                             FAIL, stopped
 55   2026-12-21  5bb68ea    narrow, sign-off    +31.4    0       +9.0    0         0, 0   11,833   narrow_closure.rst
                             PASS, record
+56   2026-12-21  3130b13    release, both       +4.0,    0       +8.8,   0         0, 0   11,658,  release_1_1.rst
+                            outlines, PASS      +31.4            +9.0                     11,833
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of

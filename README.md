@@ -20,7 +20,7 @@ flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 recovers the power of the register clocks at the same
 function, rate, latency, ports, pins and outlines. The RTL stays frozen.
@@ -38,16 +38,24 @@ review (Release 1.1 review, DR-16 to DR-19) give the details, and the run
 records Register clock gating and One more M5 pair at channel C's west
 end give the runs.
 
-Release 1.1 is not released yet. Both outlines of its netlist ended
-SIGNOFF PASS with the 101.0 mW power goal in and their records renewed:
-the base in run 48 (`make signoff SIGNOFF_FLAGS=--record` at commit
-e96fc38, 28 checks, own checks 9 of 9) and the narrow outline in run 55
-(`make signoff OUTLINE=narrow SIGNOFF_FLAGS=--record` at commit 5bb68ea,
-28 checks, own checks 9 of 9). The narrow outline closed once its clock
-tree took no double-spacing rule and its ECO stage read the port budgets
-on the extracted wires and repaired slew there (run record Release 1.1's
-narrow outline, runs 49 to 55). tb/pending is empty. The release run from
-an empty clone has not been made.
+Release 1.1 is commit 3130b13, tagged `v1.1`. `make release` in an
+empty clone of it (run 56) built both outlines from synthesis to GDS and
+ended SIGNOFF PASS for each under the sign-off command's release bars,
+with nothing open (tb/pending is empty) and the 101.0 mW power goal in
+(94.5 mW in both outlines). The own checks passed 9 of 9 for each, the
+hand-off views of both were built, and `make check-handoff` read them
+back and held both abstracts to release 1.0's pin lists. The records
+that it met were renewed before it by run 48 (base, commit e96fc38) and
+run 55 (narrow, commit 5bb68ea), and its DEFs are identical to theirs.
+The record is runs/release_1_1.rst; the narrow outline's closure is in
+the run record Release 1.1's narrow outline (runs 49 to 55). The clone
+stood where the command found no lock to compare, so its lock check was
+not applicable; `signoff lock` in a clone of the same commit beside the
+lock passed.
+
+To build release 1.1 again: clone the repository into an empty folder,
+`git checkout v1.1`, and `make release` (build/ may be a link to a cache
+folder).
 
 ## Release 1.0
 
@@ -74,10 +82,8 @@ Release 1.0's figures come from the sign-off command on the extracted
 layouts of its release run (run 32), and from the project's own checks and
 the hand-off check in the same run. Release 1.1's come from the sign-off
 runs of its base outline (run 48) and narrow outline (run 55) and the own
-checks of those runs. Release 1.1's hand-off figures come from `make
-check-handoff` at commit dc5a0fe on views built from the layouts of runs
-48 (base, rebuilt to the same DEF) and 55 (narrow), before the release
-run. The RTL and
+checks of those runs, which its release run (run 56) met with identical
+layouts; its hand-off figures come from run 56's `make check-handoff`. The RTL and
 testbench are the same for both outlines and both releases. Figures that touch
 the SRAMs rest on their typical-only Liberty views with a 10% derate, so
 they are estimates.
@@ -99,7 +105,7 @@ they are estimates.
 | Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
 | Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
 | Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | 1,518 ports at SS and FF, worst +1.59 ps | 1,518 ports at SS and FF, worst +1.60 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 | SIGNOFF PASS with the record renewed, 28 checks; own checks 9 of 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 48), and under the release bars in run 56, 28 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 55), and under the release bars in run 56, 28 checks with the record; own checks 9 of 9 |
 
 ## Closed and open
 
@@ -121,7 +127,6 @@ sign-off with the power goal (run 48), and the narrow outline's (run
 
 Open:
 
-- The release run of release 1.1 from an empty clone is still to come.
 - The two outlines' layout flows now differ more than in release 1.0. The
   narrow outline's clock tree has no double-spacing rule, and its ECO
   reads the port budgets on the extracted wires and repairs slew there
