@@ -87,16 +87,16 @@ equiv: $(FLOW_DIR)/global_place.odb
 	$(EQUIVALENCE) $(FLOW_DIR)/global_place.v $(SYNTH_DIR)/hints $(CI_DIR)/equiv $(WAYS) $(RTL)
 
 # The same proof on a copy whose clock gate in front of the register port's read data has its
-# enable tied low must not pass. It ends with a difference (exit 1) or with no proof in the budget
-# (exit 2), which takes about ten minutes, so it runs outside CI.
+# enable tied low must end with a difference (exit 1). No answer in the budget (exit 2) is not
+# taken as the difference found, so it fails this test too. About five minutes, outside CI.
 CUT_REGISTER := u_regport.rdata_core[0]
 test-equiv: $(FLOW_DIR)/global_place.odb
 	@rm -rf $(CI_DIR)/equiv_bad && mkdir -p $(CI_DIR)/equiv_bad/in
 	@tclsh tests/equiv/cut_gate_enable.tcl $(FLOW_DIR)/global_place.v '$(CUT_REGISTER)' $(CI_DIR)/equiv_bad/in/netlist.v
 	@$(EQUIVALENCE) $(CI_DIR)/equiv_bad/in/netlist.v $(SYNTH_DIR)/hints $(CI_DIR)/equiv_bad/run $(WAYS) $(RTL) > $(CI_DIR)/equiv_bad/run.log 2>&1; \
 	status=$$?; verdict=$$(grep '^equiv: ' $(CI_DIR)/equiv_bad/run.log); \
-	if [ $$status -ne 0 ] && echo "$$verdict" | grep -Eq '^equiv: FAIL, .* exit [12] '; then \
-	    echo "PASS cut_gate_enable: the proof of the cut netlist failed ($$verdict)"; \
+	if [ $$status -ne 0 ] && echo "$$verdict" | grep -Eq '^equiv: FAIL, .* exit 1 '; then \
+	    echo "PASS cut_gate_enable: the proof of the cut netlist found the difference ($$verdict)"; \
 	else \
 	    echo "FAIL cut_gate_enable: status $$status, '$$verdict', see $(CI_DIR)/equiv_bad/run.log"; exit 1; \
 	fi

@@ -276,7 +276,7 @@ fault below was fixed in the plan before the gated netlist was built.
        fails the proof.
      - ``make equiv`` on the placed netlist in CI and on the routed one in
        ``make signoff``; ``make test-equiv``, a copy with one gate enable
-       tied low, which the proof must not pass
+       tied low, in which the proof must find the difference
    * - DR-19
      - The plan tied the 108.6 mW workload figure to register clocking, but
        52.5 mW of it is the fixed figure that sign-off adds for the macros,

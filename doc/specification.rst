@@ -991,11 +991,14 @@ Equivalence
 included, equal to the frozen RTL with synthesis' hints. ``make
 test-equiv`` ties low, in a copy, the enable of the gate in front of the
 core's read data (``u_regport.rdata_core[0]``), and the same proof must
-not pass. It runs outside CI. On the placed netlist of run 41, an earlier
+find the difference: no answer within the time budget fails the test as
+well. It runs outside CI. On the placed netlist of run 41, an earlier
 gated netlist than that of runs 47 and 48, the proof passed in 97 s, and
 on its cut copy it ended without a proof within its time budget after 544
-s, so it did not pass (run record Register clock gating). The cut copy has
-not been tried on the netlist of runs 47 and 48.
+s (run record Register clock gating). On the placed netlist of the final
+RTL and synthesis (commit 344c3d6, and again at commit 1d10b6d) the cut
+copy ended with the difference found, and with the time budget cut to 20 s
+in a scratch copy it ended without an answer and the test failed.
 
 Floorplan
 ---------

@@ -145,10 +145,11 @@ Open:
 - Margins stay thin in release 1.1's base outline: setup +4.0 ps and hold
   +8.8 ps. Its worst drop, 1.54% on VDD, is at the west end of the east
   band, which has an extra M5 pair only in the narrow outline.
-- The proof of a netlist with one gate enable tied low ended
-  not-equivalent (exit 1) on the final netlist's placement at commit
-  344c3d6, in 2 minutes 12 seconds; on run 41's netlist it had ended
-  without an answer (exit 2).
+- `make test-equiv` runs outside CI. It passes only when the proof of a
+  netlist with one gate enable tied low finds the difference (exit 1), as
+  it did on the final netlist's placement at commits 344c3d6 and 1d10b6d;
+  on run 41's netlist that proof had ended without an answer (exit 2),
+  which the test now counts as a failure.
 - Release 1.0's port strips held no register, because the scan swap
   replaced them after they were collected. Release 1.1 removes the strips
   (held, they overflowed routing) and holds only the reset synchronizers'
@@ -237,7 +238,7 @@ Other targets:
 | `make sim` | every bench run and the white-box aging run in the four-state simulator |
 | `make picture` | the placed layout as a PNG |
 | `make equiv` | equivalence of the placed netlist and the RTL, with the hints of synthesis |
-| `make test-equiv` | the same proof on a copy with one clock gate's enable tied low, which must fail (about ten minutes, outside CI) |
+| `make test-equiv` | the same proof on a copy with one clock gate's enable tied low, which must end with a difference found; no answer fails it too (about five minutes, outside CI) |
 | `make timing-lists` | the registers kept on the free-running clock, from a signed-off layout's timing (`SIGNOFF_DIR`, `TIMING_SOURCE`) |
 | `make load-rates`, `make power-by-unit` | each clock gate's load rate in the workload on a gate netlist, and a sign-off run's power by unit with the gating estimate |
 | `make check-floorplan` | floorplan, pin, macro, scan and layer rules on the placed design |
