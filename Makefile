@@ -21,7 +21,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constra
 export FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/kluang_ifc.v
 
-.PHONY: synth floorplan place picture ci-flow equiv test-equiv check-floorplan check-floorplan-routed test-floorplan-check ci clean-flow FORCE
+.PHONY: synth floorplan place picture ci-flow test-ci-verdict equiv test-equiv check-floorplan check-floorplan-routed test-floorplan-check ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/kluang_ifc.v
@@ -82,6 +82,10 @@ ci-flow: $(FLOW_DIR)/global_place.odb
 	$(LAYOUT) flow/checks.tcl > $(FLOW_DIR)/checks.log 2>&1 || { tail -20 $(FLOW_DIR)/checks.log; exit 1; }
 	tclsh flow/ci_verdict.tcl $(FLOW_DIR)
 
+# The same verdict on broken copies of the reports and logs
+test-ci-verdict: ci-flow
+	@$(PIN) tclsh tests/ci_verdict_bad.tcl $(FLOW_DIR) $(CI_DIR)/verdict_bad
+
 # The last netlist of the CI flow, with scan, against the RTL
 equiv: $(FLOW_DIR)/global_place.odb
 	$(EQUIVALENCE) $(FLOW_DIR)/global_place.v $(SYNTH_DIR)/hints $(CI_DIR)/equiv $(WAYS) $(RTL)
@@ -135,6 +139,7 @@ ci:
 	$(call ci_step,function,$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function,partial)
 	$(call ci_step,simulator,$(MAKE) --no-print-directory sim)
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,flow-bad,$(MAKE) --no-print-directory test-ci-verdict)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,early,$(MAKE) --no-print-directory $(FLOW_DIR)/global_place.odb && $(PIN) signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def --out $(CI_DIR)/early,partial)
 	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
@@ -142,7 +147,9 @@ ci:
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Testbench runs in the four-state simulator, one log a run; a run passes on its last line alone.
+# Testbench runs in the four-state simulator, one log a run. A run passes when the simulator exits
+# cleanly and the bench's last line is BENCH PASS, since a failed assertion in the RTL stops
+# neither the bench nor its last line.
 SIM_DIR := $(BUILD)/sim
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_SOURCES := $(SIM_CELLS) $(RTL) $(sort $(wildcard models/*.v)) tb/kl_ref_model.sv tb/kl_frame.sv tb/kluang_ifc_tb.sv
@@ -155,8 +162,9 @@ WHITEBOX_OPTIONS := +define+KL_AGING_PROBE -Itests/whitebox
 define sim_run
 	name=$$(echo $(1) | tr -d '+' | tr ',=' '__'); \
 	$(SIMULATE) -Itb $(2) $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $(1) | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
-	if [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
-	    echo "PASS $(1)"; else echo "FAIL $(1)"; failed=1; fi
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	    echo "PASS $(1)"; else echo "FAIL $(1), exit $$status, see $(SIM_DIR)/$$name.log"; failed=1; fi
 endef
 
 .PHONY: sim

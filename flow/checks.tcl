@@ -65,3 +65,10 @@ foreach net {VDD VSS} {
 }
 puts $report "end of supplies"
 close $report
+
+# Shift-mode constraints, read in a mode of their own so that a line that matches nothing shows in
+# this log; the checks above stay on the functional mode
+set_mode shift
+puts "checks: reading constraints/shift.sdc"
+read_sdc constraints/shift.sdc
+puts "checks: shift constraints read"

@@ -33,7 +33,7 @@ foreach line [report_lines $flow_dir/reports/macros.rpt] {
         lappend faults "macro: $line"
     }
 }
-if {$macros == 0} { lappend faults "no macro found" }
+if {$macros != 15} { lappend faults "$macros of 15 macros found legal" }
 
 # Supplies
 set grids 0
@@ -47,6 +47,9 @@ foreach line [report_lines $flow_dir/reports/supplies.rpt] {
 if {$grids != 2} { lappend faults "supply: $grids of 2 grids checked whole" }
 
 # Constraints that match nothing, and errors, in every stage's log
+# The clean logs hold no timing warning, so any of them fails, since a constraint that applies to
+# nothing is warned of under many message numbers. The one exception is STA-3451, which only says
+# that the shift mode of flow/checks.tcl starts without the functional constraints.
 foreach stage {floorplan global_place checks} {
     set path $flow_dir/$stage.log
     if {![file exists $path]} {
@@ -55,11 +58,22 @@ foreach stage {floorplan global_place checks} {
     }
     set handle [open $path]
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {STA-0363|STA-3294|STA-0[0-9]+.*not found|is dropped|\[ERROR|^Error} $line]} {
+        if {[regexp {STA-3451} $line]} continue
+        if {[regexp {\[WARNING STA-|STA-0363|STA-3294|STA-0[0-9]+.*not found|is dropped|\[ERROR|^Error} $line]} {
             lappend faults "$stage: $line"
         }
     }
     close $handle
+}
+
+# The checks' log must reach its last step
+if {[file exists $flow_dir/checks.log]} {
+    set handle [open $flow_dir/checks.log]
+    set text [read $handle]
+    close $handle
+    if {[string first "checks: shift constraints read" $text] < 0} {
+        lappend faults "checks: the shift constraints were not read"
+    }
 }
 
 foreach fault $faults { puts "FAIL $fault" }

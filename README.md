@@ -212,10 +212,14 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants), the flow through global placement with its checks, the
-equivalence of the placed netlist with the RTL, the sign-off command's early
-run on the placed DEF, and the floorplan and scan check with its bad-input
-test. It ends with a line `N passed, N failed`.
+mutants), the bench in the four-state simulator, the flow through global
+placement with its checks and their bad-input test, the equivalence of the
+placed netlist with the RTL, the sign-off command's early run on the placed
+DEF, and the floorplan and scan check with its bad-input test. It ends with
+a line `N passed, N failed`. A simulator run passes only when the simulator
+exits cleanly and the bench ends with BENCH PASS, so a failed assertion in
+the RTL fails it. The flow's checks fail on any timing warning in their
+logs, read the shift mode's constraints as well, and want all 15 macros.
 
 Other targets:
 
@@ -235,7 +239,8 @@ Other targets:
 | `make ir-map` | a drop map from a sign-off run's IR reports (`IR_MAP` names the picture) |
 | `make readme-picture` | the README's picture from the routed base layout |
 | `make own-checks` | scan shift through every chain, four-state reset check, SLVT share, floorplan rules on the placed and routed design, each with its bad-input test |
-| `make sim` | every bench run and the white-box aging run in the four-state simulator |
+| `make sim` | every bench run and the white-box aging run in the four-state simulator, each passing on a clean exit and BENCH PASS |
+| `make test-ci-verdict` | the flow checks' verdict on broken copies of their reports and logs |
 | `make picture` | the placed layout as a PNG |
 | `make equiv` | equivalence of the placed netlist and the RTL, with the hints of synthesis |
 | `make test-equiv` | the same proof on a copy with one clock gate's enable tied low, which must end with a difference found; no answer fails it too (about five minutes, outside CI) |
