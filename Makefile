@@ -276,6 +276,13 @@ test-check-vt:
 	else \
 	    echo "FAIL vt_too_many_slvt: exit $$status, see $(OWN_DIR)/vt_bad.log"; exit 1; \
 	fi
+	@head -n 10 tests/cases/vt_too_many_slvt.def > $(OWN_DIR)/vt_cut.def; \
+	tclsh scripts/check_vt.tcl $(OWN_DIR)/vt_cut.def > $(OWN_DIR)/vt_cut.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL read .*no END COMPONENTS' $(OWN_DIR)/vt_cut.log; then \
+	    echo "PASS vt_cut: the check failed on a DEF cut after three components"; \
+	else \
+	    echo "FAIL vt_cut: exit $$status, see $(OWN_DIR)/vt_cut.log"; exit 1; \
+	fi
 
 # Every own check in turn, each run whatever the one before gave
 define own_step

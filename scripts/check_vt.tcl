@@ -17,27 +17,51 @@ if {[llength $argv] != 1 || ![file readable $design_file]} {
 
 # Masters
 # A DEF gives them in COMPONENTS, a netlist on each instance line.
+# A cut or oddly wrapped file must not pass on the cells read before the fault, so a DEF's
+# components are counted against its COMPONENTS line and its END COMPONENTS, and a netlist must
+# reach its endmodule.
 set masters {}
+set read_faults {}
 set handle [open $design_file]
 if {[string match *.def $design_file]} {
     set inside 0
+    set declared -1
+    set entries 0
+    set ended 0
     while {[gets $handle line] >= 0} {
-        if {[regexp {^COMPONENTS\s+\d+} $line]} {
+        if {[regexp {^COMPONENTS\s+(\d+)} $line -> declared]} {
             set inside 1
         } elseif {[string match "END COMPONENTS*" $line]} {
             set inside 0
-        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
-            lappend masters $master
+            set ended 1
+        } elseif {$inside && [regexp {^\s*-\s+\S+} $line]} {
+            incr entries
+            if {[regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} { lappend masters $master }
         }
     }
+    if {$declared < 0} { lappend read_faults "no COMPONENTS section" }
+    if {$declared >= 0 && !$ended} { lappend read_faults "COMPONENTS has no END COMPONENTS" }
+    if {$entries != $declared} { lappend read_faults "$entries components where COMPONENTS gives $declared" }
+    if {[llength $masters] != $entries} {
+        lappend read_faults "[expr {$entries - [llength $masters]}] components without a master on their line"
+    }
 } else {
+    set ended 0
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+\S+\s*\(} $line -> master]} {
             lappend masters $master
+        } elseif {[regexp {^\s*endmodule} $line]} {
+            set ended 1
         }
     }
+    if {!$ended} { lappend read_faults "the netlist has no endmodule" }
 }
 close $handle
+if {[llength $read_faults]} {
+    foreach fault $read_faults { puts "FAIL read     $fault in $design_file" }
+    puts "vt check: FAIL, $design_file could not be read whole"
+    exit 1
+}
 
 set counts [dict create SLVT 0 LVT 0 RVT 0 other 0 physical 0 macro 0]
 set others {}
