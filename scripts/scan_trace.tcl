@@ -33,7 +33,7 @@ proc cell_kind {master} {
     if {[regexp {^AO22x\d_ASAP7} $master]} { return mux }
     if {[regexp {^(BUF|HB)} $master]} { return buffer }
     if {[regexp {^(INV|CKINV)} $master]} { return inverter }
-    if {[regexp {^(DFF|DHL|DLL|SDF)} $master]} { return unscanned }
+    if {[regexp {^(ASYNC_)?(DFF|DHL|DLL|SDF)} $master]} { return unscanned }
     return other
 }
 
