@@ -179,31 +179,40 @@ missing or has a line that can't be read fails the check.
 ``make test-check-handoff`` breaks copies of the views and expects each
 copy to fail with its own message:
 
-==================  ======================================  ====================================
-Copy                Change                                  Failing line
-==================  ======================================  ====================================
-``arc_slower``      Clock to ``res_valid`` 5% slower in     ``FAIL res_valid`` (+23.95 ps at the
-                    the slow model                          latest clock to output)
-``pin_moved``       ``res_valid`` 0.054 um east in the      ``FAIL pins``, ``res_valid place``
-                    base abstract
-``east_swapped``    ``miss_data[0]`` and ``miss_data[1]``   ``FAIL kept-edges``, east pins 515
-                    swapped in the narrow abstract          and 516 out of order
-``release_moved``   ``hdr_valid`` one M4 track (0.048 um)   ``FAIL release-pins``,
-                    north in the base abstract and in a     ``hdr_valid place``, while
-                    copy of its DEF                         ``pins`` passes
-``list_layer``      ``miss_data[0]`` on M5 in a copy of     ``FAIL release-pins``,
-                    the narrow pin list                     ``miss_data[0] layer``
-``list_short``      ``ins_valid`` left out of a copy of     ``FAIL release-pins``, ``ins_valid``
-                    the base pin list                       is not in the list
-``list_bad_line``   ``res_valid``'s layer left out of a     ``handoff check: FAIL``, the line
-                    copy of the base pin list               can't be read
-``list_missing``    No pin list                             ``handoff check: FAIL``, the list
-                                                            is missing
-``view_missing``    No fast timing model                    ``handoff check: FAIL``, the model
-                                                            is missing
-==================  ======================================  ====================================
+======================  ========================================  ====================================
+Copy                    Change                                    Failing line
+======================  ========================================  ====================================
+``arc_slower``          Clock to ``res_valid`` 5% slower in       ``FAIL res_valid`` (+23.95 ps at the
+                        the slow model                            latest clock to output)
+``pin_moved``           ``res_valid`` 0.054 um east in the        ``FAIL pins``, ``res_valid place``
+                        base abstract
+``east_swapped``        ``miss_data[0]`` and ``miss_data[1]``     ``FAIL kept-edges``, east pins 515
+                        swapped in the narrow abstract            and 516 out of order
+``release_moved``       ``hdr_valid`` one M4 track (0.048 um)     ``FAIL release-pins``,
+                        north in the base abstract and in a       ``hdr_valid place``, while
+                        copy of its DEF                           ``pins`` passes
+``list_layer``          ``miss_data[0]`` on M5 in a copy of       ``FAIL release-pins``,
+                        the narrow pin list                       ``miss_data[0] layer``
+``list_short``          ``ins_valid`` left out of a copy of       ``FAIL release-pins``, ``ins_valid``
+                        the base pin list                         is not in the list
+``list_bad_line``       ``res_valid``'s layer left out of a       ``handoff check: FAIL``, the line
+                        copy of the base pin list                 can't be read
+``list_missing``        No pin list                               ``handoff check: FAIL``, the list
+                                                                  is missing
+``reference_far``       The slow SDC's ``clk`` budgets counted    ``handoff check: FAIL``, budgets
+                        from the first core reset synchronizer    counted 15.63 ps from the block's
+                        stage                                     reference register
+``untimed_unlisted``    ``scan_en`` left out of a copy of the     ``FAIL scan_en``, not listed as
+                        list of untimed ports                     untimed
+``timed_listed``        ``res_valid`` added to a copy of the      ``FAIL res_valid``, timed but
+                        list of untimed ports                     listed as untimed
+``view_missing``        No fast timing model                      ``handoff check: FAIL``, the model
+                                                                  is missing
+======================  ========================================  ====================================
 
-On the views of run 32, all nine failed as expected. The abstract and DEF
+On the views of run 32, the nine copies that the test then had failed as
+expected. On the views of release 1.1's layouts (runs 48 and 55), all twelve
+fail as expected. The abstract and DEF
 of ``release_moved`` agree with each other, as a later release's would,
 so only the pin list catches that move.
 
@@ -236,7 +245,10 @@ No port is out of tolerance. Setup and hold at the inputs agree within
 most 0.2% of it (``reg_rdata[9]``, 920.2 ps in the block and 921.8 ps at
 the top). The 171 ports that neither side times are ``ins_data[255:195]``,
 which no register reads, 109 ``res_data`` and ``miss_data`` bits that
-tie cells drive, and ``scan_en``, which is held low.
+tie cells drive, and ``scan_en``, which is held low. They are listed,
+by the interface's fields, in tests/cases/handoff_untimed_ports.txt, and
+the check fails on any other untimed port, on a listed port that is
+timed, and when no port is compared at all.
 
 Three things found on the way matter to the top.
 

@@ -680,6 +680,25 @@ dict for {reference block_reference} $view_references {
 }
 puts "per port: block, top and their difference in ps; setup and hold slack at an input, clock to output at an output"
 
+# Ports that may stay untimed, from the interface's constant and ignored fields
+set untimed_list [expr {[info exists ::env(UNTIMED_PORTS)] ? $::env(UNTIMED_PORTS) : "tests/cases/handoff_untimed_ports.txt"}]
+require $untimed_list
+set expected_untimed [dict create]
+set handle [open $untimed_list]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus high low] && $high >= $low} {
+        for {set bit $low} {$bit <= $high} {incr bit} { dict set expected_untimed "$bus\[$bit\]" 1 }
+    } elseif {[regexp {^\w+(\[\d+\])?$} $line]} {
+        dict set expected_untimed $line 1
+    } else {
+        close $handle
+        stop "$untimed_list: cannot read '$line'"
+    }
+}
+close $handle
+
 set notes {}
 set compared 0
 set untimed 0
@@ -745,12 +764,34 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block_ports] 
         lappend fields [format "slack %8.2f %8.2f  %8.2f %8.2f" $slack_max [get_property $port slack_max] \
             $slack_min [get_property $port slack_min]]
     }
-    if {$timed_figures} { incr compared } else { incr untimed }
+    if {$timed_figures} {
+        incr compared
+        if {[dict exists $expected_untimed $name]} {
+            set verdict FAIL
+            lappend fields "timed, but listed as untimed in $untimed_list"
+        }
+    } else {
+        incr untimed
+        if {![dict exists $expected_untimed $name]} {
+            set verdict FAIL
+            lappend fields "not listed as untimed in $untimed_list"
+        }
+    }
+    if {[dict exists $expected_untimed $name]} { dict unset expected_untimed $name }
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%s %-18s %s" $verdict $name [join $fields "   "]]
 }
 
 foreach note $notes { puts $note }
+
+foreach name [dict keys $expected_untimed] {
+    puts [format "FAIL %-18s is listed as untimed in %s but is no port" $name $untimed_list]
+    incr failures
+}
+if {$compared == 0} {
+    puts "FAIL no port was compared"
+    incr failures
+}
 
 set summary [format "%d ports compared, %d untimed on both sides, worst difference %+.2f ps (%s)" $compared $untimed $worst $worst_where]
 if {$failures} {

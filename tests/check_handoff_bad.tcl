@@ -245,6 +245,20 @@ if {![regexp {reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{hdr_data} $t
     incr passed [expect reference_far $status $log {^handoff check: FAIL, the view's SDC counts budgets from u_core_reset.stage1.* over 1.0 ps}]
 }
 
+# List of untimed ports without scan_en, and with res_valid, which is timed
+set untimed_text [read_text tests/cases/handoff_untimed_ports.txt]
+foreach {name edit pattern} {
+    untimed_unlisted {regsub -line {^scan_en$} $untimed_text ""} {^FAIL scan_en .*not listed as untimed}
+    timed_listed {string cat $untimed_text "res_valid\n"} {^FAIL res_valid .*timed, but listed as untimed}
+} {
+    incr cases
+    set list_file [file join $work_dir $name.txt]
+    write_text $list_file [eval $edit]
+    set log [file join $work_dir $name.log]
+    set status [check_step top $base_views $base_layout $figures_dir $log [list UNTIMED_PORTS $list_file]]
+    incr passed [expect $name $status $log $pattern]
+}
+
 # Fast timing model missing
 incr cases
 set views [view_copy view_missing $base_views [list ${design}_fast.lib ""]]
