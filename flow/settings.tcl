@@ -81,7 +81,11 @@ set east_pin_span 100.0
 # routed 11,984 um2 of cells and taps from 10,141 um2 of scan netlist, and 11,169 um2 stood after
 # global placement. The floorplan prints what they give in the fixed outline.
 set area_growth 1.18
-set route_growth 1.073
+
+# Growth from global placement to routing, which the floorplan check's placed ceiling allows for.
+# The gated clock trees of release 1.1 grew it to 1.23 in the base (9,708 to 11,906 um2, run 48)
+# and 1.25 in the narrow outline (9,666 to 12,069 um2, run 55); the larger serves both.
+set route_growth 1.25
 
 set halo 1.0
 set channel_width 10.0
