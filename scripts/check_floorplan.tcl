@@ -514,9 +514,11 @@ if {$outline eq "narrow"} {
         set moved 0
         set east_base {}
         set east_new {}
+        set unmatched $base_pins
         foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} continue
             set name [$bterm getName]
+            if {[dict exists $unmatched $name]} { dict unset unmatched $name }
             if {![dict exists $base_pins $name]} {
                 lappend faults "$name has no pin in the base"
                 continue
@@ -543,6 +545,7 @@ if {$outline eq "narrow"} {
             }
             if {$have ne $want} { lappend faults "$name at {$have}, the base gives {$want}" }
         }
+        foreach name [dict keys $unmatched] { lappend faults "the base's pin $name is missing" }
         set base_order [lmap pin [lsort -integer -index 1 $east_base] { lindex $pin 0 }]
         set new_order [lmap pin [lsort -integer -index 1 $east_new] { lindex $pin 0 }]
         for {set index 0} {$index < [llength $base_order]} {incr index} {

@@ -1,5 +1,5 @@
 # The narrow outline's kept-edges rule must fail on copies of its DEF with one north pin moved a site,
-# and with two east pins swapped
+# and with two east pins swapped, and on a copy of the base's DEF with one more pin
 # tclsh tests/check_kept_edges_bad.tcl NARROW_DEF BASE_DEF WORK_DIR
 
 lassign $argv narrow_def base_def work_dir
@@ -62,4 +62,26 @@ if {$first < 0 || $second < 0} {
     incr passed [run_case swapped_pins $swapped $base_def $work_dir "east pin"]
 }
 
-exit [expr {$passed == 2 ? 0 : 1}]
+# A base with one more north pin, which the narrow outline lacks
+set handle [open $base_def]
+set base_lines [split [read $handle] "\n"]
+close $handle
+set index [lsearch -regexp $base_lines {^\s*- res_valid \+ NET }]
+if {$index < 0} {
+    puts "FAIL base_pin_lost: res_valid is not in $base_def"
+} else {
+    set extra_pin {
+        {    - spare_out + NET spare_out + DIRECTION OUTPUT + USE SIGNAL}
+        {      + PORT}
+        {        + LAYER M3 ( -9 -18 ) ( 9 19 )}
+        {        + PLACED ( 137801 209231 ) N ;}
+    }
+    set extra_def [file join $work_dir base_extra_pin.def]
+    set out [open $extra_def w]
+    puts -nonewline $out [join [linsert $base_lines $index {*}$extra_pin] "\n"]
+    close $out
+    incr passed [run_case base_pin_lost $lines $extra_def $work_dir "spare_out is missing"]
+    file delete $extra_def
+}
+
+exit [expr {$passed == 3 ? 0 : 1}]
