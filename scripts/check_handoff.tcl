@@ -98,6 +98,7 @@ proc layout_pins {def_file} {
         } elseif {!$inside} {
             continue
         } elseif {[regexp {^\s*-\s+(\S+)\s} $line -> pin]} {
+            set direction ""
             regexp {\+\s+DIRECTION\s+(\w+)} $line -> direction
             set use SIGNAL
             regexp {\+\s+USE\s+(\w+)} $line -> use
