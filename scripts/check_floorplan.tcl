@@ -183,6 +183,7 @@ rule pin-sides {
         if {$side ne $expected} { lappend faults "$name on the $side edge" }
         incr counted
     }
+    if {$counted != 1691} { lappend faults "1,691 signal pins expected" }
     set summary "$counted pins"
 }
 
@@ -205,6 +206,7 @@ rule orientation {
         incr index
     }
     if {$index % 2} { lappend faults "$index columns do not pair" }
+    if {$index != 6 || [llength $small_macros] != 3} { lappend faults "6 flow-table columns and 3 other macros expected" }
     foreach inst $small_macros {
         if {[$inst getOrient] ne "R0"} { lappend faults "[$inst getName] is [$inst getOrient], not R0" }
     }
