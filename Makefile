@@ -338,6 +338,7 @@ release:
 	$(call release_step,handoff,handoff)
 	$(call release_step,handoff-narrow,handoff OUTLINE=narrow)
 	$(call release_step,check-handoff,check-handoff)
+	$(call release_step,test-check-handoff,test-check-handoff)
 	@passed=$$(grep -c '^PASS' $(BUILD)/release.txt); failed=$$(grep -c '^FAIL' $(BUILD)/release.txt); \
 	echo "release: $$passed passed, $$failed failed"; test $$failed -eq 0
 

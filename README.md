@@ -234,7 +234,7 @@ Other targets:
 | `OUTLINE=narrow` | with any layout target, the narrow outline in build/narrow/, built from the base layout's pins (`make signoff OUTLINE=narrow` builds the base layout first) |
 | `make handoff` | hand-off views in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
 | `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs, the kept edges and release 1.0's pin lists in tests/cases/ (`make test-check-handoff` breaks copies, `make pin-lists PIN_RUN=N` writes the lists from a release run's DEFs) |
-| `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds and the check, timed in build/release.txt |
+| `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds, the hand-off check and its bad-input test, timed in build/release.txt |
 | `make cells-by-unit` | standard cells, area, clock gates and gated registers of the synthesized netlist by unit (`make test-cells-by-unit` breaks a copy) |
 | `make ir-map` | a drop map from a sign-off run's IR reports (`IR_MAP` names the picture) |
 | `make readme-picture` | the README's picture from the routed base layout |
