@@ -404,6 +404,23 @@ test-power-by-unit:
 	    echo "FAIL truncated: exit $$status, see $(POWER_DIR)/truncated.log"; exit 1; \
 	fi
 
+# Worst clock-gating checks at the 223 gate enables in a sign-off run's functional timing
+.PHONY: enable-paths test-enable-paths
+enable-paths:
+	@$(PIN) python3 scripts/enable_paths.py $(SIGNOFF_DIR)
+
+# A copy of the run's slow table without one enable's rows must fail.
+test-enable-paths:
+	@rm -rf $(POWER_DIR)/enables && mkdir -p $(POWER_DIR)/enables/timing/func/SS $(POWER_DIR)/enables/timing/func/FF
+	@grep -v 'clockgate$$_14/ENA' $(SIGNOFF_DIR)/timing/func/SS/sta.tsv > $(POWER_DIR)/enables/timing/func/SS/sta.tsv
+	@ln -s $(abspath $(SIGNOFF_DIR))/timing/func/FF/sta.tsv $(POWER_DIR)/enables/timing/func/FF/sta.tsv
+	@python3 scripts/enable_paths.py $(POWER_DIR)/enables > $(POWER_DIR)/enables.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL SS setup: 222 enables timed' $(POWER_DIR)/enables.log; then \
+	    echo "PASS enable_missing: the table without one enable failed"; \
+	else \
+	    echo "FAIL enable_missing: exit $$status, see $(POWER_DIR)/enables.log"; exit 1; \
+	fi
+
 # Load rate of every clock gate of a gate netlist (NETLIST=...) in the testbench's workload run:
 # a probe generated from the netlist counts the rising edges of each gate's output.
 LOAD_DIR ?= $(BUILD)/load_rates

@@ -245,6 +245,7 @@ Other targets:
 | `make equiv` | equivalence of the placed netlist and the RTL, with the hints of synthesis |
 | `make test-equiv` | the same proof on a copy with one clock gate's enable tied low, which must end with a difference found; no answer fails it too (about five minutes, outside CI) |
 | `make timing-lists` | the registers kept on the free-running clock, from a signed-off layout's timing (`SIGNOFF_DIR`, `TIMING_SOURCE`) |
+| `make enable-paths` | the worst clock-gating checks at the 223 gate enables of a sign-off run (`SIGNOFF_DIR`), and that every enable is timed at SS and FF (`make test-enable-paths` drops one) |
 | `make load-rates`, `make power-by-unit` | each clock gate's load rate in the workload on a gate netlist, and a sign-off run's power by unit with the gating estimate |
 | `make check-floorplan` | floorplan, pin, macro, scan and layer rules on the placed design |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
