@@ -125,6 +125,24 @@ and 34), release 1.0's pin lists and their check, and the base outline's
 sign-off with the power goal (run 48), and the narrow outline's (run
 55), with tb/pending empty.
 
+After release 1.1 the project's own checks were tightened in commits
+2ef590d to 8ed2126, which are in no release yet. The design, constraints
+and layout scripts are unchanged. The one flow setting that changed, the
+floorplan check's allowance for growth from placement to routing, is read
+by no layout stage. `make test-equiv` now fails when the proof ends without an
+answer. `make sim` wants a clean exit from the simulator. The flow checks
+fail on any timing warning and read the shift mode's constraints. The
+SLVT check fails on a cut DEF or netlist, and the scan trace counts the
+asynchronous flop as a register. The hand-off check holds the untimed
+ports to a list (tests/cases/handoff_untimed_ports.txt) and reads each DEF
+pin's direction afresh. The kept-edges rule fails on a base pin missing
+from the narrow outline, and the floorplan check wants the 15 macros and
+1,691 signal pins. `make release` ends with the hand-off check's bad-input
+test, and `make enable-paths` lists the worst clock-gating checks. Each
+change was seen to fail on a broken input, in its committed bad-input
+test or on a scratch copy named in its commit, except the hand-off
+check's pin direction, which no test breaks yet.
+
 Open:
 
 - The two outlines' layout flows now differ more than in release 1.0. The
@@ -172,6 +190,16 @@ Open:
   the two reset wires itself (Kluang-IFC integration notes).
 - The testbench's runs take about 40 s each in sign-off, near its guide,
   and no run shows what the register port's `armed` level adds.
+- Some own checks judge whatever stands in build/. The scan shift
+  simulation, the four-state reset check of the gates and the SLVT check
+  do not depend on the final netlist or DEF in the Makefile, so run alone
+  after a layout change they read the layout that was there. `make
+  signoff` runs them after the layout, so its record is not affected.
+- `make timing-lists` finds the ECO's useful-skew buffers by name. A
+  layout whose buffers were named otherwise would give an empty list,
+  which the script reports as a count but does not fail.
+- `make test-power-by-unit` cuts the per-instance power table at 20 MB,
+  so it tests nothing on a table smaller than that.
 - Flat timing across a hierarchy does not apply: the slice is one flat
   level.
 
