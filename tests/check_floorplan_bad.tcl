@@ -19,14 +19,46 @@ set failed 0
 set handle [open $cases_file]
 foreach case [split [read $handle] "\n"] {
     if {[string trim $case] eq "" || [string index [string trim $case] 0] eq "#"} continue
-    lassign $case name rule instance x orientation
+    lassign $case name rule instance
+    if {$instance eq "edit"} {
+        lassign [lrange $case 3 end] pattern from to expected
+        if {$expected eq ""} {
+            puts "FAIL $name: an edit names no instance, so it needs the text that the rule's line must hold"
+            incr failed
+            continue
+        }
+    } else {
+        lassign [lrange $case 3 end] x orientation expected
+    }
 
     # Broken copy
-    # DIEAREA in place of an instance moves the die's east edge to x. An x of "unhook" takes the
-    # instance's pin named in the orientation column off its net.
-    if {$x eq "unhook"} {
+    # An edit starts from every line that matches its pattern and replaces the second pattern on the
+    # first line of that statement that holds it. A statement that never does fails the case. DIEAREA
+    # in place of an instance moves the die's east edge to x. An x of "unhook" takes the instance's
+    # pin named in the orientation column off its net.
+    if {$instance eq "edit"} {
+        set starts [lsearch -all -regexp $lines $pattern]
+        set broken $lines
+        set edits 0
+        foreach start $starts {
+            for {set index $start} {$index < [llength $lines]} {incr index} {
+                set line [lindex $lines $index]
+                if {[regsub $from $line $to line]} {
+                    lset broken $index $line
+                    incr edits
+                    break
+                }
+                if {[string index [string trimright $line] end] eq ";"} break
+            }
+        }
+        if {!$edits || $edits != [llength $starts]} {
+            puts "FAIL $name: $edits of [llength $starts] statements that match '$pattern' hold '$from'"
+            incr failed
+            continue
+        }
+    } elseif {$x eq "unhook"} {
         set connection "( [string map {\[ \\\[ \] \\\]} $instance] $orientation )"
-        set index [lsearch -glob $lines "*[string map {* \\* ? \\? \[ \\\[ \] \\\]} $connection]*"]
+        set index [lsearch -glob $lines "*[string map {\\ \\\\ * \\* ? \\? \[ \\\[ \] \\\]} $connection]*"]
         if {$index < 0} {
             puts "FAIL $name: $instance $orientation is on no net of $placed_def"
             incr failed
@@ -71,21 +103,24 @@ foreach case [split [read $handle] "\n"] {
     close $out
     unset broken
 
-    # The check must fail, and its line for the rule must name the instance.
+    # The check must fail, and its line for the rule must hold the expected text, or else name the
+    # instance.
     set ::env(FLOORPLAN_DEF) $broken_def
     set status [catch {exec openroad -exit -no_init scripts/check_floorplan.tcl >& [file join $work_dir $name.log]}]
     set handle_log [open [file join $work_dir $name.log]]
     set log [split [read $handle_log] "\n"]
     close $handle_log
     set rule_line [lsearch -inline -regexp $log "^FAIL $rule "]
-    if {$status && $rule_line ne "" && [string first $instance [string map {\\ {}} $rule_line]] >= 0} {
-        puts "PASS $name: the check failed on $rule for $instance"
+    set reason [expr {$expected ne "" ? "with '$expected'" : "for $instance"}]
+    set wanted [expr {$expected ne "" ? $expected : $instance}]
+    if {$status && $rule_line ne "" && [string first $wanted [string map {\\ {}} $rule_line]] >= 0} {
+        puts "PASS $name: the check failed on $rule $reason"
         incr passed
     } elseif {!$status} {
         puts "FAIL $name: the check passed the broken copy"
         incr failed
     } else {
-        puts "FAIL $name: the check failed, but not on $rule for $instance"
+        puts "FAIL $name: the check failed, but not on $rule $reason"
         incr failed
     }
     file delete $broken_def
