@@ -180,6 +180,40 @@ if {$start < 0 || $moved != 1 || ![regexp -start $start -indices {\mRECT\s+\S+\s
 }
 file delete -force $layout_dir
 
+# Layout whose pin has lost its DIRECTION, after a pin of the same direction
+# A reader that kept the direction of the pin before would pass this copy.
+incr cases
+set layout_dir [file join $work_dir direction_lost_layout]
+file mkdir $layout_dir
+set source [open [file join $base_layout final.def]]
+set copy [open [file join $layout_dir final.def] w]
+set inside 0
+set previous ""
+set stripped ""
+while {[gets $source line] >= 0} {
+    if {[regexp {^PINS\s+\d+} $line]} { set inside 1 }
+    if {[string match "END PINS*" $line]} { set inside 0 }
+    if {$inside && $stripped eq "" && ![regexp {\+\s+USE\s+(POWER|GROUND)} $line]
+        && [regexp {^\s*-\s+(\S+)\s.*\+\s+DIRECTION\s+(\w+)} $line -> name direction]} {
+        if {$direction eq $previous} {
+            regsub {\s*\+\s+DIRECTION\s+\w+} $line "" line
+            set stripped $name
+        }
+        set previous $direction
+    }
+    puts $copy $line
+}
+close $source
+close $copy
+if {$stripped eq ""} {
+    puts "FAIL direction_lost: no two pins in a row of one direction in the layout"
+} else {
+    set log [file join $work_dir direction_lost.log]
+    set status [check_step pins $base_views $layout_dir [file join $work_dir direction_lost] $log [list RELEASE_PINS $base_pins]]
+    incr passed [expect direction_lost $status $log "^FAIL pins .*[string map {\[ \\\[ \] \\\]} $stripped] is \\w+ in the abstract,  in the layout"]
+}
+file delete -force $layout_dir
+
 # Narrow release list with miss_data[0] on M5
 incr cases
 set text [read_text $narrow_pins]

@@ -137,11 +137,12 @@ asynchronous flop as a register. The hand-off check holds the untimed
 ports to a list (tests/cases/handoff_untimed_ports.txt) and reads each DEF
 pin's direction afresh. The kept-edges rule fails on a base pin missing
 from the narrow outline, and the floorplan check wants the 15 macros and
-1,691 signal pins. `make release` ends with the hand-off check's bad-input
-test, and `make enable-paths` lists the worst clock-gating checks. Each
-change was seen to fail on a broken input, in its committed bad-input
-test or on a scratch copy named in its commit, except the hand-off
-check's pin direction, which no test breaks yet.
+1,691 signal pins. Its bad-input test now breaks each of its eleven
+rules once, where six of them had no case before. `make release` ends
+with the hand-off check's bad-input test, whose 13 cases include a layout
+pin without a direction. `make enable-paths` lists the worst
+clock-gating checks. Each change was seen to fail on a broken input, in
+its committed bad-input test or on a scratch copy named in its commit.
 
 Open:
 
