@@ -191,6 +191,8 @@ Copy                    Change                                    Failing line
 ``release_moved``       ``hdr_valid`` one M4 track (0.048 um)     ``FAIL release-pins``,
                         north in the base abstract and in a       ``hdr_valid place``, while
                         copy of its DEF                           ``pins`` passes
+``direction_lost``      A copy of the routed base DEF whose       ``FAIL pins``, ``hdr_data[0]`` has
+                        ``hdr_data[0]`` has no direction          no direction in the layout
 ``list_layer``          ``miss_data[0]`` on M5 in a copy of       ``FAIL release-pins``,
                         the narrow pin list                       ``miss_data[0] layer``
 ``list_short``          ``ins_valid`` left out of a copy of       ``FAIL release-pins``, ``ins_valid``
@@ -212,7 +214,9 @@ Copy                    Change                                    Failing line
 
 On the views of run 32, the nine copies that the test then had failed as
 expected. On the views of release 1.1's layouts (runs 48 and 55), all twelve
-fail as expected. The abstract and DEF
+fail as expected, and on run 57's views all thirteen, with
+``direction_lost``, which a reader that kept the pin before's direction
+would pass. The abstract and DEF
 of ``release_moved`` agree with each other, as a later release's would,
 so only the pin list catches that move.
 

@@ -197,6 +197,23 @@ has no extra pair.
 
 .. image:: images/ir_drop_base_run48.png
 
+Every one of the 223 enables (208 register gates and the 15 macro gates)
+is timed as a clock-gating check in sign-off's functional timing at SS
+and FF. ``make enable-paths`` read them on the base sign-off of the
+release run, run 57, whose layout is run 47's DEF:
+
+::
+
+    SS setup: 223 enables, worst +88.1 ps, 0 below 0
+           +88.1  clockgate$_34/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+    FF hold: 223 enables, worst +58.3 ps, 0 below 0
+           +58.3  clockgate$_14/ENA        from u_marker.access_wait$_DFF_P_/QN
+    enable paths: PASS, every enable timed at both corners
+
+The worst enable has 84 ps more setup slack than the worst path of the
+layout (+4.0 ps). The run record Release 1.1 gives the five worst of each
+check in both outlines.
+
 Run 49: the narrow outline
 --------------------------
 

@@ -1,5 +1,5 @@
-Release 1.1: run 56
-===================
+Release 1.1: runs 56 and 57
+===========================
 
 Release 1.1 is commit 3130b13. Run 56 built it from an empty clone with
 ``make release``, which ran both outlines' sign-off under the command's
@@ -116,3 +116,120 @@ outlines meet the 101.0 mW goal with 6.5 mW to spare.
 
 The narrow layout of runs 55 and 56; the base's is the README's picture
 (run 47's layout, the same DEF).
+
+Run 57: the release beside the lock
+-----------------------------------
+
+Run 57 ran ``make release CPUS=0-14`` again in an empty clone of commit
+3130b13, this time placed where the sign-off command finds the lock, so
+that its lock check compares inside the release run. It ran from 13:22
+to 17:29 UTC on 2026-12-21, 14,872 s in all. CI (run 58) shared the
+machine for about 20 minutes of the base part, and the clocks check took
+6,371 s (base) and 5,809 s (narrow) against run 56's 3,069 s and
+3,284 s. The routed DEFs came out identical to run 56's, run 48's and
+run 55's (SHA-256 77d1fd0c... and 397c6139...). From build/release.txt:
+
+::
+
+    PASS signoff, 7196 s
+    PASS signoff-narrow, 7512 s
+    PASS handoff, 36 s
+    PASS handoff-narrow, 33 s
+    PASS check-handoff, 95 s
+
+The sign-off command's lines, shortened:
+
+::
+
+    base     PASS  lock         3 of 3 items passed, 0 s
+    base     PASS  equiv        6 of 6 items passed, 520 s
+    base     PASS  power        4 of 4 items passed, 1327 s
+    base     PASS  slack        36 of 36 items passed, 1503 s
+    base     PASS  ir           2 of 2 items passed, 1893 s
+    base     PASS  drc          3 of 3 items passed, 3059 s
+    base     PASS  clocks       16 of 16 items passed, 6371 s
+    base     PASS  goals        4 of 4 items passed, 0 s
+    base     PASS  record       17 of 17 items passed, 0 s
+    base     SIGNOFF PASS kluang_ifc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    narrow   PASS  lock         3 of 3 items passed, 0 s
+    narrow   PASS  equiv        6 of 6 items passed, 395 s
+    narrow   PASS  slack        36 of 36 items passed, 602 s
+    narrow   PASS  power        4 of 4 items passed, 1637 s
+    narrow   PASS  ir           2 of 2 items passed, 2015 s
+    narrow   PASS  drc          3 of 3 items passed, 2905 s
+    narrow   PASS  clocks       16 of 16 items passed, 5809 s
+    narrow   PASS  goals        5 of 5 items passed, 0 s
+    narrow   PASS  record       17 of 17 items passed, 0 s
+    narrow   SIGNOFF PASS kluang_ifc_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports say ``release: true``. With the lock compared, each outline
+passed 29 checks, as release 1.0 did in run 32. The own checks passed 9
+of 9 for each outline, and the hand-off check gave the same lines as in
+run 56 (worst difference +1.59 ps base and +1.60 ps narrow at SS, +0.74
+ps and +0.78 ps at FF, 1,518 ports each, both abstracts on release 1.0's
+pin lists).
+
+The clock-gating checks at the 223 enables, from ``make enable-paths`` on
+each outline's sign-off timing (the five worst of each check, in ps):
+
+::
+
+    base, SS setup: 223 enables, worst +88.1 ps, 0 below 0
+           +88.1  clockgate$_34/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+           +90.3  clockgate$_44/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+           +90.8  clockgate$_31/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+           +91.1  clockgate$_32/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+           +92.8  clockgate$_42/ENA        from u_flow_table.u_hit_select.way_q[1]$_DFF_P_/QN
+    base, FF hold: 223 enables, worst +58.3 ps, 0 below 0
+           +58.3  clockgate$_14/ENA        from u_marker.access_wait$_DFF_P_/QN
+           +75.7  clockgate$_208/ENA       from u_flow_table.u_aging.timer_q[22]$_DFFE_PP_/QN
+           +78.0  clockgate$_191/ENA       from u_miss.port_full$_DFF_P_/QN
+           +78.4  clockgate$_207/ENA       from u_miss.in_valid$_DFF_P_/QN
+           +81.8  clockgate$_185/ENA       from u_result.stage2_valid$_DFF_P_/QN
+    narrow, SS setup: 223 enables, worst +123.9 ps, 0 below 0
+          +123.9  clockgate$_45/ENA        from u_flow_table.u_insert.set[2]$_DFFE_PP_/QN
+          +126.3  clockgate$_35/ENA        from u_flow_table.u_hit_select.entry_q[1]$_DFF_P_/QN
+          +127.4  clockgate$_32/ENA        from u_flow_table.u_hit_select.entry_q[1]$_DFF_P_/QN
+          +133.1  clockgate$_41/ENA        from u_flow_table.u_insert.set[2]$_DFFE_PP_/QN
+          +136.5  clockgate$_31/ENA        from u_flow_table.u_hit_select.entry_q[1]$_DFF_P_/QN
+    narrow, FF hold: 223 enables, worst +66.2 ps, 0 below 0
+           +66.2  clockgate$_14/ENA        from u_marker.access_wait$_DFF_P_/QN
+           +68.8  clockgate$_190/ENA       from u_result.stage2_valid$_DFF_P_/QN
+           +74.3  clockgate$_104/ENA       from u_flow_table.u_arbiter.entry_ptr_q$_DFF_P_/QN
+           +77.3  clockgate$_153/ENA       from u_convert.mac_valid$_DFF_P_/QN
+           +78.5  clockgate$_185/ENA       from u_result.stage2_valid$_DFF_P_/QN
+
+The other two checks have more room: hold at SS (worst +120.4 ps base,
++132.3 ps narrow) and setup at FF (+472.5 ps and +448.6 ps). Every enable
+is timed at both corners in both outlines.
+
+Run 57 used the release target of commit 3130b13, which has no step for
+the hand-off check's bad-input test. That test (13 cases at commit
+bc047df) passed 13 of 13 on run 57's views and layouts, run by hand from
+the later commit's scripts.
+
+Run 58: CI after release 1.1
+----------------------------
+
+Run 58 is ``.ci/run`` in an empty clone of commit 8fda862, with HOME an
+empty folder, while run 57's base sign-off was in its clocks check. It
+passed 8 of 8 steps:
+
+::
+
+    PASS function, 675 s
+    PASS simulator, 44 s
+    PASS flow, 59 s
+    PASS flow-bad, 4 s
+    PASS equiv, 26 s
+    PASS early, 254 s
+    PASS floorplan, 15 s
+    PASS floorplan-bad, 171 s
+    8 passed, 0 failed
+
+The floorplan-bad step ran the eleven cases of the floorplan check's
+bad-input test. A first try, started with the whole environment emptied
+rather than HOME alone, lost the variables of the tool installation and
+failed at synthesis; it says nothing about the project. The commits after
+8fda862 (bc047df and the records) change no file that CI runs other than
+the hand-off check's bad-input test, which CI does not run.

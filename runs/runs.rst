@@ -85,6 +85,10 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                             PASS, record
 56   2026-12-21  3130b13    release, both       +4.0,    0       +8.8,   0         0, 0   11,658,  release_1_1.rst
                             outlines, PASS      +31.4            +9.0                     11,833
+57   2026-12-21  3130b13    release, both       +4.0,    0       +8.8,   0         0, 0   11,658,  release_1_1.rst
+                            outlines, PASS,     +31.4            +9.0                     11,833
+                            lock compared
+58   2026-12-21  8fda862    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_1.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of

@@ -50,8 +50,13 @@ run 55 (narrow, commit 5bb68ea), and its DEFs are identical to theirs.
 The record is runs/release_1_1.rst; the narrow outline's closure is in
 the run record Release 1.1's narrow outline (runs 49 to 55). The clone
 stood where the command found no lock to compare, so its lock check was
-not applicable; `signoff lock` in a clone of the same commit beside the
-lock passed.
+not applicable. Run 57 ran `make release` again in an empty clone of the
+same commit where the lock is found: both outlines ended SIGNOFF PASS
+under the release bars with 29 checks each, the lock compared (3 of 3)
+and the record met (17 of 17), with the same DEFs and hand-off figures,
+and every one of the 223 gate enables timed as a clock-gating check at
+SS and FF (worst +88.1 ps setup and +58.3 ps hold in the base, +123.9 ps
+and +66.2 ps in the narrow outline).
 
 To build release 1.1 again: clone the repository into an empty folder,
 `git checkout v1.1`, and `make release` (build/ may be a link to a cache
@@ -82,8 +87,9 @@ Release 1.0's figures come from the sign-off command on the extracted
 layouts of its release run (run 32), and from the project's own checks and
 the hand-off check in the same run. Release 1.1's come from the sign-off
 runs of its base outline (run 48) and narrow outline (run 55) and the own
-checks of those runs, which its release run (run 56) met with identical
-layouts; its hand-off figures come from run 56's `make check-handoff`. The RTL and
+checks of those runs, which its release runs (runs 56 and 57) met with
+identical layouts; its hand-off figures come from run 56's `make
+check-handoff`, which run 57 repeated. The RTL and
 testbench are the same for both outlines and both releases. Figures that touch
 the SRAMs rest on their typical-only Liberty views with a 10% derate, so
 they are estimates.
@@ -105,7 +111,7 @@ they are estimates.
 | Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
 | Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
 | Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | 1,518 ports at SS and FF, worst +1.59 ps | 1,518 ports at SS and FF, worst +1.60 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 48), and under the release bars in run 56, 28 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 55), and under the release bars in run 56, 28 checks with the record; own checks 9 of 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 48), and under the release bars in run 56 (28 checks, lock not found) and run 57 (29 checks with the lock and the record); own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 55), and under the release bars in run 56 (28 checks, lock not found) and run 57 (29 checks with the lock and the record); own checks 9 of 9 |
 
 ## Closed and open
 
