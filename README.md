@@ -38,7 +38,7 @@ review (Release 1.1 review, DR-16 to DR-19) give the details, and the run
 records Register clock gating and One more M5 pair at channel C's west
 end give the runs.
 
-Release 1.1 is commit 3130b13, tagged `v1.1`. `make release` in an
+Release 1.1 is commit 3130b13 (tag `v1.1` where tags are kept). `make release` in an
 empty clone of it (run 56) built both outlines from synthesis to GDS and
 ended SIGNOFF PASS for each under the sign-off command's release bars,
 with nothing open (tb/pending is empty) and the 101.0 mW power goal in
@@ -59,12 +59,12 @@ SS and FF (worst +88.1 ps setup and +58.3 ps hold in the base, +123.9 ps
 and +66.2 ps in the narrow outline).
 
 To build release 1.1 again: clone the repository into an empty folder,
-`git checkout v1.1`, and `make release` (build/ may be a link to a cache
+`git checkout 3130b13`, and `make release` (build/ may be a link to a cache
 folder).
 
 ## Release 1.0
 
-Release 1.0 is commit 0bb3320, tagged `v1.0`. `make release` in an empty
+Release 1.0 is commit 0bb3320 (tag `v1.0` where tags are kept). `make release` in an empty
 clone of it (run 32) built both outlines from synthesis to GDS and
 ended SIGNOFF PASS for each under the sign-off command's release bars, with
 nothing open, and the project's own checks passed. It then built the
@@ -73,12 +73,12 @@ a top would. The record, with the command's lines and the time each part
 took, is runs/release_1_0.rst.
 
 To build release 1.0 again, clone the repository into an empty folder,
-check out its tag and run the release target there (build/ may be a link
+check out its commit and run the release target there (build/ may be a link
 to a cache folder):
 
     git clone REPOSITORY kluang-1.0
     cd kluang-1.0
-    git checkout v1.0
+    git checkout 0bb3320
     make release
 
 ## Targets and results
@@ -132,7 +132,7 @@ sign-off with the power goal (run 48), and the narrow outline's (run
 55), with tb/pending empty.
 
 After release 1.1 the project's own checks were tightened in commits
-2ef590d to 8ed2126, which are in no release yet. The design, constraints
+2ef590d to bc047df, which are in no release yet. The design, constraints
 and layout scripts are unchanged. The one flow setting that changed, the
 floorplan check's allowance for growth from placement to routing, is read
 by no layout stage. `make test-equiv` now fails when the proof ends without an
