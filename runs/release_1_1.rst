@@ -233,3 +233,8 @@ rather than HOME alone, lost the variables of the tool installation and
 failed at synthesis; it says nothing about the project. The commits after
 8fda862 (bc047df and the records) change no file that CI runs other than
 the hand-off check's bad-input test, which CI does not run.
+
+The same CI ran again in an empty clone of commit 1d0178f, the run
+records' commit, with HOME an empty folder, and passed 8 of 8 (function
+729 s, early 289 s, floorplan-bad 177 s). The last commit, 109a775, changes
+only the README.
