@@ -108,8 +108,8 @@ each has a test or run that covers it.
      - medium
      - The offset is sized at the fast corner. Short macro inputs that
        still miss get one delay cell each.
-     - Sign-off hold at the fast corner on the macro pins, and the
-       clock-tree check of the offset
+     - Sign-off hold at the fast corner on the macro pins. The
+       clock-tree stage reports the offset without a check
    * - DR-9
      - At 255 um wide, six columns and their halo strips left 39.5 um for
        both side bands and three channels. The west band needs about 12 um
@@ -200,9 +200,10 @@ them.
      - medium
      - Write-backs are cancelled only by an engine write to their own way.
        Aging's decision for a way becomes final at that way's write, and a
-       hand-over before then keeps the way. A hit is now lost only when it
+       hand-over before then keeps the way. Aging loses a hit only when it
        reads in one of the two slot A cycles before aging's write to its
-       way.
+       way. A hit whose write-back a newer one replaces in the buffer is
+       lost too (``WRITEBACK_DROPS``).
      - The white-box run ``+test=aging_hit_window`` of ``make sim``, the
        Murphi models and
        ``+test=aging_handover``

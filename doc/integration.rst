@@ -19,7 +19,8 @@ narrow outline into build/narrow/handoff/.
 =======================  ===========================  ==========================================
 View                     File                         Notes
 =======================  ===========================  ==========================================
-Layout                   ``kluang_ifc.gds``           Merged with the cells' and macros' layouts
+Layout                   ``kluang_ifc.gds``           The standard cells' layouts merged in, the
+                                                      15 macros empty (see below)
 Abstract                 ``kluang_ifc.lef``           Pins, supply pins and obstructions
 Netlist                  ``kluang_ifc.v``             The routed netlist, with scan
 Parasitics               ``kluang_ifc_slow.spef``,    Extracted from the routed block
@@ -29,6 +30,12 @@ Constraints              ``kluang_ifc_slow.sdc``,     The functional constraints
 Timing model             ``kluang_ifc_slow.lib``,     SS 0.63 V 100 C and FF, in ps
                          ``kluang_ifc_fast.lib``
 =======================  ===========================  ==========================================
+
+The PDK has only abstracts, and no layout, for the four macro masters
+(``fakeram7_256x256``, ``fakeram_256x64``, ``fakeram7_256x32`` and
+``fakeram7_64x256``). In the GDS the 15 macros are therefore instances of
+four empty cells, which the GDS merge lists in its log as black boxes. The
+chip merge must supply the layouts of these four cells.
 
 Each corner's views are written in a session that loads that corner alone.
 With both corners loaded, the fast model would take the slow corner's

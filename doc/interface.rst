@@ -76,7 +76,7 @@ so the windows after it pair correctly.
 
 ``hdr_len`` counts the bytes of the decrypted 802.11 frame from the frame
 control field to the end of the payload, without FCS. Bytes of the window
-beyond ``hdr_len`` are ignored by the parser and may hold anything.
+beyond ``hdr_len`` may hold anything. The parser reads them as 0.
 
 ``hdr_ready`` comes from a register. It is low while the core is in reset
 and during the clearing sweep, and it rises in the first cycle after the
@@ -216,7 +216,9 @@ disagrees with the ethertype, or the end of the L4 ports (or, without
 ports, of the IP header) lies beyond ``hdr_len`` or beyond the 128-byte
 window. Unsupported and malformed frames are not looked up: they get hit
 0, class 0 of their WLAN, and no miss descriptor. Their header fields are
-given as far as they were parsed.
+given as far as they were parsed. Their set index is free, and so are the
+L3 and L4 fields of a frame whose IHL is below 5 or whose IP version
+disagrees with the ethertype.
 
 Lookup key
 ~~~~~~~~~~
@@ -265,9 +267,10 @@ Port             Dir  Description
 
 A descriptor is transferred in each cycle in which ``miss_valid`` and
 ``miss_ready`` are both high, and ``miss_data`` holds still until then.
-Every looked-up header that misses makes one descriptor. The slice queues
-4 descriptors. A descriptor that finds the queue full is dropped and
-counted (``MISS_DROPS``), because lookups never stall.
+Every looked-up header that misses makes one descriptor. The slice holds
+4 descriptors, the one on ``miss_data`` included. A descriptor that finds
+the queue full is dropped and counted (``MISS_DROPS``), because lookups
+never stall.
 
 =========  ====================================================================
 Bits       Field
@@ -294,9 +297,14 @@ Port            Dir  Description
 
 A command is transferred in each cycle in which ``ins_valid`` and
 ``ins_ready`` are both high. ``ins_ready`` comes from a register. It is low
-during core reset and the clearing sweep and while the insert queue (64
-commands) is full. Commands are carried out one at a time, in the order in
-which they were taken.
+during core reset and the clearing sweep, while the insert queue (64
+commands) is full, and in the cycle after one in which it was high with 63
+commands in the queue. Commands are carried out one at a time, in the
+order in which they were taken. The engine reads the queue only in a cycle
+that follows one without a transfer. Apart from that, the time from a
+command's transfer to its write is free. A slow path that offers a command
+in every cycle therefore fills the queue before the engine starts the
+first.
 
 =========  ====================================================================
 Bits       Field
@@ -369,17 +377,25 @@ The port is a four-phase handshake on ``reg_clk``. The requester raises
 keeps them stable until ``reg_ack`` is high. The slice performs the access
 once and raises ``reg_ack``. The requester then drops ``reg_req``, and the
 slice drops ``reg_ack``. The next request may start once ``reg_ack`` is
-low. An access to a register of the register-port domain takes a few
-``reg_clk`` cycles. An access that needs the core crosses to ``clk`` and
-back and takes about 10 ``reg_clk`` cycles, more for a flow command or a
-raw read.
+low.
+
+Counting the first rising edge of ``reg_clk`` at which ``reg_req`` is
+sampled high as edge 1, ``reg_ack`` rises at edge 2 for a port register.
+For a core register it rises at edge 5 or 6, and for APP_CLASS and
+MARKING at edge 6 or 7, when the core is out of reset and past its sweep.
+The range comes from the phase of the two clocks at the synchronizers of
+the crossing. A flow command also waits for the insert engine to finish
+the command in progress and then for its slot B cycles, and a raw read
+waits for a slot B. Both get slot B in the arbiter's order (see the
+Kluang-IFC specification, Slot arbitration).
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
-and are acknowledged. "Core" registers need the core; "port" registers
-are answered in the register-port domain.
+and are acknowledged. Bits outside the listed fields read 0 and ignore
+writes. "Core" registers need the core; "port" registers are answered in
+the register-port domain.
 
 ==========  ================  ======  =====  ==================================
 Address     Name              Access  Where  Description
@@ -388,7 +404,8 @@ Address     Name              Access  Where  Description
                                              version 0x01 in 7:0
 0x001       PORT_STATUS       RO      port   Bit 0: the core was reset since
                                              this register was last read.
-                                             Cleared by the read.
+                                             Cleared by the read. A
+                                             register-port reset clears it.
 0x002       SCRATCH           RW      port   Reset 0
 0x008-00D   KEY0-KEY5         RW      port   The key of a flow command, bits
                                              32k+31:32k in KEYk (bits above
@@ -401,29 +418,46 @@ Address     Name              Access  Where  Description
                                              engine with KEY0-5 and CMD_APP,
                                              and the access is acknowledged
                                              when it is done. Reads 0
-0x010       KEY_STATUS        RO      core   Result of the last register
-                                             flow command: bits 2:0 are 0
-                                             none, 1 inserted, 2 updated,
-                                             3 deleted, 4 set full, 5 not
-                                             found, 6 bad command; bits
-                                             10:8 the way
-0x011       ECC_INJECT        RW      core   Test only. Bit 8 flips code bit
-                                             7:0, bit 24 flips code bit
-                                             23:16, in the next flow-table
-                                             word written by a flow command.
-                                             Cleared after that write
+0x010       KEY_STATUS        RO      core   Result of the last register flow
+                                             command: bits 2:0 are 0 none, 1
+                                             inserted, 2 updated, 3 deleted, 4
+                                             set full, 5 not found, 6 bad
+                                             command, and bits 10:8 the way
+                                             written, 0 when none is
+0x011       ECC_INJECT        RW      core   Test only. Bit 8 flips the bit of
+                                             the stored 256-bit word numbered
+                                             by bits 7:0, bit 24 the one
+                                             numbered by bits 23:16 (two flips
+                                             of one bit cancel). The flips go
+                                             into the word of the next insert,
+                                             update or delete, from either
+                                             port, that writes a word and is
+                                             decided after this write has taken
+                                             effect (two core cycles after it
+                                             is performed). A command already
+                                             being decided while this write is
+                                             performed may or may not take
+                                             them, but exactly one word does.
+                                             Bits 8 and 24 are cleared after
+                                             that word is written, and bits 7:0
+                                             and 23:16 keep their values. A
+                                             command that writes nothing (an
+                                             insert into a full set, a delete
+                                             of a missing key) leaves them set
 0x020       CONTROL           RW      core   Bit 0: aging enable. Reset 0
 0x021       AGE_INTERVAL      RW      core   Bits 23:0: cycles from one
                                              aging visit to the next. Reset
                                              4096
 0x022       STATUS            RO      core   Bit 0: clearing sweep running
                                              (never seen, since core accesses
-                                             wait for it); bits 14:8: insert
-                                             queue level
-0x030       RAW_SEL           RW      core   Bits 8:0 set, bits 12:9 way.
-                                             A write reads that word of the
-                                             flow table as stored into
-                                             RAW_DATA before the acknowledge
+                                             wait for it). Bits 14:8:
+                                             insert-port commands taken and not
+                                             yet started by the engine
+0x030       RAW_SEL           RW      core   Bits 8:0 set, bits 12:9 way. A
+                                             write reads that word of the flow
+                                             table as stored into RAW_DATA
+                                             before the acknowledge. A way of
+                                             WAYS or above reads as 0
 0x038-03F   RAW_DATA0-7       RO      core   The word read, bits 32k+31:32k
                                              in RAW_DATAk
 0x040       HEADERS           RO      core   Windows taken
@@ -446,12 +480,15 @@ Address     Name              Access  Where  Description
 0x050       BAD_COMMANDS      RO      core   Commands 2 and 3
 0x400-5FF   APP_CLASS         RW      core   Entry = address bits 8:1
                                              (application ID). Bit 0 = 0:
-                                             classes of WLANs 0-7 (bits
-                                             31:0), 1: WLANs 8-15 (63:32).
-                                             A write to the low half is held
-                                             and written with the next write
-                                             to the high half. Reads return
-                                             the half from the table
+                                             classes of WLANs 0-7 (bits 31:0),
+                                             1: WLANs 8-15 (63:32). A write to
+                                             a low half only loads a holding
+                                             register (0 after a core reset).
+                                             Every write to a high half writes
+                                             the whole entry from it, so an
+                                             entry is written low half first.
+                                             Reads return the half from the
+                                             table
 0x600-6FF   MARKING           RW      core   Entry = {WLAN ID, class}: bits
                                              5:0 DSCP, 8:6 user priority,
                                              31:9 kept but unused
@@ -470,12 +507,23 @@ the set and then, for each way, clears the activity bit of a valid entry
 that has it set, and invalidates (writes zeros to) a valid entry that has
 it clear or an entry with an uncorrectable error. Each invalidation counts
 in ``AGED_OUT``. The cleared entries are written from corrected data, so a
-visit also removes single-bit errors from them. A hit
-writes the activity bit back when it is clear, so a flow without packets
-is removed on the second visit after its last packet. A visit leaves a
-way alone when a hit on it reaches aging before aging's write to that
-way. Only a hit whose lookup reads the set just before that write is
-lost (see the Kluang-IFC specification, Hand-over and its window).
+visit also removes single-bit errors from them.
+
+The first visit comes AGE_INTERVAL cycles after CONTROL bit 0 is set.
+Writing it 1 again changes nothing. Clearing it lets a visit in progress
+finish, and setting it again resumes at the next set. A new AGE_INTERVAL
+applies at once. The next visit then starts when that many cycles have
+passed since the last one started, or at once if they already have.
+
+A hit writes the activity bit back when it is clear, so a flow without
+packets is removed on the second visit after its last packet, unless the
+hit of that packet is lost. A visit leaves a way alone when a hit on it
+reaches aging before aging's write to that way. Only a hit whose lookup
+reads the set just before that write is lost to aging (see the Kluang-IFC
+specification, Hand-over and its window). A hit is also lost when a newer
+write-back replaces its write-back in the buffer (counted in
+``WRITEBACK_DROPS``), and its flow is then removed at the next visit
+unless another packet hits it first.
 
 Resets
 ------
@@ -567,12 +615,14 @@ or register-port command on one set    cancels only the write-backs to the
                                        has already been granted. Every other
                                        write-back to a locked set, the marked
                                        ones included, waits and is written
-                                       after the lock is released. A hit is
-                                       lost only when the holder's write to
-                                       that very way is granted between the
-                                       lookup's read and its write-back (see
-                                       the Kluang-IFC specification,
-                                       Hand-over and its window).
+                                       after the lock is released. Apart from
+                                       a replacement in the buffer (last
+                                       row), a hit is lost only when the
+                                       holder's write to that very way is
+                                       granted between the lookup's read and
+                                       its write-back (see the Kluang-IFC
+                                       specification, Hand-over and its
+                                       window).
 Lookup against a write to its set      A lookup reads the word written in the
                                        write slot just before it. A lookup of
                                        a set locked by a read-modify-write
@@ -612,5 +662,7 @@ window                                 sent after the reset is dropped, and
                                        later windows pair correctly.
 Write-back against a newer write-back  One write-back waits at a time. A newer
                                        one replaces it, and the older is
-                                       dropped and counted.
+                                       dropped and counted in
+                                       ``WRITEBACK_DROPS``. The hit of the
+                                       older one is lost (see Aging).
 =====================================  ========================================

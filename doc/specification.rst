@@ -320,7 +320,8 @@ The insert engine takes hand-overs from its read until its decision in
 R+4. A write-back that forms on its set in R+1 or R+3, or that is waiting
 in the buffer when the lock is taken, is handed to it with its word and
 leaves the buffer. The engine does not evict a handed way, and after its
-own write it writes every handed way that it did not replace, with the
+own write it writes every handed way that it did not replace, in the order
+in which they were handed (the one from the buffer first), with the
 activity bit set, under the same lock (these writes count in
 ``WRITEBACKS``). It does so for a delete, a delete miss and a failed
 insert too. It keeps up to three handed ways, which is the most that the
@@ -331,25 +332,33 @@ Aging decides for every way in R+4, but its decision for a way is final
 only when that way's write is granted. A write-back that forms on its set
 while it holds the lock, or that is waiting in the buffer when the lock
 is taken, marks its way as handed and stays in the buffer. Aging leaves a
-way alone if it is handed before its write is granted. The arbiter chooses
-aging's write in the slot A cycle before the grant, and a hand-over of
-that way in that very cycle stops the grant. Slot B then stays empty and
-aging goes on with its next way, which is granted two cycles later, as it
-would have been after the write. Handed ways therefore never lengthen a
-visit.
+way alone if it is handed before its write is granted. Aging moves on to
+a way at the decision or when the write of the way before it is granted,
+and the arbiter chooses that way's write in the slot A cycle before the
+grant. A way handed before that slot A cycle gets no write, and no slot B
+is taken for the write. If the hand-over comes before aging moves on to
+the way, aging skips it, and the next way's write, or a clear's re-read,
+is granted two cycles after the previous write. If aging has already
+moved on to the way to clear it, the re-read of the set is still made,
+and the next way follows as if the handed way's write had been granted. A
+hand-over of the way in the very cycle of the choice stops the grant.
+Slot B then stays empty and aging goes on with its next way, which is
+granted two cycles later, as it would have been after the write. Handed
+ways therefore never lengthen a visit.
 
-A hit can then be lost only when the holder's write to that very way is
-granted after the lookup's read and before its write-back is formed or
-handed over. For aging, a hit on an idle entry in way *w* is lost exactly
-when the lookup reads the set in G = W\ :sub:`w` − 3 or
-G = W\ :sub:`w` − 1, where W\ :sub:`w` is the cycle in which aging's
-write to *w* is granted. The write marks both lookups, so neither forms
-its write-back. A lookup in W\ :sub:`w` − 5 forms its write-back in
-W\ :sub:`w` − 1 and stops the grant. A lookup in R−1 or earlier is handed
-over before the decision. The first write of a visit is granted in R+6
-and later ones follow in order of way, two cycles for each invalidation
-and eight for each clear, because a clear reads the set again to take
-that way's corrected word. A visit that clears all six ways ends at R+52.
+Apart from a replacement in the buffer (see below), a hit can then be lost
+only when the holder's write to that very way is granted after the
+lookup's read and before its write-back is formed or handed over. For
+aging, a hit on an idle entry in way *w* is lost exactly when the lookup
+reads the set in G = W\ :sub:`w` − 3 or G = W\ :sub:`w` − 1, where
+W\ :sub:`w` is the cycle in which aging's write to *w* is granted. The
+write marks both lookups, so neither forms its write-back. A lookup in
+W\ :sub:`w` − 5 forms its write-back in W\ :sub:`w` − 1 and stops the
+grant. A lookup in R−1 or earlier is handed over before the decision. The
+first write of a visit is granted in R+6 and later ones follow in order of
+way, two cycles for each invalidation and eight for each clear, because a
+clear reads the set again to take that way's corrected word. A visit that
+clears all six ways ends at R+52.
 
 For the insert engine, a hit is lost when the engine evicts or deletes
 that way and the lookup reads the set in R+1, R+3 or R+5, after the
@@ -358,6 +367,16 @@ R+5, after the decision, and the write cancels it in the buffer. The
 lookups of R+3 and R+5 are marked by the write. A hit on a way that the
 engine does not write is never lost to it. The flow of a lost hit misses
 on its next packet and the slow path installs it again.
+
+A hit is also lost, under a lock or not, when a newer write-back replaces
+its write-back in the buffer (counted in ``WRITEBACK_DROPS``). Its flow
+keeps the activity bit clear and is removed at the next visit of its set
+unless another packet hits it first. Take two idle flows E and F in any
+sets. A hit on E forms a write-back that waits, because slot B goes to a
+client ahead of the buffer (the insert engine, aging or a raw read) or
+because E's set is locked. A hit on F then forms a write-back, which
+replaces E's, and the next visit of E's set removes E although E had a
+packet since the last visit.
 
 A hit on an active entry forms no write-back at all. Aging clears the
 activity bit of such a way at its write, so a packet whose lookup reads
@@ -435,13 +454,14 @@ lookup returns the last word written before its slot A cycle, and no
 write-back writes data older than the set's last write), order (commands
 act in the order taken, results leave in order), deadlock freedom and the
 hit window. A hit may be lost only when the holder's write to its way is
-granted after the lookup's read and before its write-back forms, or when
+granted after the lookup's read and before its write-back forms, when
 the insert engine evicts the way after deciding before the write-back
-formed. The pipeline model reaches both lookups of the aging window given
-above and finds no loss outside it. Words are abstract values, so
-SEC-DED, the counters and the register-port crossing are left out, and so
-are a second set, raw reads in the message model and aging's re-read for
-each clear. Three messages per channel hold everything in flight, and the
+formed, or when a newer write-back replaces its write-back in the buffer.
+The models count a replaced write-back as a loss and do not check it. The
+pipeline model reaches both lookups of the aging window given above and
+finds no other loss. Words are abstract values, so SEC-DED, the counters
+and the register-port crossing are left out, and so are a second set, raw
+reads in the message model and aging's re-read for each clear. Three messages per channel hold everything in flight, and the
 model checks that.
 The models and their run times are described in formal/README.rst.
 
@@ -527,8 +547,8 @@ absorbs.
 Read cycle
 ~~~~~~~~~~
 
-The read cycle (G+1) starts at the macro clock, which comes early, and
-ends at the read registers in the north band. The wire runs from the
+The read cycle (G+1) starts at the macro clock, which mostly comes early,
+and ends at the read registers in the north band. The wire runs from the
 farthest read pin of a south-row macro through the channel and over the
 north row.
 
@@ -536,12 +556,12 @@ north row.
 Item                                                 ps
 ===================================================  ============
 Period less setup uncertainty                        911
-Early macro clock at the slow corner                 +67 (est.)
+Smallest macro clock lead at the slow corner, run 7  −3
 Macro clock to output, 218 ps with 10% derate        −240 (est.)
 Depth mux                                            −35
 Wire and buffers to the read register, about 170 um  −80
 Read register setup                                  −45
-Slack                                                578 (est.)
+Slack                                                508 (est.)
 ===================================================  ============
 
 The 1,536 bits that leave the read registers get two whole cycles for
@@ -559,13 +579,13 @@ the early macro clock is charged to it.
 Item                                                 ps
 ===================================================  ============
 Period less setup uncertainty                        911
-Early macro clock at the slow corner                 −67 (est.)
+Largest macro clock lead at the slow corner, run 7   −54
 Macro setup, 50 ps with 10% derate                   −55 (est.)
 Request register clock to output                     −65
-Left for decision, selects and wire                  724 (est.)
+Left for decision, selects and wire                  737 (est.)
 Wire and buffers to the farthest pin, about 200 um,
 fanout of twelve macros                              −150
-Left for the decision and the selects                574 (est.)
+Left for the decision and the selects                587 (est.)
 ===================================================  ============
 
 The chip enable also drives the macro's clock gate. Its setup counts at
@@ -576,18 +596,34 @@ placed beside its macro to keep that difference at one cell.
 Early macro clock
 ~~~~~~~~~~~~~~~~~
 
-The macros are clocked ahead of the registers on a branch of their own,
+The macros are clocked ahead of the registers on branches of their own,
 so that their 50 ps hold (typical view, an estimate) is met without chains
-of hold buffers. Buffer delay at the fast corner is about 0.6 of its slow
-value, so we size the offset at the fast corner and pay for it at the slow
-one. We aim at 40 ps at the fast corner, which is the 67 ps above. A macro
-input must then arrive at least 18 ps after the register clock at the
-fast corner (50 ps hold and 8 ps uncertainty, less 40 ps). A short input
-from a scan flop takes about 26 ps and passes, and one from a strong
-driver takes about 15 ps and gets one delay cell. The offset must stay
-between 36 ps, below which plain scan-flop inputs fail hold, and 50 ps,
-which costs 83 ps at the slow corner. The clock-tree check measures it at
-both corners.
+of hold buffers. Hold is tightest at the fast corner, so the lead is aimed
+there. Once the tree is built, the clock-tree stage connects each macro's
+clock gate higher up its branch of the tree, by whole buffer levels and at
+most five, at the level that brings the macro's clock pin nearest to 30 ps
+ahead of the registers' mean arrival at the fast corner. A new buffer
+(``BUFx4f_ASAP7_75t_L``) joins the gate to that level. In run 7 (run
+record First full pass) the lead came to 30.4 ps on the registers' mean
+at the slow corner, −2.9 ps to 54.0 ps over the 15 macros, and 25.8 ps at
+the fast corner, 6.2 ps to 40.7 ps. No later run record gives the lead.
+The Read cycle and Arbiter cycle tables take the two ends of the slow
+corner's range.
+
+With a 30 ps lead, a macro input must arrive at least 28 ps after the
+register clock at the fast corner (50 ps hold and 8 ps uncertainty, less
+30 ps). A short input from a scan flop takes about 26 ps and one from a
+strong driver about 15 ps, and either can miss. After the tree and its
+electrical repair, the clock-tree stage puts one delay cell
+(``BUFx2_ASAP7_75t_L``) in front of each macro input that still misses
+hold, and prints their number in its log. No run record gives that
+number. The hold repair that follows covers any miss that is left.
+
+The timing report of each layout stage from the clock tree on prints the
+lead at its corner without judging it, in the ``macro lead`` line of its
+summary (reports/cts_fast_summary.rpt, for example). No check holds the
+lead to a range. Sign-off's hold and setup checks at the macro pins cover
+what the lead is for.
 
 Memories
 --------
@@ -1423,7 +1459,7 @@ The project's own scripts cover what the command does not measure:
 
 - utilization over the free area, for both outlines,
 - the SLVT share (at most 25% of cells),
-- clock skew, insertion delay and the macro clock offset,
+- clock skew and insertion delay,
 - a scan shift simulation through every chain,
 - a short four-state simulation in which no control output is unknown
   after reset,
