@@ -1,4 +1,4 @@
-# Kluang-IFC, scan shift (scan_en = 1), both clocks at 100 MHz; times in ps, loads in fF
+# Kluang-IFC, scan test: shift and capture with both clocks at 100 MHz; times in ps, loads in fF
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
@@ -12,9 +12,8 @@ set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Mode
-# scan_en is held high in shift mode, so every flop loads from its scan input and the functional paths into D are not timed.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free, so its switch between shift and capture is timed to every scan enable and
+# every clock gate's test enable, on both clocks. The scan and functional paths are timed alike.
 source [file join $constraints_dir common.sdc]
 
 # Port budgets, every port at 40% of the shift period

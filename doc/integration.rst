@@ -119,7 +119,8 @@ source, the ingress pipeline and the slow path so that their port
 registers see the same edge, within the skew that the budgets of the
 Kluang-IFC specification, Timing budgets, leave. ``reg_clk`` is
 asynchronous to ``clk``. In the ``shift`` mode both clocks run at 10 ns
-with ``scan_en`` high.
+from one edge, and ``scan_en`` is an input of ``clk`` with a 4 ns budget
+that reaches the registers and clock gates of both clocks.
 
 Resets and test
 ---------------

@@ -661,7 +661,7 @@ Clock          Period       Mode
 =============  ===========  =======================================
 ``clk``        941 ps       ``func`` (``scan_en`` = 0)
 ``reg_clk``    4 ns         ``func``, unrelated to ``clk``
-both           10 ns        ``shift`` (``scan_en`` = 1), 100 MHz
+both           10 ns        ``shift`` (``scan_en`` timed), 100 MHz
 =============  ===========  =======================================
 
 Only the register port crosses between the clocks. Its request and
@@ -752,6 +752,14 @@ because every reset in the design is synchronous and reaches its registers
 through their D inputs. The reset synchronizers are scan flops like the
 rest, so test patterns control both resets. The tester holds both reset
 inputs high during shift.
+
+The ``shift`` mode covers scan test with both clocks at 10 ns. In it
+``scan_en`` is a timed input of ``clk`` with the 4 ns budget of every
+input of that mode, so the switch between shift and capture is checked
+at the scan enable of every register and at the test enable of every
+clock gate, on both clocks. The scan paths and the functional paths are
+timed alike at that period. In the functional mode ``scan_en`` is held
+at 0.
 
 Every clock gate is an ASAP7 ICG cell with its test enable on
 ``scan_en``. The RTL instantiates only the 15 macro gates, behind
@@ -1004,10 +1012,13 @@ multiplexer of an enable that is clearly late or untimed, and sign-off
 times every enable as a clock-gating check.
 
 The layout constraints do not repair setup from ``scan_en`` to the gates'
-test enables. Both sign-off modes hold ``scan_en`` constant (0 in
-``func``, 1 in ``shift``), so the pins never switch in either mode, while
-in the layout's merged constraints they would be timed as gating checks
-against the gates' early clock. Their hold stays timed.
+test enables, nor any path from ``scan_en`` to the ``reg_clk``
+registers. In the layout's merged constraints the first would be timed
+as gating checks against the gates' early clock at the functional
+period, and the second as a crossing to an unrelated clock. ``scan_en``
+switches only in scan test, and sign-off's ``shift`` mode times both at
+100 MHz. The hold of the ``clk`` gates' test enables and the paths to
+the ``clk`` registers' scan enables stay timed in the layout.
 
 Register port
 ^^^^^^^^^^^^^
