@@ -228,8 +228,8 @@ module kl_insert_rx
   end
 
   // The 256-way decode of the flip positions is registered, so that only an XOR stands between it
-  // and the write word at the decision. The register port keeps an ECC_INJECT write of the cycle
-  // before a decision armed, since these flips do not hold it yet.
+  // and the write word at the decision. A register write takes several core cycles to cross, so
+  // the one-cycle lag never splits ECC_INJECT from the command that it belongs to.
   always_ff @(posedge clk) begin
     inject_flip_q <= inject_flip;
   end
@@ -445,8 +445,8 @@ module kl_insert_rx
   end
 
   // ECC_INJECT is sampled in the cycle before the decision, for queued and register
-  // commands alike, and the register port clears the enables that were sampled on the
-  // decision (ev_insert, ev_update, ev_delete). A command that writes nothing leaves them set.
+  // commands alike, and the register port clears its enables on the decision
+  // (ev_insert, ev_update, ev_delete). A command that writes nothing leaves it set.
   always_ff @(posedge clk) begin
     if (state_q == PREP) begin
       set <= key_set;

@@ -152,7 +152,6 @@ module kl_regport
   logic                  inject_a_en;
   logic [7:0]            inject_b;
   logic                  inject_b_en;
-  logic                  inject_written;
   logic [12:0]           raw_select;
   logic [ENTRY_W-1:0]    raw_word;
   logic [15:0]           count_low [COUNTERS];
@@ -474,10 +473,10 @@ module kl_regport
   end
 
   // Core registers
-  // The insert engine applies at a decision the flips that it registered in the cycle
-  // before, and the three events mark that decision. A write to ECC_INJECT in the same
-  // cycle or in the cycle before was not part of the applied flips, so the decision
-  // leaves that write armed for the next command that writes.
+  // The insert engine takes the ECC_INJECT flips in the cycle in which it decides to
+  // write, for commands from either source, and that decision is what the three events
+  // mark. A write to ECC_INJECT in the same cycle came after the flips were taken, so
+  // it wins over the clear.
   assign command_wrote = ev_insert | ev_update | ev_delete;
 
   always_ff @(posedge clk) begin
@@ -488,13 +487,11 @@ module kl_regport
       inject_a_en <= 1'b0;
       inject_b <= 8'd0;
       inject_b_en <= 1'b0;
-      inject_written <= 1'b0;
       key_status <= ST_NONE;
       key_way <= '0;
       raw_select <= 13'd0;
     end else begin
-      inject_written <= (core_state == CORE_EXEC) & write_core & (addr_core == REG_ECC_INJECT);
-      if (command_wrote & ~inject_written) begin
+      if (command_wrote) begin
         inject_a_en <= 1'b0;
         inject_b_en <= 1'b0;
       end
