@@ -111,10 +111,11 @@ check-floorplan: $(FLOW_DIR)/global_place.odb
 	@FLOORPLAN_DEF=$(FLOW_DIR)/global_place.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan.log 2>&1; \
 	status=$$?; sed -n '/^floorplan check of/,$$p' $(CI_DIR)/check_floorplan.log; exit $$status
 
-# The routed design against the utilization target itself
-check-floorplan-routed: $(FLOW_DIR)/final.odb
+# The routed design against the utilization target itself (ROUTED_DIR names the ECO's layout)
+ROUTED_DIR ?= $(FLOW_DIR)
+check-floorplan-routed: $(ROUTED_DIR)/final.odb
 	@mkdir -p $(OWN_DIR)
-	@FLOORPLAN_STAGE=routed FLOORPLAN_DEF=$(FLOW_DIR)/final.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan_routed.log 2>&1; \
+	@FLOORPLAN_STAGE=routed FLOORPLAN_DEF=$(ROUTED_DIR)/final.def $(PIN) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan_routed.log 2>&1; \
 	status=$$?; sed -n '/^floorplan check of/,$$p' $(OWN_DIR)/check_floorplan_routed.log; exit $$status
 
 test-floorplan-check: $(FLOW_DIR)/global_place.odb
@@ -136,8 +137,8 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/steps.txt
-	$(call ci_step,function,$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function,partial)
-	$(call ci_step,simulator,$(MAKE) --no-print-directory sim)
+	$(call ci_step,function,$(MAKE) --no-print-directory eco-source && $(PIN) signoff run $(ECO_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function,partial)
+	$(call ci_step,simulator,$(MAKE) --no-print-directory eco-sim)
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,flow-bad,$(MAKE) --no-print-directory test-ci-verdict)
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
@@ -150,18 +151,25 @@ ci:
 # Testbench runs in the four-state simulator, one log a run. A run passes when the simulator exits
 # cleanly and the bench's last line is BENCH PASS, since a failed assertion in the RTL stops
 # neither the bench nor its last line.
-SIM_DIR := $(BUILD)/sim
+# SIM_TREE names another copy of the sources, such as the ECO's.
+SIM_TREE ?= .
+SIM_DIR ?= $(BUILD)/sim
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
-SIM_SOURCES := $(SIM_CELLS) $(RTL) $(sort $(wildcard models/*.v)) tb/kl_ref_model.sv tb/kl_frame.sv tb/kluang_ifc_tb.sv
+SIM_SOURCES := $(SIM_CELLS) $(addprefix $(SIM_TREE)/,$(RTL)) $(sort $(wildcard models/*.v)) \
+    $(addprefix $(SIM_TREE)/tb/,kl_ref_model.sv kl_frame.sv kluang_ifc_tb.sv)
 
 # The white-box run reads the aging engine inside the design, so it stays out of the sign-off
 # list, which also runs on netlists. Its probe is compiled in from tests/whitebox.
 WHITEBOX_RUN := +test=aging_hit_window
-WHITEBOX_OPTIONS := +define+KL_AGING_PROBE -Itests/whitebox
+WHITEBOX_OPTIONS := +define+KL_AGING_PROBE -I$(SIM_TREE)/tests/whitebox
+
+# Where the sources have the insert probe, every run takes it: it only tells the ecc run which
+# offsets its ECC_INJECT writes met, and sign-off runs the same list without it.
+PROBE_OPTIONS := $(if $(wildcard $(SIM_TREE)/tests/whitebox/insert_probe.svh),+define+KL_INSERT_PROBE -I$(SIM_TREE)/tests/whitebox)
 
 define sim_run
 	name=$$(echo $(1) | tr -d '+' | tr ',=' '__'); \
-	$(SIMULATE) -Itb $(2) $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $(1) | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
+	$(SIMULATE) -I$(SIM_TREE)/tb $(2) $(SIM_SOURCES) --top kluang_ifc_tb $$(echo $(1) | tr ',' ' ') +period_ns=0.941 > $(SIM_DIR)/$$name.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
 	    echo "PASS $(1)"; else echo "FAIL $(1), exit $$status, see $(SIM_DIR)/$$name.log"; failed=1; fi
@@ -172,7 +180,7 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
-	    $(call sim_run,$$run,); \
+	    $(call sim_run,$$run,$(PROBE_OPTIONS)); \
 	done; \
 	$(call sim_run,$(WHITEBOX_RUN),$(WHITEBOX_OPTIONS)); \
 	exit $$failed
@@ -306,17 +314,17 @@ own-checks:
 	@passed=$$(grep -c '^PASS' $(OWN_DIR)/steps.txt); failed=$$(grep -c '^FAIL' $(OWN_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Sign-off of one outline (the base, or OUTLINE=narrow): the layout from synthesis to GDS, then the
-# sign-off command and the project's own checks. Outside CI; a failure of either makes the target
-# fail.
+# Sign-off of one outline (the base, or OUTLINE=narrow): the frozen layout from synthesis to GDS and
+# the ECO on it, then the sign-off command on the ECO's configuration and the project's own checks
+# on its layout. Outside CI; a failure of either makes the target fail.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff:
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-layout
 	@status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff$(if $(narrow),_narrow).log 2>&1 || status=1; \
+	$(PIN) signoff run $(ECO_CONFIG) -D flow=$(ECO_FLOW_DIR) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff$(if $(narrow),_narrow).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)' $(BUILD)/signoff$(if $(narrow),_narrow).log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # Release run, from an empty clone: both outlines under the release bars, then the views of both
@@ -335,8 +343,8 @@ release:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/release.txt
 	$(call release_step,signoff,signoff SIGNOFF_FLAGS=--release)
 	$(call release_step,signoff-narrow,signoff OUTLINE=narrow SIGNOFF_FLAGS=--release)
-	$(call release_step,handoff,handoff)
-	$(call release_step,handoff-narrow,handoff OUTLINE=narrow)
+	$(call release_step,handoff,eco-handoff)
+	$(call release_step,handoff-narrow,eco-handoff OUTLINE=narrow)
 	$(call release_step,check-handoff,check-handoff)
 	$(call release_step,test-check-handoff,test-check-handoff)
 	@passed=$$(grep -c '^PASS' $(BUILD)/release.txt); failed=$$(grep -c '^FAIL' $(BUILD)/release.txt); \
@@ -350,6 +358,9 @@ include formal/model.mk
 
 # Clock tree, routing and streaming
 -include flow/backend.mk
+
+# ECO of release 1.2
+include flow/eco.mk
 
 # Standard cells of the synthesized netlist by unit (specification, Size)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -379,7 +390,7 @@ test-cells-by-unit: $(NETLIST)
 
 # Workload power of a sign-off run by unit (specification, Power), with the clock gating estimate
 # when LOAD_RATES names the rates that load-rates writes
-SIGNOFF_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)
+SIGNOFF_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)_eco
 POWER_DIR ?= $(BUILD)/power$(if $(narrow),_narrow)
 POWER_OPTIONS = --limits signoff/kluang_ifc.limits.toml $(if $(LOAD_RATES),--rates $(LOAD_RATES)) \
     $(if $(POWER_TARGET_MW),--target-mw $(POWER_TARGET_MW))
@@ -446,8 +457,8 @@ timing-lists:
 	$(PIN) tclsh scripts/timing_lists.tcl $(SIGNOFF_DIR) $(TIMING_LIST) $(TIMING_WORK) "$(TIMING_SOURCE)"
 
 # Static IR drop map of a sign-off run, from its voltage reports and the layout's DEF
-IR_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)/ir
-IR_DEF ?= $(FLOW_DIR)/final.def
+IR_DIR ?= $(BUILD)/signoff/kluang_ifc$(if $(narrow),_narrow)_eco/ir
+IR_DEF ?= $(ECO_FLOW_DIR)/final.def
 IR_MAP ?= $(FLOW_DIR)/ir_drop.png
 IR_TITLE ?= $(if $(narrow),Narrow,Base) outline
 ir-map:

@@ -24,8 +24,15 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb flow/route.tcl $(LAYOUT_HOOK
 	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
 # The last violations are repaired on the routed database, and the changed nets are routed again.
+# With ECO_START, the ECO of flow/eco.mk takes the place of this stage on a finished database.
+ifeq ($(ECO_START),)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(LAYOUT_HOOKS)
 	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+else
+$(FLOW_DIR)/eco.odb: $(ECO_START) flow/eco_inject.tcl $(LAYOUT_HOOKS)
+	@mkdir -p $(@D)
+	ECO_START=$(ECO_START) $(LAYOUT) flow/eco_inject.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+endif
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl
 	$(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
@@ -71,10 +78,10 @@ $(HANDOFF_DIR)/kluang_ifc.gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
 # Hand-off check: both outlines' views read by a one-instance top, against each routed block
-BASE_VIEWS ?= $(BUILD)/flow/handoff
-NARROW_VIEWS ?= $(BUILD)/narrow/handoff
-BASE_LAYOUT_DIR ?= $(BUILD)/flow
-NARROW_LAYOUT_DIR ?= $(BUILD)/narrow
+BASE_VIEWS ?= $(BUILD)/eco/flow/handoff
+NARROW_VIEWS ?= $(BUILD)/eco/narrow/handoff
+BASE_LAYOUT_DIR ?= $(BUILD)/eco/flow
+NARROW_LAYOUT_DIR ?= $(BUILD)/eco/narrow
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 
 .PHONY: check-handoff test-check-handoff pin-lists
