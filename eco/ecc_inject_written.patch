@@ -1,10 +1,9 @@
 ECC_INJECT mend of release 1.2 on release 1.1's frozen RTL, with its testbench test. Applied with patch -p1 to a copy of the tree.
 
-diff --git a/rtl/kl_insert_rx.sv b/rtl/kl_insert_rx.sv
-index 4ea7bcf..d39ad0d 100644
+diff -ruN a/rtl/kl_insert_rx.sv b/rtl/kl_insert_rx.sv
 --- a/rtl/kl_insert_rx.sv
 +++ b/rtl/kl_insert_rx.sv
-@@ -228,8 +228,8 @@ module kl_insert_rx
+@@ -228,8 +228,8 @@
    end
  
    // The 256-way decode of the flip positions is registered, so that only an XOR stands between it
@@ -15,7 +14,7 @@ index 4ea7bcf..d39ad0d 100644
    always_ff @(posedge clk) begin
      inject_flip_q <= inject_flip;
    end
-@@ -445,8 +445,8 @@ module kl_insert_rx
+@@ -445,8 +445,8 @@
    end
  
    // ECC_INJECT is sampled in the cycle before the decision, for queued and register
@@ -26,11 +25,10 @@ index 4ea7bcf..d39ad0d 100644
    always_ff @(posedge clk) begin
      if (state_q == PREP) begin
        set <= key_set;
-diff --git a/rtl/kl_regport.sv b/rtl/kl_regport.sv
-index f77a8d4..8e33939 100644
+diff -ruN a/rtl/kl_regport.sv b/rtl/kl_regport.sv
 --- a/rtl/kl_regport.sv
 +++ b/rtl/kl_regport.sv
-@@ -152,6 +152,7 @@ module kl_regport
+@@ -152,6 +152,7 @@
    logic                  inject_a_en;
    logic [7:0]            inject_b;
    logic                  inject_b_en;
@@ -38,7 +36,7 @@ index f77a8d4..8e33939 100644
    logic [12:0]           raw_select;
    logic [ENTRY_W-1:0]    raw_word;
    logic [15:0]           count_low [COUNTERS];
-@@ -473,10 +474,10 @@ module kl_regport
+@@ -473,10 +474,10 @@
    end
  
    // Core registers
@@ -53,7 +51,7 @@ index f77a8d4..8e33939 100644
    assign command_wrote = ev_insert | ev_update | ev_delete;
  
    always_ff @(posedge clk) begin
-@@ -487,11 +488,13 @@ module kl_regport
+@@ -487,11 +488,13 @@
        inject_a_en <= 1'b0;
        inject_b <= 8'd0;
        inject_b_en <= 1'b0;
@@ -68,11 +66,10 @@ index f77a8d4..8e33939 100644
          inject_a_en <= 1'b0;
          inject_b_en <= 1'b0;
        end
-diff --git a/tb/README.rst b/tb/README.rst
-index d6df40d..c82ee92 100644
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -28,6 +28,10 @@ File                                 Contents
+@@ -28,6 +28,10 @@
  ``tests/whitebox/aging_probe.svh``   Probe of the aging engine for the
                                       white-box run, included by the top only
                                       with ``KL_AGING_PROBE`` defined
@@ -83,7 +80,7 @@ index d6df40d..c82ee92 100644
  ``tests/cases/directed_frames.hex``  Eight hand-assembled header windows with
                                       their expected parse flags and offsets
  ===================================  ==========================================
-@@ -51,6 +55,19 @@ have left no earlier than the cycle in which the dropped one's first beat
+@@ -51,6 +55,19 @@
  was taken. Every drop seen this way, and every descriptor still missing
  once the misses have drained, must be counted in ``MISS_DROPS``.
  
@@ -103,7 +100,7 @@ index d6df40d..c82ee92 100644
  A register read fails on any unknown bit under its mask, and a counter read
  on any unknown bit at all. Comparing with the model alone let an unknown
  value through, since an unknown difference is never true. With
-@@ -97,11 +114,11 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that
+@@ -97,11 +114,11 @@
  exceeds 400,000 cycles (600,000 for the workload). ``+seed=N`` changes the
  random traffic of any run.
  
@@ -118,7 +115,7 @@ index d6df40d..c82ee92 100644
  ``+test=reset_core_access``, ``+test=access_copy``,
  ``+test=orphan_beat``).
  
-@@ -160,7 +177,18 @@ Plusargs                   What the run checks
+@@ -160,7 +177,18 @@
                             (``AGED_OUT`` exact) and must rewrite the entries it
                             keeps from corrected data, which raw reads,
                             ``ECC_CORRECTED`` and the result flags show. Errors
@@ -138,7 +135,7 @@ index d6df40d..c82ee92 100644
  ``+test=aging_handover``   Test ``aging_handover``: live flows survive aging
                             while idle flows are removed (``AGED_OUT`` exact),
                             and a hit on an idle entry at offsets from 18
-@@ -249,6 +277,31 @@ way 5 per set, from R−15 to R+61 around the aging read R. Writes must
+@@ -249,6 +277,31 @@
  follow R+6+8w, and a hit is lost exactly when it reads the set in W−3 or
  W−1 of the write to way 5.
  
@@ -170,7 +167,7 @@ index d6df40d..c82ee92 100644
  Protocol model cases
  --------------------
  
-@@ -340,8 +393,8 @@ those cells are built from UDP tables and misbehave in Verilator (the reset
+@@ -340,8 +393,8 @@
  runs then fail), so a run of our own in Verilator needs Liberty-based
  models, as sign-off makes them.
  
@@ -181,7 +178,7 @@ index d6df40d..c82ee92 100644
  ``+verbose`` prints every register write with its request and acknowledge
  cycles.
  
-@@ -366,6 +419,28 @@ A drop that is not counted                      ``MISS_DROPS 0, 8 descriptors
+@@ -366,6 +419,28 @@
  The unchanged slice passes the same run with 4 descriptors delivered and 8
  dropped while ``miss_ready`` is held low.
  
@@ -210,7 +207,16 @@ index d6df40d..c82ee92 100644
  Surviving mutants
  -----------------
  
-@@ -509,3 +584,10 @@ Known weaknesses
+@@ -412,7 +487,7 @@
+ |                  |                         | again only from a new launch,  |
+ |                  |                         | if at all.                     |
+ +------------------+-------------------------+--------------------------------+
+-| 111 (control):   | ``pending_key`` in      | ``cmd_key`` is the core's key  |
++| 110 (control):   | ``pending_key`` in      | ``cmd_key`` is the core's key  |
+ | ``pend_key_q``   | ``+test=registers``:    | copy (``key_core``), loaded    |
+ | in               | ten ``KEY_CMD`` inserts | when the core starts an        |
+ | ``kl_insert_rx`` | with new keys, each     | access, the cycle before       |
+@@ -509,3 +584,10 @@
    corrected-error flag is never uncertain there.
  - ``AGED_OUT`` under free aging is checked against a range, exactly only
    in the ``ecc`` and ``aging_handover`` runs.
@@ -221,11 +227,10 @@ index d6df40d..c82ee92 100644
 +- The ``inject_stream`` trials meet their offsets by timing, which rests on
 +  the engine's 12-cycle decision period. Sign-off runs them without the
 +  probe and so does not see whether the offsets were met.
-diff --git a/tb/kl_ref_model.sv b/tb/kl_ref_model.sv
-index 22cb0e5..11fe344 100644
+diff -ruN a/tb/kl_ref_model.sv b/tb/kl_ref_model.sv
 --- a/tb/kl_ref_model.sv
 +++ b/tb/kl_ref_model.sv
-@@ -368,8 +368,17 @@ package kl_ref;
+@@ -368,8 +368,17 @@
      int uncorrectable_ways;
      int prefix;
      int aged_way;
@@ -243,7 +248,7 @@ index 22cb0e5..11fe344 100644
    // marking choice for one result
    typedef struct {
      logic [3:0] class_id;
-@@ -403,6 +412,16 @@ package kl_ref;
+@@ -403,6 +412,16 @@
      command_outcome_t finished[int];
      int next_command_id;
      logic [31:0] ecc_inject;
@@ -260,7 +265,7 @@ index 22cb0e5..11fe344 100644
      int last_reg_status;
      int last_reg_way;
  
-@@ -439,6 +458,9 @@ package kl_ref;
+@@ -439,6 +458,9 @@
        pending.delete();
        finished.delete();
        ecc_inject = '0;
@@ -270,7 +275,7 @@ index 22cb0e5..11fe344 100644
        last_reg_status = ST_NONE;
        last_reg_way = 0;
        foreach (counter[i]) counter[i] = 0;
-@@ -489,6 +511,72 @@ package kl_ref;
+@@ -489,6 +511,72 @@
        mark_done(pending.size() - 1, t);
      endfunction
  
@@ -343,7 +348,7 @@ index 22cb0e5..11fe344 100644
      // working copy of one set, for apply and probe
      word_t words[MAX_WAYS];
      logic [31:0] inject;
-@@ -539,10 +627,11 @@ package kl_ref;
+@@ -539,10 +627,11 @@
            r.wrote = 1'b1;
          end
        end
@@ -358,7 +363,7 @@ index 22cb0e5..11fe344 100644
        end
  
        // handed ways that the command did not replace go back active, from corrected data
-@@ -600,10 +689,15 @@ package kl_ref;
+@@ -600,10 +689,15 @@
          command_t c = pending.pop_front();
          logic [8:0] s = set_index(c.key);
          command_outcome_t r;
@@ -376,7 +381,7 @@ index 22cb0e5..11fe344 100644
          for (int w = 0; w < MAX_WAYS; w++) table_[s][w] = words[w];
          if (r.wrote) begin
            active_unknown[s][r.way] = 1'b0;
-@@ -684,10 +778,14 @@ package kl_ref;
+@@ -684,10 +778,14 @@
          if (pending[i].taken <= r1) high = i + 1;
        end
        if (high < low) high = low;
@@ -392,7 +397,7 @@ index 22cb0e5..11fe344 100644
            int cs = set_index(pending[k - 1].key);
            if (!scratch.exists(8 * cs)) for (int w = 0; w < MAX_WAYS; w++) scratch[8 * cs + w] = table_[cs][w];
            for (int w = 0; w < MAX_WAYS; w++) words[w] = scratch[8 * cs + w];
-@@ -696,9 +794,11 @@ package kl_ref;
+@@ -696,9 +794,11 @@
          end
          if (k >= low) begin
            lookup_t l;
@@ -404,7 +409,7 @@ index 22cb0e5..11fe344 100644
            out.push_back(l);
            // an entry past its safe time may already have been aged out
            if (l.hit && may_be_aged(s, l.way, r1) && !must_stay.exists(key) && table_[s][l.way] == words[l.way]) begin
-@@ -709,6 +809,16 @@ package kl_ref;
+@@ -709,6 +809,16 @@
              gone.aged_way = l.way;
              out.push_back(gone);
            end
@@ -421,7 +426,7 @@ index 22cb0e5..11fe344 100644
          end
        end
      endfunction
-@@ -716,6 +826,7 @@ package kl_ref;
+@@ -716,6 +826,7 @@
      // what the observed answer tells about the table
      function void observe(key_t key, lookup_t l, longint r1);
        logic [8:0] s = set_index(key);
@@ -429,11 +434,10 @@ index 22cb0e5..11fe344 100644
        if (l.prefix > 0) mark_done(l.prefix - 1, r1);
        if (l.aged_way >= 0) begin
          table_[s][l.aged_way] = '0;
-diff --git a/tb/kluang_ifc_tb.sv b/tb/kluang_ifc_tb.sv
-index 6b750cf..5641303 100644
+diff -ruN a/tb/kluang_ifc_tb.sv b/tb/kluang_ifc_tb.sv
 --- a/tb/kluang_ifc_tb.sv
 +++ b/tb/kluang_ifc_tb.sv
-@@ -547,6 +547,7 @@ module kluang_ifc_tb;
+@@ -547,6 +547,7 @@
      longint first_beat;
      longint second_beat;
      longint at;
@@ -441,7 +445,7 @@ index 6b750cf..5641303 100644
    } lookup_seen_t;
    lookup_seen_t lookup_log[$];
    logic lookup_logging = 1'b0;
-@@ -633,7 +634,8 @@ module kluang_ifc_tb;
+@@ -633,7 +634,8 @@
        last_hit[e.p.key] = chosen.hit;
        last_way[e.p.key] = chosen.way;
        last_result_cycle[e.p.key] = cycle;
@@ -451,7 +455,7 @@ index 6b750cf..5641303 100644
        if (!chosen.hit) begin
          miss_expected.push_back('{value: model.expected_miss(e.p, model.miss_seq), first_beat: e.t_first});
          model.miss_seq++;
-@@ -655,6 +657,7 @@ module kluang_ifc_tb;
+@@ -655,6 +657,7 @@
        match_misses();
        cutoff = inflight.size() > 0 ? inflight[0].t_first + 2 : cycle;
        model.retire(cutoff, cycle);
@@ -459,7 +463,7 @@ index 6b750cf..5641303 100644
        if (cycle % 64 == 0) model.trim_versions(cutoff - 64);
      end
    end
-@@ -903,7 +906,7 @@ module kluang_ifc_tb;
+@@ -903,7 +906,7 @@
        end
      end else if (address == A_ECC_INJECT) begin
        ecc_inject_value = data;
@@ -468,7 +472,7 @@ index 6b750cf..5641303 100644
      end else if (address == A_CONTROL) begin
        control_value = data;
        model.set_aging(data[0], age_interval_value[23:0], data[0] ? reg_req_cycle : reg_ack_cycle);
-@@ -915,6 +918,8 @@ module kluang_ifc_tb;
+@@ -915,6 +918,8 @@
        int w = data[12:9];
        raw_sel_value = data;
        raw_word_known = w < WAYS;
@@ -477,7 +481,7 @@ index 6b750cf..5641303 100644
        raw_word = model.table_[s][w];
        raw_word_alternative = raw_word;
        if (model.active_unknown[s][w]) begin
-@@ -952,8 +957,9 @@ module kluang_ifc_tb;
+@@ -952,8 +957,9 @@
        care = (reg_status_expected == ST_INSERTED || reg_status_expected == ST_UPDATED || reg_status_expected == ST_DELETED)
               ? 32'h0000_0707 : 32'h0000_0007;
      end else if (address == A_ECC_INJECT) begin
@@ -488,7 +492,7 @@ index 6b750cf..5641303 100644
      end else if (address == A_CONTROL) begin
        want = control_value;
        care = 32'h1;
-@@ -1283,6 +1289,22 @@ module kluang_ifc_tb;
+@@ -1283,6 +1289,22 @@
    assign aging_set = '0;
  `endif
  
@@ -511,8 +515,7 @@ index 6b750cf..5641303 100644
    `include "kluang_ifc_tb_tests.svh"
  
    // watchdog and verdict
-diff --git a/tb/kluang_ifc_tb_tests.svh b/tb/kluang_ifc_tb_tests.svh
-index 942cb47..8d6feb9 100644
+diff -ruN a/tb/kluang_ifc_tb_tests.svh b/tb/kluang_ifc_tb_tests.svh
 --- a/tb/kluang_ifc_tb_tests.svh
 +++ b/tb/kluang_ifc_tb_tests.svh
 @@ -622,6 +622,146 @@
@@ -685,10 +688,8 @@ index 942cb47..8d6feb9 100644
        "registers": begin
          test_registers();
          test_pending_key();
-diff --git a/tests/whitebox/insert_probe.svh b/tests/whitebox/insert_probe.svh
-new file mode 100644
-index 0000000..b3fccdf
---- /dev/null
+diff -ruN a/tests/whitebox/insert_probe.svh b/tests/whitebox/insert_probe.svh
+--- a/tests/whitebox/insert_probe.svh
 +++ b/tests/whitebox/insert_probe.svh
 @@ -0,0 +1,5 @@
 +// Insert engine and ECC_INJECT probe for the ecc run, included into kluang_ifc_tb
