@@ -547,7 +547,7 @@ absorbs.
 Read cycle
 ~~~~~~~~~~
 
-The read cycle (G+1) starts at the macro clock, which mostly comes early,
+The read cycle (G+1) starts at the macro clock, which comes early,
 and ends at the read registers in the north band. The wire runs from the
 farthest read pin of a south-row macro through the channel and over the
 north row.
@@ -556,12 +556,12 @@ north row.
 Item                                                 ps
 ===================================================  ============
 Period less setup uncertainty                        911
-Smallest macro clock lead at the slow corner, run 7  −3
+Smallest macro clock lead at the slow corner         +21
 Macro clock to output, 218 ps with 10% derate        −240 (est.)
 Depth mux                                            −35
 Wire and buffers to the read register, about 170 um  −80
 Read register setup                                  −45
-Slack                                                508 (est.)
+Slack                                                532 (est.)
 ===================================================  ============
 
 The 1,536 bits that leave the read registers get two whole cycles for
@@ -579,13 +579,13 @@ the early macro clock is charged to it.
 Item                                                 ps
 ===================================================  ============
 Period less setup uncertainty                        911
-Largest macro clock lead at the slow corner, run 7   −54
+Largest macro clock lead at the slow corner          −68
 Macro setup, 50 ps with 10% derate                   −55 (est.)
 Request register clock to output                     −65
-Left for decision, selects and wire                  737 (est.)
+Left for decision, selects and wire                  723 (est.)
 Wire and buffers to the farthest pin, about 200 um,
 fanout of twelve macros                              −150
-Left for the decision and the selects                587 (est.)
+Left for the decision and the selects                573 (est.)
 ===================================================  ============
 
 The chip enable also drives the macro's clock gate. Its setup counts at
@@ -603,12 +603,20 @@ there. Once the tree is built, the clock-tree stage connects each macro's
 clock gate higher up its branch of the tree, by whole buffer levels and at
 most five, at the level that brings the macro's clock pin nearest to 30 ps
 ahead of the registers' mean arrival at the fast corner. A new buffer
-(``BUFx4f_ASAP7_75t_L``) joins the gate to that level. In run 7 (run
-record First full pass) the lead came to 30.4 ps on the registers' mean
-at the slow corner, −2.9 ps to 54.0 ps over the 15 macros, and 25.8 ps at
-the fast corner, 6.2 ps to 40.7 ps. No later run record gives the lead.
-The Read cycle and Arbiter cycle tables take the two ends of the slow
-corner's range.
+(``BUFx4f_ASAP7_75t_L``) joins the gate to that level. The finished
+layouts of release 1.2 (runs 62 and 63, run record Release 1.2), whose
+clock trees are release 1.1's, give these leads on the registers' mean,
+with the range over the 15 macros:
+
+=======  ================================  ================================
+Corner   Base                              Narrow
+=======  ================================  ================================
+SS       39.6 ps (20.8 to 67.7 ps)         43.0 ps (25.6 to 77.9 ps)
+FF       27.1 ps (15.0 to 39.2 ps)         26.1 ps (16.3 to 47.1 ps)
+=======  ================================  ================================
+
+The Read cycle and Arbiter cycle tables take the two ends of the base
+outline's range at the slow corner.
 
 With a 30 ps lead, a macro input must arrive at least 28 ps after the
 register clock at the fast corner (50 ps hold and 8 ps uncertainty, less
@@ -616,8 +624,9 @@ register clock at the fast corner (50 ps hold and 8 ps uncertainty, less
 strong driver about 15 ps, and either can miss. After the tree and its
 electrical repair, the clock-tree stage puts one delay cell
 (``BUFx2_ASAP7_75t_L``) in front of each macro input that still misses
-hold, and prints their number in its log. No run record gives that
-number. The hold repair that follows covers any miss that is left.
+hold, and prints their number in its log. In release 1.1's layouts,
+which release 1.2 keeps, it put one in the base outline and nine in the
+narrow one. The hold repair that follows covers any miss that is left.
 
 The timing report of each layout stage from the clock tree on prints the
 lead at its corner without judging it, in the ``macro lead`` line of its
@@ -1418,6 +1427,51 @@ saving will be smaller.
 The same estimate for the netlist of release 1.1 is in Register clock
 gating, Gated registers.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one rule of the register port (Kluang-IFC interface,
+Register map, ECC_INJECT). A decision of the insert engine clears the two
+flip enables only when no ``ECC_INJECT`` write was performed in the core
+in the cycle before it. The engine applies the flips that it registered a
+cycle earlier, so such a write is not yet part of them and stays armed
+for the next command that writes. One register,
+``u_regport.inject_written``, holds that condition for a cycle.
+
+The change is an ECO on release 1.1's routed layouts. The RTL in rtl/
+stays frozen, so that make rebuilds those layouts, and
+eco/ecc_inject_written.patch carries the RTL change and the testbench
+test that goes with it. ``make eco-layout`` applies the patch to a copy of
+the sources in build/eco/src/, synthesizes that copy, and runs
+flow/eco_inject.tcl on the finished database of the outline. The script
+adds four cells:
+
+====================================  ===========  ==========================================
+Cell                                  Master       Function
+====================================  ===========  ==========================================
+``u_regport.inject_written$_DFF_P_``  ``SDFHx1``   The register, in ``inject_a_en``'s scan
+                                                   chain just ahead of it
+``eco_inject_reset``                  ``NAND2x2``  ``core_rst_n``, from stages 2 and 3 of the
+                                                   core reset synchronizer
+``eco_inject_load``                   ``AND2x2``   The register's input: an ``ECC_INJECT``
+                                                   write in ``CORE_EXEC``, out of reset
+``eco_inject_clear``                  ``AO21x1``   The new load condition of ``inject_a_en``
+                                                   and ``inject_b_en``
+====================================  ===========  ==========================================
+
+The frozen cells that the script connects to are found by name and
+checked for their kind, so a netlist whose gate numbers moved stops the
+stage. Every other cell stays locked while the new ones are legalized,
+only the nets whose pins changed are routed again (12 in each outline),
+and the finishing stage lays the fill again. The configurations
+signoff/kluang_ifc_eco.toml and signoff/kluang_ifc_narrow_eco.toml judge
+the ECO's layouts against the patched sources and their synthesis, with
+the same limits and a ``[frozen]`` table that holds placement, pins and
+outline to the frozen layouts. The frozen netlist made the register's
+input from the same write decode as ``inject_a``'s load, so the new paths
+are short. On the extracted wires of the ECO stage the worst setup and
+hold of the design did not move in either outline.
+
 Verification and sign-off
 -------------------------
 
@@ -1449,7 +1503,9 @@ Run                         What it checks
                             inserts of one key, an insert against a miss, the
                             first model counterexample
 ``+test=ecc``               Injected single and double errors, raw reads, the
-                            all-zero word
+                            all-zero word, and ``ECC_INJECT`` writes among
+                            streaming inserts at every cycle of the decision
+                            period
 ``+test=registers``         Register map, table writes during traffic
 ``+test=backpressure``      Credits held back, ``miss_ready`` low, a full insert
                             queue, write-back drops
@@ -1460,12 +1516,14 @@ finish within five minutes. A model that takes longer is cut down and
 this page then says what it leaves out.
 
 Sign-off is the installed command, run from the project root as
-``signoff run signoff/kluang_ifc.toml`` for each outline. Its limits are
-the locked targets, and the outline joins them at RTL freeze. CI runs
-``signoff run signoff/kluang_ifc.toml --only lock,design,bench`` on every
-landing, with mutants from the first passing bench and coverage from RTL
-freeze on, then the flow through global placement, the equivalence check
-of that netlist against the RTL, and ``--early`` on the placed database.
+``signoff run signoff/kluang_ifc_eco.toml`` for the base outline and
+``signoff run signoff/kluang_ifc_narrow_eco.toml`` for the narrow one,
+which judge the layouts of the release 1.2 ECO (see Release 1.2 ECO). Its
+limits are the locked targets, and the outline joins them at RTL freeze.
+CI runs ``--only lock,design,bench,coverage,mutants`` of the base
+configuration on every landing, then the flow through global placement,
+the equivalence check of that netlist against the RTL, and ``--early`` on
+the placed database.
 The project's own scripts cover what the command does not measure:
 
 - utilization over the free area, for both outlines,
@@ -1477,11 +1535,11 @@ The project's own scripts cover what the command does not measure:
 - the floorplan rules (pin sides, keep-outs, macro orientation, chains,
   routing layers, and the kept edges of the narrow outline).
 
-``make signoff`` rebuilds the base outline from a clean checkout and runs
-the command and these scripts on it. ``make signoff OUTLINE=narrow`` builds
-the base layout, then the narrow one from its pins, and signs off the
-narrow one. A miss stays in the pending list (tb/pending, since the testbench is locked) with its
-figure until it is fixed.
+``make signoff`` rebuilds the base outline from a clean checkout, makes
+the ECO on it, and runs the command and these scripts on the result.
+``make signoff OUTLINE=narrow`` builds the base layout, then the narrow one
+from its pins and the ECO on it, and signs off the narrow one. A miss
+stays in the pending list (tb/pending) with its figure until it is fixed.
 
 Reference documents
 -------------------

@@ -16,3 +16,21 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "pins", "outline"]
+
+# The ECO's own targets: the four new cells, and no cell of the frozen layout moved, removed or
+# resized
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
