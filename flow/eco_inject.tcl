@@ -1,10 +1,4 @@
-# Kluang-IFC ECO on a routed database: an ECC_INJECT write of the cycle before a decision stays armed
-#
-# The patch in eco/ adds one register to the register port, inject_written, which is set in the
-# cycle after an ECC_INJECT write, and lets a decision clear the two flip enables only when it is
-# low. Here the same change is made by hand in the routed layout of the frozen netlist: a scan flop,
-# a NAND and an AND gate for its input and an AND-OR gate in the enables' load condition. Only the new cells
-# move, and only the nets whose pins changed are routed again.
+# Kluang-IFC release 1.2 ECO on a finished database: an ECC_INJECT write of the cycle before a decision stays armed
 
 source flow/settings.tcl
 set_thread_count $threads
