@@ -12,9 +12,11 @@ the Kluang-IFC specification.
 Views
 -----
 
-``make handoff`` writes the views of the routed block into
-build/flow/handoff/, and ``make handoff OUTLINE=narrow`` those of the
-narrow outline into build/narrow/handoff/.
+``make eco-handoff`` writes the views of release 1.2's routed block, the
+ECO's layout, into build/eco/flow/handoff/, and ``make eco-handoff
+OUTLINE=narrow`` those of the narrow outline into
+build/eco/narrow/handoff/. ``make handoff`` writes those of the frozen
+layouts of release 1.1.
 
 =======================  ===========================  ==========================================
 View                     File                         Notes
@@ -131,7 +133,7 @@ state with ``rst_n``, as the Kluang-IFC interface, Result output, says.
 During scan shift both resets are held high.
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 hold the ``clk`` registers (960 or 961 each) and chain 15 the 555
+to 14 hold the ``clk`` registers (960 to 962 each) and chain 15 the 555
 ``reg_clk`` registers. The chains are stitched by placement, so their
 order and polarity differ between the outlines and between layouts.
 ``make scan-sim`` traces them from the routed netlist and prints each
@@ -407,3 +409,22 @@ The narrow slow SDC counts its budgets from ``u_miss.ring[2][211]``,
 the views). The gated registers put about 65 ps more clock latency into
 the block than release 1.0 (mean 394 ps base and 388 ps narrow at SS,
 against 328 ps and 317 ps), which the models' arcs carry.
+
+Release 1.2
+-----------
+
+Release 1.2's views come from the ECO's layouts, release 1.1's with four
+cells added in the register port (Kluang-IFC specification, Release 1.2
+ECO). Run 67 built them with ``make eco-handoff`` for both outlines from
+the databases that runs 64 and 65 signed off, and ran ``make
+check-handoff`` and its bad-input test on them. The hand-off check passed
+for both outlines at both corners, with 1,518 ports per outline and corner
+within tolerance and 171 timed on neither side, and both abstracts matched
+release 1.0's pin lists (1,693 of 1,693 pins each). The worst differences
+are release 1.1's to the hundredth of a picosecond: +1.59 ps and +0.74 ps
+in the base at SS and FF, +1.60 ps and +0.78 ps in the narrow outline.
+All 13 broken copies of the bad-input test failed as expected.
+
+The views' SDC is the functional mode's. The shift mode, in which
+``scan_en`` is now timed, is not handed off; the top times ``scan_en`` to
+the block's pin with the 4 ns budget of Clocks above.

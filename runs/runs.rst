@@ -89,6 +89,19 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
                             outlines, PASS,     +31.4            +9.0                     11,833
                             lock compared
 58   2026-12-21  8fda862    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_1.rst
+59   2026-12-22  94e3d0b    timing checks,      +4.0     0       +8.8    n/a       n/a    n/r      release_1_2.rst
+                            scan_en timed
+60   2026-12-22  trial      ECO stage, stopped  -27.7    -457    +2.8    0         670    n/r      release_1_2.rst
+61   2026-12-22  trial      ECO stage, stopped  -127.4   -1,615  +4.0    0         646    n/r      release_1_2.rst
+62   2026-12-22  1dd50f2    base, ECO           +7.0     0       +8.6    n/a       0      n/r      release_1_2.rst
+63   2026-12-22  1dd50f2    narrow, ECO         +25.2    0       +9.2    n/a       0      n/r      release_1_2.rst
+64   2026-12-22  1dd50f2    base sign-off,      +4.0     0       +8.8    0         0, 0   11,659   release_1_2.rst
+                            PASS, record
+65   2026-12-22  917a008    narrow sign-off,    +31.4    0       +9.0    0         0, 0   11,833   release_1_2.rst
+                            PASS, record
+66   2026-12-22  8328696    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
+67   2026-12-22  02873b4    hand-off views and  n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
+                            check, both PASS
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -136,6 +149,16 @@ first stages, run 47 is the base layout of the final netlist, run 48 its
 sign-off with ``--record``, and run 49 the narrow outline of the same
 netlist. Hold is
 at FF throughout.
+
+Run 59 ran the sign-off command's timing checks on release 1.1's base
+layout with the shift constraints that time ``scan_en``. Runs 60 and 61
+built the base outline from a fresh synthesis of the mended RTL (the RTL
+of commit 79ee989) and were stopped in the ECO stage, whose figures before
+its repair they give; run 61 added the narrow outline's routing measures,
+which were not committed.
+Runs 62 and 63 are the release 1.2 ECO on the frozen layouts, with the
+ECO stage's figures in one two-corner session, and runs 64 and 65 their
+sign-off with ``--record``, whose figures are sign-off's.
 
 Runs 33 and 34 built both outlines from run 32's synthesized netlist
 (release 1.0's) with the layout scripts of commit 4c50668 and one more M5

@@ -7,111 +7,110 @@ the TCP or UDP ports, looks the flow up in a six-way hashed table of 3,072
 entries with SEC-DED, and sends DSCP and user priority to the ingress
 pipeline over a credit link. Misses go to the slow path, which installs
 flows through an insert queue. The slice is one flat level, `kluang_ifc`,
-in ASAP7 at 1.0625 GHz (941 ps), with 15 SRAM macros and, in release 1.1,
-44,960 standard cells after synthesis, 208 of them register clock gates
-(release 1.0: 61,716 and no register gates).
+in ASAP7 at 1.0625 GHz (941 ps), with 15 SRAM macros and 44,960 standard
+cells after synthesis of the frozen RTL, 208 of them register clock gates
+(release 1.0: 61,716 and no register gates). Release 1.2 adds four cells
+to the routed layouts by ECO.
 
 ![Routed base layout](doc/images/kluang_ifc_routed.png)
 
-The picture is the routed base layout of release 1.1's netlist (run 47,
-signed off in run 48), drawn by flow/final_picture.tcl and reduced in
-size. The twelve
+The picture is the routed base layout of release 1.2 (run 62, signed off
+in run 64), drawn by flow/final_picture.tcl and reduced in size. The twelve
 flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up.
 
+## Release 1.2
+
+Release 1.2 mends one rule of the register port and times `scan_en` in
+sign-off, on release 1.1's layouts:
+
+- An `ECC_INJECT` write that the core performed in the cycle before an
+  insert decision was cleared by that decision without being applied, so
+  no word took its flips. A decision now clears the two flip enables only
+  when no such write came in the cycle before (Kluang-IFC interface,
+  Register map, ECC_INJECT). The mend is an ECO on the routed databases:
+  rtl/ keeps the frozen RTL, eco/ecc_inject_written.patch holds the RTL
+  change and the testbench's new `inject_stream` test, and
+  flow/eco_inject.tcl adds one register and three gates to each outline's
+  layout and routes the 12 nets that changed (Kluang-IFC specification,
+  Release 1.2 ECO). Synthesized afresh, the mended RTL gave a new netlist
+  that did not route (runs 60 and 61).
+- The shift mode leaves `scan_en` free, so sign-off times its switch at
+  the scan enables of all 14,961 registers and the test enables of all
+  223 clock gates, on both clocks, at SS and FF.
+- The interface, specification, integration notes and design review
+  were corrected where they were false and completed where a reader
+  could not settle a point.
+
+Both outlines were signed off again with `make signoff
+SIGNOFF_FLAGS=--record`: the base in run 64 and the narrow outline in run
+65, each SIGNOFF PASS with 29 checks, and the own checks passed 9 of 9
+for each. The ECO's configurations signoff/kluang_ifc_eco.toml and
+signoff/kluang_ifc_narrow_eco.toml judge the ECO's layouts against the
+patched sources, with the same limits and a `[frozen]` table that held
+placement, pins and outline to release 1.1's layouts (4 cells added, none
+moved, removed or resized). Run 67 built the hand-off views of both ECO
+layouts, and `make check-handoff` passed on them (1,518 ports per outline
+and corner, worst +1.59 ps base and +1.60 ps narrow, both abstracts on
+release 1.0's pin lists) with its bad-input test 13 of 13. The record is
+runs/release_1_2.rst. CI passed 8 of 8 in an empty clone of commit 8328696
+(run 66). Release 1.2 has no release run yet (`make release` from an empty
+clone of its commit).
+
 ## Release 1.1
 
 Release 1.1 recovers the power of the register clocks at the same
-function, rate, latency, ports, pins and outlines. The RTL stays frozen.
+function, rate, latency, ports, pins and outlines, with the RTL frozen.
 Synthesis turns the load enables of register banks into 208 LVT clock
-gates for 11,639 of the 14,960 registers, and the equivalence check proves
-the gated netlist equal to the frozen RTL with synthesis' hints. The
-registers that load every cycle, the synchronizers, the register-port
-handshake, and the 86 registers on which release 1.0 closed timing in
-either outline stay on the free-running clock. One more M5 strap pair
-feeds the west end of channel C in both outlines. The base floorplan now
-takes its pins from release 1.0's pin list, and the first stages of the
-two reset synchronizers stand beside their pins. The Kluang-IFC
-specification (sections Power and Register clock gating) and the design
-review (Release 1.1 review, DR-16 to DR-19) give the details, and the run
-records Register clock gating and One more M5 pair at channel C's west
-end give the runs.
-
-Release 1.1 is commit 3130b13 (tag `v1.1` where tags are kept). `make release` in an
-empty clone of it (run 56) built both outlines from synthesis to GDS and
-ended SIGNOFF PASS for each under the sign-off command's release bars,
-with nothing open (tb/pending is empty) and the 101.0 mW power goal in
-(94.5 mW in both outlines). The own checks passed 9 of 9 for each, the
-hand-off views of both were built, and `make check-handoff` read them
-back and held both abstracts to release 1.0's pin lists. The records
-that it met were renewed before it by run 48 (base, commit e96fc38) and
-run 55 (narrow, commit 5bb68ea), and its DEFs are identical to theirs.
-The record is runs/release_1_1.rst; the narrow outline's closure is in
-the run record Release 1.1's narrow outline (runs 49 to 55). The clone
-stood where the command found no lock to compare, so its lock check was
-not applicable. Run 57 ran `make release` again in an empty clone of the
-same commit where the lock is found: both outlines ended SIGNOFF PASS
-under the release bars with 29 checks each, the lock compared (3 of 3)
-and the record met (17 of 17), with the same DEFs and hand-off figures,
-and every one of the 223 gate enables timed as a clock-gating check at
-SS and FF (worst +88.1 ps setup and +58.3 ps hold in the base, +123.9 ps
-and +66.2 ps in the narrow outline).
-
-To build release 1.1 again: clone the repository into an empty folder,
-`git checkout 3130b13`, and `make release` (build/ may be a link to a cache
-folder).
+gates for 11,639 of the 14,960 registers, proved equal to the frozen RTL,
+and one more M5 strap pair feeds the west end of channel C (Kluang-IFC
+specification, sections Power and Register clock gating, and the design
+review's Release 1.1 review). Release 1.1 is commit 3130b13 (tag `v1.1`
+where tags are kept). `make release` in an empty clone of it (runs 56 and
+57) ended SIGNOFF PASS for both outlines under the release bars, with the
+101.0 mW power goal in (94.5 mW), the own checks 9 of 9 and the hand-off
+check passed (runs/release_1_1.rst). To build it again: clone the
+repository into an empty folder, `git checkout 3130b13`, and `make
+release`.
 
 ## Release 1.0
 
-Release 1.0 is commit 0bb3320 (tag `v1.0` where tags are kept). `make release` in an empty
-clone of it (run 32) built both outlines from synthesis to GDS and
-ended SIGNOFF PASS for each under the sign-off command's release bars, with
-nothing open, and the project's own checks passed. It then built the
-hand-off views of both outlines, and `make check-handoff` read them back as
-a top would. The record, with the command's lines and the time each part
-took, is runs/release_1_0.rst.
-
-To build release 1.0 again, clone the repository into an empty folder,
-check out its commit and run the release target there (build/ may be a link
-to a cache folder):
-
-    git clone REPOSITORY kluang-1.0
-    cd kluang-1.0
-    git checkout 0bb3320
-    make release
+Release 1.0 is commit 0bb3320 (tag `v1.0` where tags are kept). `make
+release` in an empty clone of it (run 32) built both outlines from
+synthesis to GDS and ended SIGNOFF PASS for each under the sign-off
+command's release bars, with nothing open, and the project's own checks
+passed (runs/release_1_0.rst). To build it again, clone the repository
+into an empty folder, `git checkout 0bb3320`, and `make release`.
 
 ## Targets and results
 
-Release 1.0's figures come from the sign-off command on the extracted
-layouts of its release run (run 32), and from the project's own checks and
-the hand-off check in the same run. Release 1.1's come from the sign-off
-runs of its base outline (run 48) and narrow outline (run 55) and the own
-checks of those runs, which its release runs (runs 56 and 57) met with
-identical layouts; its hand-off figures come from run 56's `make
-check-handoff`, which run 57 repeated. The RTL and
-testbench are the same for both outlines and both releases. Figures that touch
-the SRAMs rest on their typical-only Liberty views with a 10% derate, so
-they are estimates.
+Release 1.1's figures come from the sign-off runs of its base outline (run
+48) and narrow outline (run 55), which its release runs met with identical
+layouts. Release 1.2's come from runs 64 and 65 on the ECO's layouts. The
+own checks and the hand-off figures come from the same runs, except where a
+cell names another. Figures that touch the SRAMs rest on their typical-only
+Liberty views with a 10% derate, so they are estimates.
 
-| Target | Specification | Release 1.0 base (run 32) | Release 1.0 narrow (run 32) | Release 1.1 base (run 48) | Release 1.1 narrow (run 55) |
+| Target | Specification | Release 1.1 base (run 48) | Release 1.1 narrow (run 55) | Release 1.2 base (run 64) | Release 1.2 narrow (run 65) |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +1.1 ps, TNS 0 | +6.6 ps, TNS 0 | +4.0 ps, TNS 0 | +31.4 ps, TNS 0 |
-| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.6 ps | +8.8 ps | +9.0 ps |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 941 ps, setup slack ≥ 0 | +4.0 ps, TNS 0 | +31.4 ps, TNS 0 | +4.0 ps, TNS 0 | +31.4 ps, TNS 0 |
+| Hold, 8 ps uncertainty | slack ≥ 0 at SS and FF, both modes | +8.8 ps | +9.0 ps | +8.8 ps | +9.0 ps |
+| `scan_en` to every scan enable and gate test enable, shift mode | slack ≥ 0 at SS and FF | not timed | not timed | 15,184 endpoints, setup +5,227 ps at SS, hold +42.3 ps at FF | 15,184 endpoints, setup +5,242 ps at SS, hold +40.3 ps at FF |
 | Header rate | one header every two cycles (500 per 1000 cycles) | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles | 500 per 1000 cycles |
-| First header beat to result | at most 16 cycles | 14 (13 or 14 by slot phase) | 14 | 14 | 14 |
-| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 61,716 after synthesis, 80,040 placed (fill and taps aside) | 61,716 after synthesis, 81,352 placed | 44,960 after synthesis (208 clock gates), 75,367 placed | 44,960 after synthesis (208 clock gates), 77,942 placed |
-| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) | 65,707 um2, release 1.0's die | 61,627 um2, release 1.0's narrow die |
-| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT clock gates) | 0% | 0% (LVT, and 15 RVT macro clock gates) | 0% |
-| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 46.5% (12,241 um2 of cells and taps on 26,329 um2) | 54.9% (12,218 um2 on 22,250 um2) | 45.2% (11,906 um2 on 26,329 um2), at most release 1.0's | 54.2% (12,069 um2 on 22,250 um2), at most release 1.0's |
-| Workload power (sign-off, typical corner) | at most 101.0 mW in release 1.1 | 108.6 mW | 108.8 mW | 94.5 mW | 94.5 mW |
-| Static IR drop, from the block's pins | under 2% per rail | 1.88% on VDD, 1.27% on VSS, at 108.6 mW | 1.51% on VDD, 1.24% on VSS, at 108.8 mW | 1.54% on VDD, at 94.5 mW | 1.05% on VDD, 1.05% on VSS, at 94.5 mW |
+| First header beat to result | at most 16 cycles | 14 | 14 | 14 | 14 |
+| Size at `WAYS` = 6 | about 62,000 cells, as measured (ceiling 106,000) | 44,960 after synthesis (208 clock gates), 75,367 placed | 44,960 after synthesis, 77,942 placed | 44,960 after synthesis of the frozen RTL, 75,371 placed (4 added by ECO) | 44,960 after synthesis of the frozen RTL, 77,946 placed (4 added by ECO) |
+| Die area | at most 65,707 um2 base, 61,628 um2 narrow | 65,707 um2 (314.010 x 209.250 um) | 61,627 um2 (294.516 x 209.250 um) | 65,707 um2 | 61,627 um2 |
+| SLVT share | at most 25% of cells | 0% (LVT, and 15 RVT macro clock gates) | 0% | 0% | 0% |
+| Utilization of the area that macros and halos leave free | 46% base, 55% narrow | 45.2% (11,906 um2 on 26,329 um2) | 54.2% (12,069 um2 on 22,250 um2) | 45.2% (11,907 um2 on 26,329 um2) | 54.2% (12,070 um2 on 22,250 um2) |
+| Workload power (sign-off, typical corner) | at most 101.0 mW from release 1.1 | 94.5 mW | 94.5 mW | 94.5 mW | 94.5 mW |
+| Static IR drop, from the block's pins | under 2% per rail | 1.54% on VDD, at 94.5 mW | 1.05% on VDD, 1.05% on VSS | 1.54% on VDD, 1.34% on VSS | 1.05% on VDD, 1.05% on VSS |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Kept edges | west, north and south pins identical, east order and layers kept | | 1,175 pins identical, 516 east pins in order and layers | release 1.0's pins, 1,693 of 1,693 identical to its list | release 1.0's narrow pins, 1,693 of 1,693 identical to its list |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20, the three survivors with directed attempts; 99.4% lines, 99.2% branches | same RTL and bench | locked testbench, 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench |
+| Kept edges | west, north and south pins identical, east order and layers kept | release 1.0's pins, 1,693 of 1,693 identical to its list | release 1.0's narrow pins, 1,693 of 1,693 identical to its list | pins unchanged from release 1.1 (frozen check) | pins unchanged from release 1.1 (frozen check); 1,175 kept, 516 east in order and layers |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench | 12 of 12 runs of the patched bench; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same sources |
 | Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
-| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +0.88 ps | 1,518 ports at SS and FF, worst +1.60 ps | 1,518 ports at SS and FF, worst +1.59 ps | 1,518 ports at SS and FF, worst +1.60 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS under the release bars, 29 checks with the record; own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 48), and under the release bars in run 56 (28 checks, lock not found) and run 57 (29 checks with the lock and the record); own checks 9 of 9 | SIGNOFF PASS with the record renewed (run 55), and under the release bars in run 56 (28 checks, lock not found) and run 57 (29 checks with the lock and the record); own checks 9 of 9 |
+| Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +1.59 ps (run 56) | 1,518 ports at SS and FF, worst +1.60 ps (run 56) | 1,518 ports at SS and FF, worst +1.59 ps (run 67) | 1,518 ports at SS and FF, worst +1.60 ps (run 67) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks; own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks; own checks 9 of 9 |
 
 ## Closed and open
 
@@ -127,28 +126,24 @@ clean checkout. For release 1.1: release 1.0's power account and the
 gating estimate, the registers kept from release 1.0's timing (DR-17),
 register clock gates by synthesis proved equal to the frozen RTL, the
 test enables on `scan_en` with their check, the channel C pair (runs 33
-and 34), release 1.0's pin lists and their check, and the base outline's
-sign-off with the power goal (run 48), and the narrow outline's (run
-55), with tb/pending empty.
+and 34), release 1.0's pin lists and their check, and both outlines'
+sign-off with the power goal (runs 48 and 55). For release 1.2: the
+ECC_INJECT mend as an ECO with its test (eco/, flow/eco_inject.tcl),
+`scan_en` timed in the shift mode, the corrected documents, and both
+outlines' sign-off of the ECO's layouts (runs 64 and 65), with tb/pending
+empty.
 
-After release 1.1 the project's own checks were tightened in commits
-2ef590d to bc047df, which are in no release yet. The design, constraints
-and layout scripts are unchanged. The one flow setting that changed, the
-floorplan check's allowance for growth from placement to routing, is read
-by no layout stage. `make test-equiv` now fails when the proof ends without an
-answer. `make sim` wants a clean exit from the simulator. The flow checks
-fail on any timing warning and read the shift mode's constraints. The
-SLVT check fails on a cut DEF or netlist, and the scan trace counts the
-asynchronous flop as a register. The hand-off check holds the untimed
-ports to a list (tests/cases/handoff_untimed_ports.txt) and reads each DEF
-pin's direction afresh. The kept-edges rule fails on a base pin missing
-from the narrow outline, and the floorplan check wants the 15 macros and
-1,691 signal pins. Its bad-input test now breaks each of its eleven
-rules once, where six of them had no case before. `make release` ends
-with the hand-off check's bad-input test, whose 13 cases include a layout
-pin without a direction. `make enable-paths` lists the worst
-clock-gating checks. Each change was seen to fail on a broken input, in
-its committed bad-input test or on a scratch copy named in its commit.
+Release 1.2 also carries the own checks that were tightened after release
+1.1 (commits 2ef590d to bc047df). `make test-equiv` fails when the proof
+ends without an answer. `make sim` wants a clean exit from the simulator.
+The flow checks fail on any timing warning and read the shift mode's
+constraints. The SLVT check fails on a cut DEF or netlist, and the scan
+trace counts the asynchronous flop as a register. The hand-off check holds
+the untimed ports to a list (tests/cases/handoff_untimed_ports.txt) and
+reads each DEF pin's direction afresh. The kept-edges rule fails on a base
+pin missing from the narrow outline, and the floorplan check wants the 15
+macros and 1,691 signal pins, with a bad-input case for each of its eleven
+rules. `make release` ends with the hand-off check's bad-input test.
 
 Open:
 
@@ -167,9 +162,37 @@ Open:
   delay as the gate pin's insertion delay. Building the subtrees first,
   as the plan describes, gave an 18-level tree and -127 ps (run 39), so it
   was dropped.
-- Margins stay thin in release 1.1's base outline: setup +4.0 ps and hold
-  +8.8 ps. Its worst drop, 1.54% on VDD, is at the west end of the east
-  band, which has an extra M5 pair only in the narrow outline.
+- Margins stay thin in the base outline: setup +4.0 ps and hold +8.8 ps
+  in releases 1.1 and 1.2. Its worst drop, 1.54% on VDD, is at the west
+  end of the east band, which has an extra M5 pair only in the narrow
+  outline.
+- Release 1.2's layouts are release 1.1's with the ECO. A fresh synthesis
+  of the mended RTL changed hundreds of cells, and its base layout left
+  2,185 router violations around the south end of channel B (run 60), or
+  2,077 with the narrow outline's routing measures (run 61). A later RTL
+  change that cannot be made as an ECO has to close the layout again.
+- The frozen configurations (signoff/kluang_ifc.toml and
+  signoff/kluang_ifc_narrow.toml) still judge release 1.1's layouts and
+  sources, whose RTL has the ECC_INJECT fault and whose testbench lacks
+  the `inject_stream` test. `make signoff` and CI run the ECO's
+  configurations.
+- The ECO script finds the four frozen gates that it connects to by the
+  numbers that synthesis gave them and checks only their kind. The
+  sign-off command's equiv check (against the patched synthesis) and rtl
+  check (against the patched RTL) prove the result; the rtl check rests on
+  20,000 random cycles for 1,557 of its 49,290 compare points. `make
+  equiv` proves only the frozen placed netlist against the frozen RTL.
+- The ECO's own goals (4 cells added, none moved, removed or resized)
+  were added to its configurations after runs 64 and 65, whose frozen
+  check gave exactly those figures. No run has judged them as goals yet.
+- The `inject_stream` test places its `ECC_INJECT` writes by timing
+  alone. Only `make sim`, which compiles the insert probe in, shows which
+  offsets from a decision were met; sign-off's bench runs without it. The
+  model accepts the flips in any command not known to be done at the
+  write's request.
+- The layout constraints do not repair `scan_en` to the `reg_clk`
+  registers or setup to the gates' test enables. Only the shift mode of
+  sign-off times them, where run 64 found +107.7 ps or more of hold.
 - `make test-equiv` runs outside CI. It passes only when the proof of a
   netlist with one gate enable tied low finds the difference (exit 1), as
   it did on the final netlist's placement at commits 344c3d6 and 1d10b6d;
@@ -189,14 +212,16 @@ Open:
   release 1.1 drops that pass (run 51), and its setup margin is +31.4 ps.
   Its east pins are spread over 100 um of the edge, so they no longer
   stand at the base's heights.
-- Three surviving mutants of the sign-off draw (17, 92 and 111) that no
-  legal input reaches. Each has a directed attempt in the testbench, and
+- Three surviving mutants of the sign-off draw (17, 92 and 110 in the
+  patched sources' draw, 111 in the frozen one) that no legal input
+  reaches. Each has a directed attempt in the testbench, and
   tb/README.rst gives the attempt and the reason.
 - No chip top has used the views yet. `make check-handoff` reads them with
   a one-instance top. The top must derate the block's instance and bound
   the two reset wires itself (Kluang-IFC integration notes).
-- The testbench's runs take about 40 s each in sign-off, near its guide,
-  and no run shows what the register port's `armed` level adds.
+- The testbench's twelve runs took 31.5 s of RTL simulation together in
+  run 64, near the 40 s guide, and no run shows what the register port's
+  `armed` level adds.
 - Some own checks judge whatever stands in build/. The scan shift
   simulation, the four-state reset check of the gates and the SLVT check
   do not depend on the final netlist or DEF in the Makefile, so run alone
@@ -221,16 +246,18 @@ of 314.010 um by 209.250 um (die equal to core), and a narrow core of
 east edge. The floorplan takes these figures as given and prints the
 utilization that a netlist gives in them, and the floorplan check fails on
 any other die. The derivation is in the Kluang-IFC specification, section
-Outline.
+Outline. Release 1.2 leaves rtl/ as it is and carries its RTL change in
+eco/ecc_inject_written.patch, which make applies to a copy of the sources.
 
 ## Hand-off views
 
-The views of both outlines are built from the signed-off layouts:
+The views of both outlines are built from the signed-off layouts of the
+ECO:
 
     make signoff
     make signoff OUTLINE=narrow
-    make handoff
-    make handoff OUTLINE=narrow
+    make eco-handoff
+    make eco-handoff OUTLINE=narrow
     make check-handoff
 
 `make release` runs the same sequence under the release bars. The views
@@ -247,7 +274,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants), the bench in the four-state simulator, the flow through global
+coverage, mutants) of the ECO's base configuration on the patched sources,
+the patched bench in the four-state simulator, the flow through global
 placement with its checks and their bad-input test, the equivalence of the
 placed netlist with the RTL, the sign-off command's early run on the placed
 DEF, and the floorplan and scan check with its bad-input test. It ends with
@@ -265,9 +293,11 @@ Other targets:
 | `make cts`, `make global_route`, `make route` | clock trees, global routing, detailed routing, each with its reports at both corners |
 | `make eco` | repair on the extracted routes, useful skew for the last misses, routing of what changed |
 | `make finish` | fill, the final database, DEF, netlist, GDS and a picture |
-| `make signoff` | everything above from a clean checkout, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco-layout` | the frozen layout, then the release 1.2 ECO on it in build/eco/flow/ (build/eco/narrow/ with `OUTLINE=narrow`), with the patched sources in build/eco/src/ and their synthesis in build/eco/synth/ |
+| `make eco-sim`, `make eco-handoff` | the bench runs of the patched sources in the simulator, and the hand-off views of the ECO's layout |
+| `make signoff` | everything above from a clean checkout, ECO included, the sign-off command on the ECO's configuration and the project's own checks on its layout (`SIGNOFF_FLAGS=--record` renews the run's rows of runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `OUTLINE=narrow` | with any layout target, the narrow outline in build/narrow/, built from the base layout's pins (`make signoff OUTLINE=narrow` builds the base layout first) |
-| `make handoff` | hand-off views in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
+| `make handoff` | hand-off views of the frozen layout in build/flow/handoff/ (build/narrow/handoff/ with `OUTLINE=narrow`; `make eco-handoff` writes release 1.2's under build/eco/): abstract LEF, and for each corner the signed-off SDC, SPEF and a Liberty timing model, with copies of the netlist and GDS |
 | `make check-handoff` | both outlines' views read by a one-instance top and compared port by port with the routed blocks, and the abstracts held to the DEFs, the kept edges and release 1.0's pin lists in tests/cases/ (`make test-check-handoff` breaks copies, `make pin-lists PIN_RUN=N` writes the lists from a release run's DEFs) |
 | `make release` | from an empty clone: both sign-offs under the release bars, both hand-off builds, the hand-off check and its bad-input test, timed in build/release.txt |
 | `make cells-by-unit` | standard cells, area, clock gates and gated registers of the synthesized netlist by unit (`make test-cells-by-unit` breaks a copy) |
@@ -291,11 +321,13 @@ be a link to a cache folder; nothing under it is committed.
 ## Required tools
 
 - The sign-off command `signoff` (version 1.6d was used). Only its
-  SIGNOFF PASS signs the design off. Its configuration is
-  signoff/kluang_ifc.toml, which includes the locked limits in
-  signoff/kluang_ifc.limits.toml, and signoff/kluang_ifc_narrow.toml,
-  which includes the first and the narrow outline's own limits in
-  signoff/kluang_ifc_narrow.limits.toml. A release compares its main
+  SIGNOFF PASS signs the design off. Release 1.2 is judged by
+  signoff/kluang_ifc_eco.toml and signoff/kluang_ifc_narrow_eco.toml,
+  which include the locked limits in signoff/kluang_ifc.limits.toml (and
+  signoff/kluang_ifc_narrow.limits.toml) and the settings shared with the
+  frozen configurations (signoff/kluang_ifc_common.toml);
+  signoff/kluang_ifc.toml and signoff/kluang_ifc_narrow.toml judge the
+  frozen layouts of release 1.1. A release compares its main
   figures with runs/signoff.csv, which `SIGNOFF_FLAGS=--record` renews in
   a run of its own.
 - Synthesis, the router, the simulator and the equivalence checker: their
@@ -310,7 +342,8 @@ be a link to a cache folder; nothing under it is committed.
 | doc/ | specification, interface, design review |
 | rtl/ | SystemVerilog, one module per file |
 | models/ | simulation models of the four SRAM macros |
-| tb/, tests/cases/ | testbench, reference model and test inputs (locked since release 1.0), and tb/pending, the list of open sign-off items |
+| tb/, tests/cases/ | testbench, reference model and test inputs of the frozen RTL, and tb/pending, the list of open sign-off items (the lock holds the limits, tests/cases/directed_frames.hex and the pending rows allowed) |
+| eco/ | the release 1.2 patch of RTL and testbench, applied to a copy of the sources |
 | formal/ | Murphi models of the flow-table protocol |
 | constraints/ | SDC for the `func` and `shift` modes, the layout and the timing model |
 | flow/ | layout scripts, stage by stage |
