@@ -423,7 +423,9 @@ within tolerance and 171 timed on neither side, and both abstracts matched
 release 1.0's pin lists (1,693 of 1,693 pins each). The worst differences
 are release 1.1's to the hundredth of a picosecond: +1.59 ps and +0.74 ps
 in the base at SS and FF, +1.60 ps and +0.78 ps in the narrow outline.
-All 13 broken copies of the bad-input test failed as expected.
+All 13 broken copies of the bad-input test failed as expected. Release
+1.2 is commit ba4f34a, and its release run (run 68) built the same views
+again from an empty clone, with the same results.
 
 The views' SDC is the functional mode's. The shift mode, in which
 ``scan_en`` is now timed, is not handed off; the top times ``scan_en`` to

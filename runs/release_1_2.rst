@@ -1,4 +1,4 @@
-Release 1.2: runs 59 to 65
+Release 1.2: runs 59 to 69
 ==========================
 
 Release 1.2 mends the register port's ECC_INJECT clear and times
@@ -254,14 +254,63 @@ test-check-handoff`` at commit 02873b4, on the layouts that runs 64 and
     narrow fast: handoff check: PASS, 1518 ports compared, 171 untimed on both sides, worst difference +0.78 ps (reg_rdata[2] c2o-max)
     handoff bad-input test: PASS, 13 of 13 broken copies failed the check as expected
 
+Run 68: the release run
+-----------------------
+
+Release 1.2 is commit ba4f34a. ``make release CPUS=0-10`` ran in an empty
+clone of it beside the lock, with build/ linked to an empty cache folder,
+from 02:59 to 04:58 UTC, while CI (run 69) shared cores 11 to 14 for its
+first 20 minutes. It built both frozen layouts from synthesis, which came
+out identical to release 1.1's (77d1fd0c... and 397c6139...), and the ECO
+on them, identical to runs 62 and 63 (730dd07f... and 8fff5178...). From
+build/release.txt:
+
+::
+
+    PASS signoff, 3288 s
+    PASS signoff-narrow, 3570 s
+    PASS handoff, 15 s
+    PASS handoff-narrow, 15 s
+    PASS check-handoff, 33 s
+    PASS test-check-handoff, 43 s
+    release: 6 passed, 0 failed
+
+The sign-off command's lines, shortened:
+
+::
+
+    base     PASS  lock         2 of 2 items passed, 0 s
+    base     PASS  frozen       3 of 3 items passed, 276 s
+    base     PASS  equiv        6 of 6 items passed, 312 s
+    base     PASS  slack        36 of 36 items passed, 502 s
+    base     PASS  drc          3 of 3 items passed, 1462 s
+    base     PASS  clocks       16 of 16 items passed, 2756 s
+    base     PASS  goals        8 of 8 items passed, 0 s
+    base     PASS  record       17 of 17 items passed, 0 s
+    base     SIGNOFF PASS kluang_ifc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    narrow   PASS  lock         2 of 2 items passed, 0 s
+    narrow   PASS  clocks       16 of 16 items passed, 2669 s
+    narrow   PASS  goals        9 of 9 items passed, 0 s
+    narrow   PASS  record       17 of 17 items passed, 0 s
+    narrow   SIGNOFF PASS kluang_ifc_narrow_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals include the ECO's own (4 cells added, none moved, removed or
+resized), which runs 64 and 65 had not yet judged. The own checks passed 9
+of 9 for each outline, and the hand-off check gave the figures of run 67.
+
+Run 69: CI at the release commit
+--------------------------------
+
+``.ci/run`` with ``HOME`` an empty folder and ``CPUS=11-14``, in an empty
+clone of commit ba4f34a: 8 of 8 steps passed (function 558 s, simulator
+16 s, flow 22 s, flow-bad 2 s, equiv 13 s, early 136 s, floorplan 6 s,
+floorplan-bad 76 s).
+
 Not run
 -------
 
-No release run (``make release`` from an empty clone of the release
-commit) has been made for release 1.2. The ECO's own goals were added to
-its configurations after runs 64 and 65 began, so neither judged them,
-although both frozen checks gave the figures that they allow. ``make
-equiv`` and ``make test-equiv`` (the equivalence checker) were not run on
-the ECO's netlists; the sign-off command's equiv and rtl checks proved
-them. The insert probe's offsets were seen only in ``make sim`` runs of
-the patched bench (run 66 and the runs before the patch was written).
+``make equiv`` and ``make test-equiv`` (the equivalence checker) were not
+run on the ECO's netlists; the sign-off command's equiv and rtl checks
+proved them. The insert probe's offsets were seen only in ``make sim``
+runs of the patched bench (runs 66 and 69, and the runs before the patch
+was written).

@@ -102,6 +102,9 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 66   2026-12-22  8328696    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
 67   2026-12-22  02873b4    hand-off views and  n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
                             check, both PASS
+68   2026-12-22  ba4f34a    release, both       +4.0,    0       +8.8,   0         0, 0   11,659,  release_1_2.rst
+                            outlines, PASS      +31.4            +9.0                     11,833
+69   2026-12-22  ba4f34a    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -158,7 +161,9 @@ its repair they give; run 61 added the narrow outline's routing measures,
 which were not committed.
 Runs 62 and 63 are the release 1.2 ECO on the frozen layouts, with the
 ECO stage's figures in one two-corner session, and runs 64 and 65 their
-sign-off with ``--record``, whose figures are sign-off's.
+sign-off with ``--record``, whose figures are sign-off's. Run 68 is
+release 1.2, both outlines from one empty clone of commit ba4f34a under
+the release bars.
 
 Runs 33 and 34 built both outlines from run 32's synthesized netlist
 (release 1.0's) with the layout scripts of commit 4c50668 and one more M5

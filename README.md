@@ -54,9 +54,18 @@ moved, removed or resized). Run 67 built the hand-off views of both ECO
 layouts, and `make check-handoff` passed on them (1,518 ports per outline
 and corner, worst +1.59 ps base and +1.60 ps narrow, both abstracts on
 release 1.0's pin lists) with its bad-input test 13 of 13. The record is
-runs/release_1_2.rst. CI passed 8 of 8 in an empty clone of commit 8328696
-(run 66). Release 1.2 has no release run yet (`make release` from an empty
-clone of its commit).
+runs/release_1_2.rst. CI passed 8 of 8 in empty clones of commits 8328696
+(run 66) and ba4f34a (run 69).
+
+Release 1.2 is commit ba4f34a. `make release` in an empty clone of it
+(run 68) built both frozen layouts and the ECO on them, and ended SIGNOFF
+PASS for each outline under the release bars with 30 checks (the lock
+compared, the record met 17 of 17, the goals 8 of 8 and 9 of 9 with the
+ECO's own), the own checks 9 of 9 for each, both hand-off builds, the
+hand-off check and its bad-input test: `release: 6 passed, 0 failed`. Its
+routed DEFs are identical to runs 64 and 65. To build release 1.2 again:
+clone the repository into an empty folder, `git checkout ba4f34a`, and
+`make release`.
 
 ## Release 1.1
 
@@ -110,7 +119,7 @@ Liberty views with a 10% derate, so they are estimates.
 | Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same RTL and bench | 12 of 12 runs of the patched bench; 29 of 30 and 18 of 20; 99.4% lines, 99.2% branches | same sources |
 | Gate-level bench on the routed netlist | every run passes | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs |
 | Hand-off views read by a one-instance top | every port within 1 ps or 1% | 1,518 ports at SS and FF, worst +1.59 ps (run 56) | 1,518 ports at SS and FF, worst +1.60 ps (run 56) | 1,518 ports at SS and FF, worst +1.59 ps (run 67) | 1,518 ports at SS and FF, worst +1.60 ps (run 67) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks; own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks; own checks 9 of 9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record renewed, and under the release bars in run 57; own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks, and under the release bars in run 68 (30 checks); own checks 9 of 9 | SIGNOFF PASS with the record written, 29 checks, and under the release bars in run 68 (30 checks); own checks 9 of 9 |
 
 ## Closed and open
 
@@ -182,9 +191,6 @@ Open:
   check (against the patched RTL) prove the result; the rtl check rests on
   20,000 random cycles for 1,557 of its 49,290 compare points. `make
   equiv` proves only the frozen placed netlist against the frozen RTL.
-- The ECO's own goals (4 cells added, none moved, removed or resized)
-  were added to its configurations after runs 64 and 65, whose frozen
-  check gave exactly those figures. No run has judged them as goals yet.
 - The `inject_stream` test places its `ECC_INJECT` writes by timing
   alone. Only `make sim`, which compiles the insert probe in, shows which
   offsets from a decision were met; sign-off's bench runs without it. The
