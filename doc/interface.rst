@@ -384,10 +384,14 @@ sampled high as edge 1, ``reg_ack`` rises at edge 2 for a port register.
 For a core register it rises at edge 5 or 6, and for APP_CLASS and
 MARKING at edge 6 or 7, when the core is out of reset and past its sweep.
 The range comes from the phase of the two clocks at the synchronizers of
-the crossing. A flow command also waits for the insert engine to finish
-the command in progress and then for its slot B cycles, and a raw read
-waits for a slot B. Both get slot B in the arbiter's order (see the
-Kluang-IFC specification, Slot arbitration).
+the crossing. After a register-port reset these figures hold for a request
+first sampled at the fourth edge at which ``reg_rst_n`` is sampled high or
+later, and once the core has finished an access that the reset met (see
+Resets). A request first sampled before that edge is acknowledged no later
+than one first sampled at it. A flow command also waits for the insert
+engine to finish the command in progress and then for its slot B cycles,
+and a raw read waits for a slot B. Both get slot B in the arbiter's order
+(see the Kluang-IFC specification, Slot arbitration).
 
 Register map
 ~~~~~~~~~~~~
