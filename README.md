@@ -20,6 +20,15 @@ flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up.
 
+## Release 1.3
+
+Release 1.3 changes the interface document alone. After a register-port
+reset, the register access times hold for a request first sampled at the
+fourth edge at which `reg_rst_n` is sampled high or later, and an earlier
+request is acknowledged no later than such a request (Kluang-IFC
+interface, Register port). The RTL, the ECO, the layouts and their
+sign-off are release 1.2's.
+
 ## Release 1.2
 
 Release 1.2 mends one rule of the register port and times `scan_en` in
