@@ -105,6 +105,9 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 68   2026-12-22  ba4f34a    release, both       +4.0,    0       +8.8,   0         0, 0   11,659,  release_1_2.rst
                             outlines, PASS      +31.4            +9.0                     11,833
 69   2026-12-22  ba4f34a    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_2.rst
+70   2026-12-22  8611dcf    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_3.rst
+71   2026-12-22  8611dcf    release, both       +4.0,    0       +8.8,   0         0, 0   11,659,  release_1_3.rst
+                            outlines, PASS      +31.4            +9.0                     11,833
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of

@@ -27,7 +27,13 @@ reset, the register access times hold for a request first sampled at the
 fourth edge at which `reg_rst_n` is sampled high or later, and an earlier
 request is acknowledged no later than such a request (Kluang-IFC
 interface, Register port). The RTL, the ECO, the layouts and their
-sign-off are release 1.2's.
+sign-off are release 1.2's. Release 1.3 is commit 8611dcf. `make release`
+in an empty clone of it (run 71) rebuilt release 1.2's DEFs and ended
+SIGNOFF PASS for both outlines under the release bars with 30 checks,
+`release: 6 passed, 0 failed`, and CI passed 8 of 8 there (run 70). The
+record is runs/release_1_3.rst. To build release 1.3 again: clone the
+repository into an empty folder, `git checkout 8611dcf`, and `make
+release`.
 
 ## Release 1.2
 
