@@ -167,7 +167,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Protocol model cases
  --------------------
  
-@@ -340,8 +393,8 @@
+@@ -345,8 +398,8 @@
  runs then fail), so a run of our own in Verilator needs Liberty-based
  models, as sign-off makes them.
  
@@ -178,7 +178,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+verbose`` prints every register write with its request and acknowledge
  cycles.
  
-@@ -366,6 +419,28 @@
+@@ -371,6 +424,28 @@
  The unchanged slice passes the same run with 4 descriptors delivered and 8
  dropped while ``miss_ready`` is held low.
  
@@ -207,7 +207,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Surviving mutants
  -----------------
  
-@@ -412,7 +487,7 @@
+@@ -417,7 +492,7 @@
  |                  |                         | again only from a new launch,  |
  |                  |                         | if at all.                     |
  +------------------+-------------------------+--------------------------------+
@@ -216,7 +216,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  | ``pend_key_q``   | ``+test=registers``:    | copy (``key_core``), loaded    |
  | in               | ten ``KEY_CMD`` inserts | when the core starts an        |
  | ``kl_insert_rx`` | with new keys, each     | access, the cycle before       |
-@@ -509,3 +584,10 @@
+@@ -560,3 +635,10 @@
    corrected-error flag is never uncertain there.
  - ``AGED_OUT`` under free aging is checked against a range, exactly only
    in the ``ecc`` and ``aging_handover`` runs.
@@ -665,7 +665,7 @@ diff -ruN a/tb/kluang_ifc_tb_tests.svh b/tb/kluang_ifc_tb_tests.svh
    // aging: live flows stay, idle flows go, and hits racing a read-modify-write of their set
    task automatic test_aging_handover();
      flow_t live[$];
-@@ -2222,7 +2362,6 @@
+@@ -2236,7 +2376,6 @@
    task automatic run_test();
      case (test_name)
        "parse": test_parse();
@@ -673,7 +673,7 @@ diff -ruN a/tb/kluang_ifc_tb_tests.svh b/tb/kluang_ifc_tb_tests.svh
        "key_race": test_key_race();
        "random": test_random();
        "workload": test_workload();
-@@ -2232,9 +2371,14 @@
+@@ -2246,9 +2385,14 @@
        "aging_hit_window": test_aging_hit_window();
        "held_lookup": test_held_lookup();
        "pending_key": test_pending_key();

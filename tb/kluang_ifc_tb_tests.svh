@@ -1416,6 +1416,7 @@
   typedef struct {
     int set;
     logic insert;
+    logic writes;
     int offset;
     int id;
     longint command;
@@ -1487,18 +1488,23 @@
     end
   endtask
 
-  // A hit is lost only when R < G < W. W is R+6 for an insert that writes one way and R+4 for a
-  // delete that writes nothing, when the hit was not handed over in time.
+  // A hit is lost only when R < G < W. W is R+6 for a command that writes one way (an insert, or a
+  // delete that finds its key) and R+4 for a delete that writes nothing, when the hit was not
+  // handed over in time.
   function automatic int handover_verdict(handover_trial_t t);
-    int span = t.insert ? 6 : 4;
+    int span = t.writes ? 6 : 4;
     if (t.read < t.lock_low) return BEFORE_READ;
     if (t.read >= t.lock_high + span) return AFTER_WRITE;
     return IN_WINDOW;
   endfunction
 
   // Flow A alone and idle in its set, hit at offsets from -8 to +8 cycles around an insert of a new
-  // key into the set, and then around a delete of an absent key. An aging visit follows. A hit that
-  // reached the engine before its decision must come back from it as a write-back.
+  // key into the set, and then around a delete of an absent key. Then flow A idle in way 0 with a
+  // second idle flow in way 1, hit around a delete of that flow. An aging visit follows. A hit that
+  // reached the engine before its decision must come back from it as a write-back, into its own
+  // way and with its own word, and the deleted flow's way must be written invalid.
+  localparam int HANDOVER_GROUP = 17;
+
   task automatic insert_handover();
     int first_set = 16;
     int sets[$];
@@ -1511,18 +1517,23 @@
     int in_window = 0;
     logic hit;
     int way;
+    flow_t idle_flows[$];
     fresh_core();
-    for (int k = 0; k < 34; k++) begin
+    for (int k = 0; k < 3 * HANDOVER_GROUP; k++) begin
       sets.push_back(first_set + k);
       owners.push_back(kl_flows::flow_in_set(first_set + k, 2));
       others.push_back(kl_flows::flow_in_set(first_set + k, 2));
     end
-    sentinel = kl_flows::flow_in_set(first_set + 34, 2);
-    install_idle(owners, sentinel);
+    sentinel = kl_flows::flow_in_set(first_set + 3 * HANDOVER_GROUP, 2);
+    // owners take way 0 of their sets, and the flows that the third group deletes way 1
+    idle_flows = owners;
+    for (int k = 2 * HANDOVER_GROUP; k < 3 * HANDOVER_GROUP; k++) idle_flows.push_back(others[k]);
+    install_idle(idle_flows, sentinel);
 
-    for (int k = 0; k < 34; k++) begin
+    for (int k = 0; k < 3 * HANDOVER_GROUP; k++) begin
       handover_trial_t t;
-      handover_trial(owners[k], others[k], k < 17, k % 17 - 8, t);
+      handover_trial(owners[k], others[k], k < HANDOVER_GROUP, k % HANDOVER_GROUP - 8, t);
+      t.writes = k < HANDOVER_GROUP || k >= 2 * HANDOVER_GROUP;
       trials.push_back(t);
     end
 
@@ -1571,7 +1582,7 @@
       string outcome = "kept";
       write_register(A_RAW_SEL, {23'h0, 9'(t.set)});
       read_register(A_RAW_DATA0, value);
-      if (!t.insert) command = "delete";
+      if (!t.insert) command = t.writes ? "delete of the flow in way 1" : "delete";
       if (!value[0]) outcome = "aged out";
       if (t.verdict == IN_WINDOW) outcome = {outcome, " (inside the window)"};
       note($sformatf("%s offered %0d cycles after the owner's first beat, owner read in %0d, engine read in %0d to %0d: %s",
@@ -1585,13 +1596,16 @@
     foreach (sets[i]) model.age_visit(sets[i]);
     model.age_visit(set_index(sentinel.key));
     model.forget_aging();
-    foreach (trials[k]) raw_check(trials[k].set, 0);
+    foreach (trials[k]) begin
+      raw_check(trials[k].set, 0);
+      if (k >= 2 * HANDOVER_GROUP) raw_check(trials[k].set, 1);
+    end
     check_writeback_counts("hits around flow commands, after aging");
     check_register(A_AGED_OUT, " (hits around flow commands)");
 
     foreach (trials[k]) begin
       lookup_once(owners[k], hit, way);
-      if (trials[k].insert) lookup_once(others[k], hit, way);
+      if (trials[k].writes) lookup_once(others[k], hit, way);
     end
     drain();
     check_counters("insert hand-over");
