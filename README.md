@@ -20,6 +20,19 @@ flow-table macros stand in two rows of six columns, paired across three
 channels. The insert-queue, application-class and marking macros sit in the
 west band. North is up.
 
+## Release 1.4
+
+Release 1.4 changes the testbench alone. The insert hand-over case now
+also deletes a second idle flow of the set around a hit on the first, and
+checks by raw reads that the delete clears its own way and that the hit's
+write-back keeps its own way and word. A one-line fault in the insert
+engine's load of the write word (Kluang-IFC testbench, Faults outside the
+mutant draw) passed every test before, and fails this case in the
+simulator and in sign-off's bench check. The RTL, the ECO, the layouts and
+their sign-off configurations are release 1.2's;
+eco/ecc_inject_written.patch carries the same change of the patched
+testbench copy.
+
 ## Release 1.3
 
 Release 1.3 changes the interface document alone. After a register-port
@@ -155,7 +168,8 @@ sign-off with the power goal (runs 48 and 55). For release 1.2: the
 ECC_INJECT mend as an ECO with its test (eco/, flow/eco_inject.tcl),
 `scan_en` timed in the shift mode, the corrected documents, and both
 outlines' sign-off of the ECO's layouts (runs 64 and 65), with tb/pending
-empty.
+empty. For release 1.4: the test for the insert engine's write-word load
+(a delete that finds its key, against a handed-over hit).
 
 Release 1.2 also carries the own checks that were tightened after release
 1.1 (commits 2ef590d to bc047df). `make test-equiv` fails when the proof
