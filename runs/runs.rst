@@ -108,6 +108,9 @@ No.  Date        Commit     Stage reached       WNS      TNS     Hold    Overflo
 70   2026-12-22  8611dcf    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_3.rst
 71   2026-12-22  8611dcf    release, both       +4.0,    0       +8.8,   0         0, 0   11,659,  release_1_3.rst
                             outlines, PASS      +31.4            +9.0                     11,833
+72   2026-12-23  db0c6f8    CI, 8 of 8 steps    n/a      n/a     n/a     n/a       n/a    n/a      release_1_4.rst
+73   2026-12-23  db0c6f8    release, both       +4.0,    0       +8.8,   0         0, 0   11,659,  release_1_4.rst
+                            outlines, PASS      +31.4            +9.0                     11,833
 ===  ==========  =========  ==================  =======  ======  ======  ========  =====  =======  ======================
 
 Run 8 routed run 7's RTL (commit e13e1bf) with the layout scripts of
@@ -166,7 +169,9 @@ Runs 62 and 63 are the release 1.2 ECO on the frozen layouts, with the
 ECO stage's figures in one two-corner session, and runs 64 and 65 their
 sign-off with ``--record``, whose figures are sign-off's. Run 68 is
 release 1.2, both outlines from one empty clone of commit ba4f34a under
-the release bars.
+the release bars. Runs 70 and 71 are release 1.3 and runs 72 and 73
+release 1.4, each CI and the release run in empty clones of the release
+commit.
 
 Runs 33 and 34 built both outlines from run 32's synthesized netlist
 (release 1.0's) with the layout scripts of commit 4c50668 and one more M5

@@ -31,7 +31,13 @@ mutant draw) passed every test before, and fails this case in the
 simulator and in sign-off's bench check. The RTL, the ECO, the layouts and
 their sign-off configurations are release 1.2's;
 eco/ecc_inject_written.patch carries the same change of the patched
-testbench copy.
+testbench copy. Release 1.4 is commit db0c6f8. `make release` in an empty
+clone of it (run 73) rebuilt release 1.2's DEFs and ended SIGNOFF PASS for
+both outlines under the release bars with 30 checks, the bench 16 of 16
+with the new trials, `release: 6 passed, 0 failed`, and CI passed 8 of 8
+there (run 72). The record is runs/release_1_4.rst. To build release 1.4
+again: clone the repository into an empty folder, `git checkout db0c6f8`,
+and `make release`.
 
 ## Release 1.3
 
